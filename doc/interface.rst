@@ -1,0 +1,155 @@
+srr_rx interface
+================
+
+This note gives what is seen at the ports of srr_rx and in its configuration ring: every port, every register field, the handshakes cycle by cycle, and the outcome wherever two requests meet on one resource. The function behind it is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+All core ports are sampled and driven on the rising edge of core_clk, all ring ports on the rising edge of ring_clk. Every input goes straight to a register or a clock gate's enable, and every output comes straight from a register.
+
+============== ==== ===== ========= ==========================================================
+Port           Dir  Width Clock     Function
+============== ==== ===== ========= ==========================================================
+core_clk       in   1               core clock, 137.0 MHz
+core_rst_n     in   1     async     core reset, active low
+smp_data       in   48    core_clk  four samples, I0, Q0 to I3, Q3 from bit 0, 6-bit two's complement each
+smp_valid      in   1     core_clk  smp_data holds a sample group this cycle
+ks_data        in   32    core_clk  keystream word
+ks_valid       in   1     core_clk  ks_data holds a word
+ks_ready       out  1     core_clk  the block takes a word this cycle if ks_valid is high
+res_data       out  64    core_clk  result word or read-out beat
+res_valid      out  1     core_clk  res_data holds a beat
+res_ready      in   1     core_clk  the receiver takes the beat this cycle if res_valid is high
+ring_clk       in   1               configuration ring clock, 20 MHz
+ring_rst_n     in   1     async     ring reset, active low
+ring_si        in   1     ring_clk  ring serial input
+ring_shift     in   1     ring_clk  shift the ring one bit
+ring_capture   in   1     ring_clk  load the ring with the update register and the status
+ring_update    in   1     ring_clk  copy the ring into the update register and request a load
+ring_so        out  1     ring_clk  ring serial output, bit 0 of the shift register
+scan_en        in   1               scan shift enable, 0 in functional mode
+test_mode      in   1               test mode, 0 in functional mode
+scan_in        in   8               scan chain inputs
+scan_out       out  8               scan chain outputs
+============== ==== ===== ========= ==========================================================
+
+Sample bus
+----------
+
+A sample group transfers at every rising edge of core_clk at which smp_valid is high. There is no back-pressure. A group that arrives while the block is idle with no keystream word held is ignored. During the sampling phase of a measurement a group is lost if no keystream word is held when it is used (the result is then SAMPLE_LOST). Gaps in smp_valid are allowed anywhere: every unit ahead of the accumulators holds through them, so the measurement is the same as without the gap.
+
+Keystream port
+--------------
+
+A word transfers at every rising edge at which ks_valid and ks_ready are both high. ks_ready is low:
+
+- during a core reset and until a valid configuration has been loaded after it,
+- while the configuration is invalid, or a configuration load is pending,
+- once the running measurement's W words have all been taken, until its result and read-out have been taken,
+- while the 4-word FIFO, with the words in flight, is full.
+
+The engine may hold ks_valid high for any time, and may drop it between words. The words of a measurement are taken in order, and the block starts the measurement on the first sample group that finds a word held. The engine must therefore restart its session at a measurement boundary after a core reset.
+
+Result port
+-----------
+
+A beat transfers at every rising edge at which res_valid and res_ready are both high. res_data and res_valid change only at such an edge or when the port is empty, so a beat held with res_ready low stays unchanged. res_ready drives the enable of the result register's clock gate, so the next beat, when there is one, is presented in the cycle after a transfer.
+
+=========== ====================================================================
+Beat        res_data
+=========== ====================================================================
+result      {code[7:0], TS[55:0]}; TS is zero unless code is 0x00
+read-out b  {word 2b+1, word 2b} of the profile (with readout set only)
+=========== ====================================================================
+
+The profile words are the COH words of segments 0 to nseg-1, taps 0 to LANES-1 in turn, then the ENG words of taps 0 to LANES-1. COH words are {Q[15:0], I[15:0]}, ENG words 32-bit unsigned.
+
+============ ======================== ============================================
+Code         Name                     Meaning
+============ ======================== ============================================
+0x00         ACCEPT                   TS is the first path's arrival
+0x01         SAMPLE_LOST              a sample group was lost
+0x02         NO_PATH                  no sub-burst crossed fp_thresh
+0x03         UNOBSERVABLE             the early window starts before tap 0
+0x04         SPREAD                   sub-burst first paths spread beyond spread_max
+0x05         EARLY_ENERGY             energy found in the early window
+============ ======================== ============================================
+
+Configuration ring
+------------------
+
+The ring is a RING_BITS = 138-bit shift register on ring_clk. Its pins are registered first, so the ring acts on ring_si, ring_shift, ring_capture and ring_update one ring_clk cycle after it samples them. At each rising edge, with the values sampled at the previous edge:
+
+- capture set: the shift register loads the status in bits 137 to 119 and the update register in bits 118 to 0;
+- otherwise shift set: the shift register moves one place towards bit 0 and ring_si enters bit 137;
+- update set: when no handshake is pending, the update register loads bits 118 to 0 of the shift register and the request rises; when one is pending, the update is refused and the sticky bit refused is set.
+
+Capture and update in the same cycle both act, capture reading the old update register. ring_so is bit 0 of the shift register, so a host writes bit 0 first and reads bit 0 first. The sticky bit refused is cleared by the capture that reads it.
+
+Configuration fields
+~~~~~~~~~~~~~~~~~~~~
+
+=============== ======= ===== ===========================================================
+Field           Bits    Reset Meaning
+=============== ======= ===== ===========================================================
+nseg_m1         2:0     none  segments - 1
+nsb_m1          7:3     none  sub-bursts per segment - 1
+sb_period       17:8    none  enabled cycles per sub-burst, P
+sb_words        21:18   none  keystream words per sub-burst; L = 8 x sb_words
+nco_freq        37:22   none  NCO phase step per sample, modulo 2^16
+nco_phase       53:38   none  NCO phase of the measurement's first sample
+fp_thresh       81:54   none  sub-burst first-path energy threshold
+fp_shift        84:82   none  profile first path at peak / 2^fp_shift
+spread_max      89:85   none  largest allowed first-path spread, taps
+early           93:90   none  early window start, taps before fp_p (1 to 8)
+guard           96:94   none  early window end, taps before fp_p (below early)
+early_shift     101:97  none  early threshold at E_fp / 2^early_shift per sub-burst
+ant_delay       117:102 none  samples subtracted from the timestamp
+readout         118     none  send the profile after the result
+=============== ======= ===== ===========================================================
+
+The update register has no reset. The core's shadow has no reset either, but its valid flag is cleared by a core reset, which makes cfg_ok low.
+
+Status fields (capture only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ======= ==========================================================
+Field           Bits    Meaning
+=============== ======= ==========================================================
+refused         119     sticky: a ring_update was refused since the last capture
+pending         120     the update handshake is in progress
+cfg_ok          121     the core holds a valid configuration
+busy            122     a measurement, check, result or read-out is pending
+last_status     130:123 code of the last result
+fold_max        137:131 longest fold of the last measurement, cycles, saturating at 127
+=============== ======= ==========================================================
+
+cfg_ok and busy each pass a two-stage synchronizer. last_status and fold_max are copied into the ring domain only while the synchronized busy is low, and the core changes them only while busy is high, so a capture always reads a settled pair. They read as they were at the end of the last measurement.
+
+Update handshake
+~~~~~~~~~~~~~~~~
+
+The request and acknowledge are four-phase. The ring raises req with the update. The core synchronizes it and, in the first cycle in which no measurement is pending, loads its shadow from the update register and raises ack. The ring synchronizes ack and drops req, and the core then drops ack. The handshake is pending from the rise of req until the ring sees ack fall, and an update in that time is refused. The ring holds the update register unchanged while pending, so the core's load reads settled data.
+
+A pending load holds ks_ready low. A measurement is pending from the first keystream word taken until its result and read-out have been taken, so a configuration never changes under a measurement.
+
+Requests that meet
+------------------
+
+============================================ ===================================================================
+Case                                         Outcome
+============================================ ===================================================================
+Fold, check and read-out on the SRAMs        Never overlap: the check starts after the final fold, the read-out after the result beat, and the next measurement's first fold after the read-out, because ks_ready stays low until then.
+ring_update during a measurement             The request pends and the core loads it after the measurement's last beat has been taken. A second ring_update meanwhile is refused and sets refused.
+ring_update while a load is pending           Refused, refused is set, the update register is unchanged.
+ring_capture and ring_update in one cycle     Both act; the capture reads the update register as it was.
+res_ready held low                           The beat stays on res_data; the block stays busy and ks_ready stays low, so no new measurement starts; sample groups meanwhile are ignored.
+FIFO full                                    ks_ready is low; no word is lost.
+FIFO empty during sampling                   en is low, the sampling stalls, and each group that arrives is lost: the result is SAMPLE_LOST.
+FIFO empty while idle                        Sample groups are ignored.
+Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched, and a pending request is served after the reset.
+Core reset, first cycle after                 ks_ready is low (cfg_ok is low); a keystream word offered then is not taken. Sample groups are ignored. The ring's next update is loaded and then ks_ready rises.
+Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register.
+Ring reset, first cycle after                 The ring acts on pins sampled from the first edge after the release, so a ring_update sampled there is served.
+============================================ ===================================================================

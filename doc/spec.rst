@@ -1,0 +1,256 @@
+srr_rx specification
+====================
+
+srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of the UWB access-control SoC. It takes four complex samples a cycle from the AFE digital front end, removes the carrier offset with an NCO, and correlates the samples against a ternary template expanded from the chip's keystream in a bank of lanes, one lane per delay hypothesis. After each sub-burst the lanes are folded into six SRAMs. After the final segment a consistency check decides whether the first path is genuine, and one 64-bit result word leaves the block: a timestamp, or a reject code.
+
+The block is hardened flat on IHP SG13G2. core_clk runs at 137.0 MHz, so the bank correlates 548 MS/s in real time. Configuration arrives over a daisy-chained register ring on ring_clk, which is asynchronous to core_clk. The ports, the configuration ring and the outcomes of colliding requests are given in the interface specification (doc/interface.rst). This document gives the function bit-exactly, the timeline, the clocking and the floorplan. The reference model (model/srr_model.py) follows it.
+
+Sizes
+-----
+
+LANES is the one size parameter. It is set to 32 after the first synthesis (runs/README.rst, sizing). The search window is LANES x 1.825 ns = 58.4 ns.
+
+=========== ===================================== =========
+Name        Definition                            LANES=32
+=========== ===================================== =========
+LANES       lanes, one per delay hypothesis (tap) 32
+WDLY        ceil((LANES-1)/4)                     8
+OFF         4 x WDLY - (LANES-1)                  1
+N           segments x sub-bursts per segment     1 to 256
+L           8 x sb_words, window cycles           8 to 120
+P           sb_period, enabled cycles             137 to 1023
+=========== ===================================== =========
+
+Normal operation
+----------------
+
+A measurement has 1 to 8 segments of 1 to 32 sub-bursts each, so N = nseg x nsb sub-bursts in all, numbered j = 0 to N-1 in time (j = seg x nsb + sb). Every sub-burst occupies P enabled cycles and uses sb_words keystream words, so the keystream engine owes W = N x sb_words words for the measurement.
+
+The sample pin registers load every cycle. smp_valid_q follows smp_valid, and smp_data_q loads when smp_valid is high. Every stage after them, up to the accumulators, advances on one enable::
+
+  en = smp_valid_q & fifo_ne_q
+
+fifo_ne_q is a register. It is high when the keystream FIFO holds a word or the expander holds a word it has not finished, and it is also high once the running measurement owes no more keystream words. When en is low the NCO, the derotator, the template pipeline, the delay line and the accumulators all hold in that same cycle.
+
+A measurement starts in the first cycle in which en is high while the block is idle with a valid configuration. Its first sample group is the one captured by the pin register at the edge that opened that cycle. The enabled cycles of the measurement are numbered n = 0, 1, 2 and so on, and the samples x[m] with m = 4n + i, where i = 0 to 3 is the sample's place in the group. Sub-burst j occupies enabled cycles n = jP to jP + P - 1. The measurement's sampling ends with the last enabled cycle of sub-burst N-1. Drain, fold, check and result run on their own busy enables, so a gap in the sample stream never delays them.
+
+Samples that arrive while the block is idle with an empty FIFO are ignored. A sample group that arrives during the sampling phase while fifo_ne_q is low is lost: the measurement goes on and its result is the reject code SAMPLE_LOST. Samples arriving once the sampling phase has ended are ignored.
+
+Input conditioning
+------------------
+
+smp_data holds four samples, I0, Q0, I1, Q1, I2, Q2, I3, Q3 from bit 0 upward, each 6-bit two's complement. Sample i of the group has I at bits 12i+5 to 12i and Q at bits 12i+11 to 12i+6.
+
+The NCO phase is 16 bits. Sample m of the measurement has the phase::
+
+  phi[m] = (nco_phase + m x nco_freq) mod 2^16
+
+with nco_freq taken as an unsigned 16-bit step (a negative frequency is its two's complement). The NCO advances by 4 x nco_freq each enabled cycle, and is loaded with nco_phase while the block is idle.
+
+The sine table has 65 entries of 7 bits, S[a] = round(63 x sin(2 pi a / 256)) for a = 0 to 64, rounding half away from zero. With b = phi[15:8], q = b[7:6] and a = b[5:0]::
+
+  sin(b) =  S[a]      for q = 0
+            S[64-a]   for q = 1
+           -S[a]      for q = 2
+           -S[64-a]   for q = 3
+  cos(b) = sin((b + 64) mod 256)
+
+Both lie in -63 to 63. Each sample is derotated by the conjugate phase, in 16 products a cycle::
+
+  yI = I x cos + Q x sin
+  yQ = Q x cos - I x sin
+  dI = sat7(floor((yI + 16) / 32))
+  dQ = sat7(floor((yQ + 16) / 32))
+
+sat7 clamps to -64 to 63. The sum of the two products is rounded half up at bit 5, which gives a gain of 63/32, and then saturated. Saturation binds once the rotated component of a sample exceeds about 32.5 in magnitude. The derotated sample d[m] = (dI, dQ) is 14 bits.
+
+Template
+--------
+
+Keystream words are taken in arrival order. Sub-burst j uses words j x sb_words to j x sb_words + sb_words - 1, and each word gives eight window cycles. Window cycle w of the sub-burst uses nibble e = word[4r+3:4r] of word w/8, with r = w mod 8. The nibble gives four ternary chips c[4w+i], i = 0 to 3:
+
+- every chip is 0, except
+- chip e[1:0] is +1, or -1 when e[2] is set, and
+- when e[3] is set, chip e[1:0] XOR 2 has the opposite sign.
+
+So one pulse, or a pair of opposite pulses two samples apart, sits in every group of four chips. A sub-burst's template has 4L chips.
+
+Lanes and taps
+--------------
+
+Lane k, for k = 0 to LANES-1, accumulates the correlation of sub-burst j at tap k::
+
+  C_j[k] = sum over w = 0..L-1, i = 0..3 of c_j[4w+i] x d[4jP + 4(WDLY + w) + i + k - (LANES-1)]
+
+that is, tap k starts at sample 4jP + OFF + k. A path that arrives D samples after the start of the sub-burst peaks at tap k = D - OFF. A higher tap is a later arrival, so the lowest tap above threshold is the earliest path. The window starts WDLY enabled cycles into the sub-burst, so that the oldest sample that lane 0 reads, d[4jP + OFF], belongs to the same measurement (the delay line keeps old samples while the block is idle).
+
+The lane adds one cycle's term, the sum of four ternary-weighted samples, into its 14-bit I and Q accumulators, each clamped to -8192 to 8191 after every add. The first add of a sub-burst replaces the accumulator instead of adding to it. Outside the window the lanes hold, so C_j[k] stays in the accumulators from the end of the window until the next sub-burst's first add, which is at least 2 x LANES + 2 enabled cycles later.
+
+The delay line holds LANES+3 derotated samples and shifts four a cycle. Its newest four positions feed lane LANES-1 and its oldest feed lane 0, so lane 0 stands at the east end of the lane strip, next to the fold.
+
+Profile fold
+------------
+
+After the last add of sub-burst j the lanes are drained in tap order, k = 0 first, one tap every two cycles, and each tap updates the memories. With CI and CQ the accumulator's I and Q, sign-extended to 16 bits, and e = CI^2 + CQ^2 (at most 2^27):
+
+============= ================= ===================================================================
+SRAM          Word address      Update
+============= ================= ===================================================================
+COH           seg x 32 + k      {Q, I}: written as {CQ, CI} by the segment's first sub-burst, otherwise each half becomes sat16(old + new), clamped to -32768 to 32767
+ENG           k                 written as e by the measurement's first sub-burst (j = 0), otherwise min(old + e, 2^32 - 1)
+RAW[r]        (j mod 8) x 32 + k {CQ, CI}, with r = (j mod 32) / 8
+============= ================= ===================================================================
+
+Every word that the check or the read-out reads has been written in the same measurement, so no result depends on an earlier measurement or on the memories' power-up contents.
+
+During the fold the block also finds the sub-burst's own first path, fp_j, the lowest tap with e >= fp_thresh. A sub-burst with no such tap has no fp_j. Over the measurement it keeps the lowest and highest fp_j and whether any sub-burst had one.
+
+The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles. The block records the longest fold of the measurement (fold_max, saturating at 127), which the ring reads (doc/interface.rst).
+
+Each SRAM is single-ported, so COH and ENG are read on one cycle and written three cycles later, with reads and writes on alternate cycles. Every SRAM read is captured by a register at the macro's DOUT pins with no logic in between, because the slow-corner access time is 5.1 to 5.4 ns of the 7.299 ns period.
+
+Check
+-----
+
+After the final sub-burst's fold the check runs these steps. The order of the reads is free as long as the outcome is as stated.
+
+1. Peak: E_max is the largest ENG[k] over k = 0 to LANES-1.
+2. Profile first path: fp_p is the lowest tap with ENG[k] >= floor(E_max / 2^fp_shift), and E_fp = ENG[fp_p]. When E_max is 0, fp_p is 0.
+3. Early threshold: ET = floor(floor(E_fp / 2^early_shift) / N), the early-window energy that one sub-burst may carry.
+4. Early window: the taps k with fp_p - early <= k < fp_p - guard. For every stored sub-burst, the last min(N, 32) of the measurement, and every tap in the window, the check reads the RAW word and forms e = I^2 + Q^2 of its two 16-bit halves. E_early is the largest such e.
+
+The outcome is the first of these that holds:
+
+===== ================= ==============================================================
+Code  Name              Condition
+===== ================= ==============================================================
+0x01  SAMPLE_LOST       a sample group was lost during the sampling phase
+0x02  NO_PATH           no sub-burst had a first path fp_j
+0x03  UNOBSERVABLE      fp_p < early: part of the early window lies before tap 0
+0x04  SPREAD            max(|fp_max - fp_p|, |fp_min - fp_p|) > spread_max
+0x05  EARLY_ENERGY      E_early > ET
+0x00  ACCEPT            none of the above
+===== ================= ==============================================================
+
+Taps below 0 or at LANES and above are never read. An accepted result carries the timestamp::
+
+  TS = (4 x T0 + OFF + fp_p - ant_delay) mod 2^56
+
+in sample periods of 1/548 us. T0 is the value of the core cycle counter in the first enabled cycle of the measurement. The counter is 54 bits wide, reads 0 in the cycle after the core's internal reset is released and advances every cycle. With the two-stage reset synchronizer, T0 is the number of the rising edge of core_clk that captured the measurement's first sample group, minus 2, counting as edge 1 the first edge that samples core_rst_n high.
+
+The result word is {code[7:0], TS[55:0]}. When the code is not ACCEPT the lower 56 bits are zero, so a rejected measurement never releases a timestamp.
+
+The result latency, from the arrival at the pins of the last sample group that reaches any lane to the first cycle of res_valid, must not exceed 400 cycles. The last such group is the one of enabled cycle (N-1)P + WDLY + L - 1. The budget with LANES = 32:
+
+==================================== ==========
+Step                                 Cycles
+==================================== ==========
+Pin register to the lanes            about 6
+Final fold                           at most 80
+Peak and first-path reads            2 x LANES + 8 = 72
+Early-window reads, two words a cycle at most 128
+Decision and result register         about 8
+Total                                about 294
+==================================== ==========
+
+The division for ET runs during the early-window reads.
+
+Read-out
+--------
+
+With readout set, the result word is followed by the profile, two 32-bit words a beat, the first word of each pair in bits 31 to 0: the COH words of segments 0 to nseg-1, taps 0 to LANES-1, then the ENG words of taps 0 to LANES-1. That is (nseg + 1) x LANES / 2 beats. ks_ready stays low until the last beat has been taken, so a new measurement cannot start while the SRAMs are being read.
+
+Configuration
+-------------
+
+The core works from a shadow of the configuration, loaded from the ring's update register by a request and acknowledge handshake (doc/interface.rst). It loads only while no measurement, check or read-out is pending and no keystream word has been accepted. A loaded configuration is valid when:
+
+- sb_words >= 1,
+- sb_period >= 137 and 8 x sb_words + 2 x LANES + 2 <= sb_period,
+- 1 <= early <= 8 and guard < early.
+
+An invalid configuration is kept, flagged in the ring status (cfg_ok low), and holds ks_ready low, so no measurement starts until a valid one is loaded. The first bound leaves the drain 2 x LANES + 2 cycles between the end of one window and the first add of the next.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are asserted asynchronously and released through a two-stage reset synchronizer in their own domain. In test_mode the internal resets follow the pins.
+
+A core reset alone clears the FIFO, the sequencer, the fold, check and result state, the result port (res_valid low) and the shadow's valid flag. ks_ready is low during the reset and stays low until the ring's next update has been loaded, because the keystream engine must be restarted at a measurement boundary before that update. A request that was pending at the ring is served after the reset, and counts as that update. The ring's registers are untouched.
+
+A ring reset alone clears the ring's shift register, its request and its sticky status bit. The update register has no functional reset, so a load that the core is making at that moment reads stable data. The core's shadow and any running measurement are untouched.
+
+Clocks and modes
+----------------
+
+=========== ============ ============ =====================
+Clock       func         shift        Uncertainty setup/hold
+=========== ============ ============ =====================
+core_clk    7.299 ns     50 ns        220 / 50 ps
+ring_clk    50 ns        50 ns        1000 / 50 ps
+=========== ============ ============ =====================
+
+We constrain core_clk at 7.299 ns rather than 7.30 ns, because 548 MS/s at four samples a cycle needs the full 137.0 MHz. Modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_en = 1, both clocks at 20 MHz in phase). Corners are slow_1p08V_125C with maximum RC, typ_1p20V_25C and fast_1p32V_m40C with minimum RC, with the SRAM's fast_1p32V_m55C view at the fast corner, and 5% OCV early and late on cells and nets from synthesis on.
+
+In func the clocks are asynchronous. Every crossing is a two-stage synchronizer or data qualified by one, bounded by set_max_delay -ignore_clock_latency of at most one core_clk period with set_false_path -hold:
+
+- ring request into the core, core acknowledge into the ring;
+- the update register into the shadow, qualified by the synchronized request;
+- cfg_ok and busy into the ring, each through its own synchronizer;
+- last_status and fold_max into the ring's capture, qualified by the synchronized busy flag (the core changes them only while busy).
+
+The handshake's safety assumes core_clk is at least three times faster than ring_clk, which holds in func (137 against 20 MHz).
+
+Every register bank has an enable behind a clock gate, so at least 85% of flops are gated. The enable en reaches every gated flop in one cycle. Its paths and the template broadcast paths are reported in their own path groups, with no multicycle or false path.
+
+Full scan runs in 8 chains over every flop of both domains, stitched by location. A chain that changes clock gets a lockup latch. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization of cells and SRAMs. Before RTL freeze it is sized from the estimate: standard cells 0.50 mm2 and six SRAMs of 416.64 x 118.78 um (0.297 mm2), so the core is 0.797 / 0.52 = 1.533 mm2, about 1,566 x 979 um. At RTL freeze the outline is derived again from the frozen netlist's placed cell area.
+
+- The SRAMs sit in two rows of three, flush with the core's north and east edges, unrotated, with their pins (bottom edge, Metal2) facing south. The north row holds RAW0, RAW1 and RAW2 from west to east, the south row RAW3, COH and ENG, so COH and ENG lie above the fold and check. A 50 um row of standard cells between the rows holds the north row's pin registers. Channels between macros are at least 40 um and carry soft placement blockages.
+- The lanes form one strip below the SRAMs, lane LANES-1 at the west end and lane 0 at the east end, with the delay line along the strip. Input conditioning sits at the south-west next to the sample pins.
+- The template expander and sequencer sit at the middle of the strip above the keystream pins. The template and its controls reach each group of four lanes through one register stage per group.
+- Drain, fold and check lie east of centre between the strip and COH/ENG, and the result register near res_data.
+- The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
+- Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps and TopMetal1 straps, which are the block's VDD and VSS pins. TopMetal2 is left to the SoC. Metal5 straps cross the SRAMs' Metal4 supply pins. Static IR drop must stay within 3% on each rail.
+
+Timing plan
+-----------
+
+Placed slack is timed with ideal clocks, so it is not the sign-off figure. The propagated tree adds skew, and 5% OCV on the unshared part of the clock paths costs about 0.14 ns at an insertion delay of 1.8 ns, on top of the 220 ps. Following the reference paper on design uncertainty and the frequency gap (sections 8 and 9), the sign-off uncertainty stays in every stage, and the flow carries an internal setup margin from placement through global route. It is sized at the first clock-tree run and removed only for sign-off.
+
+The binding paths are expected to be, in order: the lane's accumulate with clear, the SRAM read into its pin register, en to the clock gates across the block, the template broadcast into the group registers, the drain mux, and the squarers. The lane's four-term sum is registered ahead of the accumulate, so the accumulate with clear is one 14-bit saturating add.
+
+Implementation
+--------------
+
+========================= ===================================================================
+Module                    Job
+========================= ===================================================================
+srr_rx                    top: reset synchronizers, the four units
+srr_front                 input conditioning, keystream, sequencer, template, delay line, lane groups
+srr_input                 sample pin registers, NCO, sine table, derotator
+srr_keystream             keystream pin registers, 4-word FIFO, ks_ready
+srr_sequencer             measurement state, sub-burst counters, en, window flags, cycle counter
+srr_template              nibble expansion and the template register
+srr_delay_line            LANES+3 derotated samples
+srr_lane_group            broadcast register stage, four lanes, first drain mux stage
+srr_lane                  four-term sum and saturating accumulator
+srr_back                  drain, fold, check, result and the six SRAMs
+srr_drain                 second drain mux stage
+srr_fold                  COH, ENG and RAW updates, sub-burst first path
+srr_check                 peak, first path, early window, decision
+srr_divider               ET division
+srr_result                result word, read-out, result port
+srr_ring                  ring shift and update registers, handshake, status capture (ring_clk)
+srr_shadow                core side of the handshake, shadow registers, validity
+srr_sram                  SRAM wrapper with its read data register
+srr_clock_gate            clock gate wrapper (sg13g2_slgcp_1)
+srr_sync                  two-stage synchronizer
+srr_reset_sync            reset synchronizer with the test-mode bypass
+========================= ===================================================================
+
+The drain reads tap k by presenting k on drain_sel. Each lane group registers its own lane's accumulators, and srr_drain registers the group's word, so the tap's {Q, I} arrives two cycles after drain_sel.
