@@ -85,7 +85,7 @@ The ring is a RING_BITS = 138-bit shift register on ring_clk. Its pins are regis
 - otherwise shift set: the shift register moves one place towards bit 0 and ring_si enters bit 137;
 - update set: when no handshake is pending, the update register loads bits 118 to 0 of the shift register and the request rises; when one is pending, the update is refused and the sticky bit refused is set.
 
-Capture and update in the same cycle both act, capture reading the old update register. ring_so is bit 0 of the shift register, so a host writes bit 0 first and reads bit 0 first. The sticky bit refused is cleared by the capture that reads it.
+Capture and update in the same cycle both act, capture reading the old update register. A refusal in the same cycle as a capture stays set for the next capture. ring_so is bit 0 of the shift register, so a host writes bit 0 first and reads bit 0 first. The sticky bit refused is cleared by the capture that reads it.
 
 Configuration fields
 ~~~~~~~~~~~~~~~~~~~~
@@ -130,7 +130,7 @@ cfg_ok and busy each pass a two-stage synchronizer. last_status and fold_max are
 Update handshake
 ~~~~~~~~~~~~~~~~
 
-The request and acknowledge are four-phase. The ring raises req with the update. The core synchronizes it and, in the first cycle in which no measurement is pending, loads its shadow from the update register and raises ack. The ring synchronizes ack and drops req, and the core then drops ack. The handshake is pending from the rise of req until the ring sees ack fall, and an update in that time is refused. The ring holds the update register unchanged while pending, so the core's load reads settled data.
+The request and acknowledge are four-phase. The ring raises req with the update. The core synchronizes it and, once no measurement has been pending for one full cycle, loads its shadow from the update register and raises ack. The extra cycle keeps a keystream word from being taken at the edge of the load. cfg_ok is low in the cycle after a load while the new fields are checked. The ring synchronizes ack and drops req, and the core then drops ack. The handshake is pending from the rise of req until the ring sees ack fall, and an update in that time is refused. The ring holds the update register unchanged while pending, so the core's load reads settled data.
 
 A pending load holds ks_ready low. A measurement is pending from the first keystream word taken until its result and read-out have been taken, so a configuration never changes under a measurement.
 
@@ -148,8 +148,8 @@ res_ready held low                           The beat stays on res_data; the blo
 FIFO full                                    ks_ready is low; no word is lost.
 FIFO empty during sampling                   en is low, the sampling stalls, and each group that arrives is lost: the result is SAMPLE_LOST.
 FIFO empty while idle                        Sample groups are ignored.
-Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched, and a pending request is served after the reset.
+Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again.
 Core reset, first cycle after                 ks_ready is low (cfg_ok is low); a keystream word offered then is not taken. Sample groups are ignored. The ring's next update is loaded and then ks_ready rises.
-Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register.
-Ring reset, first cycle after                 The ring acts on pins sampled from the first edge after the release, so a ring_update sampled there is served.
+Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register. Until the ring has seen the core idle again, a capture reads busy high and last_status and fold_max as 0.
+Ring reset, first cycle after                 The ring acts on pins sampled from the first edge after the release, so a ring_update sampled there is served. It copies the cleared shift register, an invalid all-zero configuration, unless the host shifted a configuration in first.
 ============================================ ===================================================================

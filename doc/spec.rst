@@ -169,7 +169,7 @@ The core works from a shadow of the configuration, loaded from the ring's update
 - sb_period >= 137 and 8 x sb_words + 2 x LANES + 2 <= sb_period,
 - 1 <= early <= 8 and guard < early.
 
-An invalid configuration is kept, flagged in the ring status (cfg_ok low), and holds ks_ready low, so no measurement starts until a valid one is loaded. The first bound leaves the drain 2 x LANES + 2 cycles between the end of one window and the first add of the next.
+An invalid configuration is kept, flagged in the ring status (cfg_ok low), and holds ks_ready low, so no measurement starts until a valid one is loaded. The second rule leaves the drain 2 x LANES + 2 cycles between the end of one window and the first add of the next. With readout set, the profile follows every result word, rejects included.
 
 Resets
 ------

@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second round of cases came in later against the same plan. Each finding below was fixed in the specification before the RTL was written, or is listed with the reason why not. The last column names the testbench run or flow run that shows the case. Runs are those of tb/srr_rx_tb.sv, named by their plusargs.
+
+First round
+-----------
+
+===== ======== ============================================================== ================================================================ ====================================
+Id    Severity Failing case                                                   Fix                                                              Covered by
+===== ======== ============================================================== ================================================================ ====================================
+DR1   high     Pin registers on en: valid 1,1,0,1,1 captures the idle word    Pin registers load every cycle; en governs from the stage after  run gaps
+               and drops a valid group, and the NCO advances for the idle     them.
+               word.
+DR2   high     The last keystream word empties the FIFO, en stays low with    fifo_ne_q counts the expander's word and is forced high once     runs gaps, workload (every run ends
+               the final window in the pipeline, and no result ever leaves.   the measurement owes no words.                                   in a result)
+DR3   high     ENG is read-modify-written with no first write, so one         The measurement's first fold writes ENG without reading; the     runs random, stale
+               measurement adds to the last; a short measurement reads old    check reads only the min(N, 32) stored sub-bursts.
+               RAW slots.
+DR4   medium   fp_p = 3 with early = 8 wraps the early window to taps 27..31. Reads stay in [0, LANES); fp_p < early gives UNOBSERVABLE.        run rejects (case edges)
+DR5   high     One squarer pair over 256 RAW words gives 416 cycles, over     Two RAW words a cycle with two squarer pairs, about 294 cycles.  run workload, FIGURE
+               the 400-cycle limit.                                                                                                            result_latency_cycles
+DR6   medium   A deferred shadow load samples the update register while the   Four-phase handshake; the ring holds the update register while   run ring
+               ring changes it.                                               pending and refuses updates, with a sticky bit.
+DR7   high     Placed slack at -0.365 ns meets the tree's skew and clock OCV  Placed slack is an ideal-clock figure; the flow carries an       runs/ record of the first clock-tree
+               on top of the 220 ps.                                          internal setup margin sized at the first clock-tree run.         run
+DR8   medium   A 1.6 x 1.0 mm core is 49.8% utilized; COH and ENG do not fit  Core sized from the estimate (about 1,566 x 979 um); SRAM block   scripts/check_floorplan in CI
+               east of centre with the SRAM block centred.                    flush north and east.
+===== ======== ============================================================== ================================================================ ====================================
+
+Second round
+------------
+
+===== ======== ============================================================== ================================================================ ====================================
+Id    Severity Failing case                                                   Fix                                                              Covered by
+===== ======== ============================================================== ================================================================ ====================================
+DR9   high     Samples walk east and lane k sat k places along, so a later    Lane k reads delay-line position LANES-1-k: a higher tap is a    run rejects (case order), model
+               path peaked at a lower tap; the check timed an echo and        later arrival, lane 0 at the east end.                           unit test
+               never examined the real early window.
+DR10  high     The delay line keeps the previous measurement's samples, so    The window opens WDLY = 8 enabled cycles into each sub-burst,    run stale
+               the first window of a measurement correlates stale data.       when lane 0's oldest sample belongs to the measurement.
+DR11  high     A ring reset clears the update register while the core loads   The update register has no functional reset; ring_rst_n clears  run ring_reset
+               it, giving a mixed configuration.                              only the request.
+DR12  high     After a core reset the block takes the engine's next word as   A core reset clears the shadow's valid flag; ks_ready stays low  run core_reset
+               the first of a new measurement, misaligning every later one.   until the ring's next update is loaded, and the engine restarts
+                                                                              at a measurement boundary before that update.
+DR13  high     A rejected result word still carried the attacked              The lower 56 bits are zero whenever the code is not ACCEPT.      runs rejects, lost
+               measurement's timestamp.
+===== ======== ============================================================== ================================================================ ====================================
+
+Found while writing the specification
+-------------------------------------
+
+===== ======== ============================================================== ================================================================ ====================================
+Id    Severity Failing case                                                   Fix                                                              Covered by
+===== ======== ============================================================== ================================================================ ====================================
+DR14  medium   A load pending at the end of a measurement races the next      A pending load holds ks_ready low, and ks_ready rises no         run ring
+               measurement's first keystream word, so the configuration       earlier than one cycle after busy falls.
+               could change after that word was taken.
+DR15  low      The fold time is internal, so no port shows the 80-cycle       The block measures its longest fold and the ring's status        run workload, FIGURE fold_cycles
+               requirement being met.                                         capture reads it (fold_max).
+DR16  low      A ring reset followed at once by a new update could change     The core's synchronizer settles within two core cycles, and the  not tested: rests on the clock ratio
+               the update register while the core still loads it.             ring's reset synchronizer alone takes two ring cycles (100 ns),  stated in the specification
+                                                                              so this needs core_clk at least three times faster than
+                                                                              ring_clk, which func gives.
+===== ======== ============================================================== ================================================================ ====================================

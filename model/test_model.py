@@ -1,0 +1,260 @@
+import math
+import unittest
+
+import srr_model as model
+
+
+def tiny_config(**fields):
+    config = model.Config(nsb_m1=1, sb_period=137, sb_words=1, fp_shift=2,
+                          spread_max=2, early=4, guard=1, early_shift=1)
+    for name, value in fields.items():
+        setattr(config, name, value)
+    return config
+
+
+def profile_memories(eng, raw_words):
+    memories = model.Memories()
+    for k in range(model.LANES):
+        memories.eng[k] = eng.get(k, 0)
+    for j, taps in enumerate(raw_words):
+        for k in range(model.LANES):
+            raw, address = memories.raw_location(j, k)
+            c_i, c_q = taps.get(k, (0, 0))
+            raw[address] = model.pack_pair(c_q, c_i)
+    return memories
+
+
+class SineTable(unittest.TestCase):
+
+    def test_table_matches_definition(self):
+        for a, entry in enumerate(model.SINE_TABLE):
+            self.assertEqual(entry, math.floor(63 * math.sin(2 * math.pi * a / 256) + 0.5))
+
+    def test_quadrants(self):
+        self.assertEqual([model.sine(b) for b in (0, 16, 64, 80, 128, 192, 240)],
+                         [0, 24, 63, 58, 0, -63, -24])
+        self.assertEqual([model.cosine(b) for b in (0, 32, 64, 128, 224)],
+                         [63, 45, 0, -63, 45])
+
+
+class Derotation(unittest.TestCase):
+
+    def test_zero_phase(self):
+        # yI = 630 -> 646 >> 5 = 20, yQ = -315 -> -299 >> 5 = -10
+        self.assertEqual(model.derotate((10, -5), 0x0000), (20, -10))
+
+    def test_quarter_turns(self):
+        # 90 degrees: cos 0, sin 63, so yI = 63 Q and yQ = -63 I
+        self.assertEqual(model.derotate((10, -5), 0x4000), (-10, -20))
+        # 270 degrees: cos 0, sin -63
+        self.assertEqual(model.derotate((10, -5), 0xC000), (10, 20))
+
+    def test_half_rounds_up(self):
+        # 16 x 63 = 1008 is 31.5 x 32
+        self.assertEqual(model.derotate((16, -16), 0x0000), (32, -31))
+
+    def test_only_phase_top_byte_counts(self):
+        self.assertEqual(model.derotate((10, -5), 0x00FF), model.derotate((10, -5), 0x0000))
+
+    def test_saturation(self):
+        # 45 degrees: sin = cos = 45, yI = 31 x 90 = 2790 -> 87
+        self.assertEqual(model.derotate((31, 31), 0x2000), (63, 0))
+        self.assertEqual(model.derotate((-32, -32), 0x2000), (-64, 0))
+
+    def test_nco_wraps(self):
+        config = model.Config(nco_phase=0xFFF0, nco_freq=0x8008)
+        self.assertEqual([model.nco_phase(config, m) for m in range(3)], [0xFFF0, 0x7FF8, 0x0000])
+
+    def test_group_layout(self):
+        samples = [(1, -1), (-32, 31), (5, 0), (0, -6)]
+        word = model.pack_group(samples)
+        self.assertEqual(word & 0xFFF, 0xFC1)
+        self.assertEqual(model.unpack_group(word), samples)
+
+
+class Template(unittest.TestCase):
+
+    def test_nibbles(self):
+        self.assertEqual(model.expand_nibble(0x0), [1, 0, 0, 0])
+        self.assertEqual(model.expand_nibble(0x5), [0, -1, 0, 0])
+        self.assertEqual(model.expand_nibble(0xB), [0, -1, 0, 1])
+        self.assertEqual(model.expand_nibble(0xE), [1, 0, -1, 0])
+
+    def test_word_order(self):
+        chips = model.expand_template([0x000000B5])
+        self.assertEqual(len(chips), 32)
+        self.assertEqual(chips[:8], [0, -1, 0, 0, 0, -1, 0, 1])
+        self.assertEqual(chips[8:12], [1, 0, 0, 0])
+
+
+class Lanes(unittest.TestCase):
+
+    def test_two_taps(self):
+        # chips +1 at 0, -1 at 5, +1 at 7 and d[m] = (m, -m), starting at d[1 + k]:
+        # C[k] = (1 + k) - (6 + k) + (8 + k) = 3 + k
+        chips = model.expand_template([0x000000B0])[:8]
+        samples = [(m, -m) for m in range(64)]
+        lanes = model.correlate(chips, samples, model.OFF)
+        self.assertEqual(lanes[0], (3, -3))
+        self.assertEqual(lanes[1], (4, -4))
+
+    def test_clamp_after_every_add(self):
+        # 33 cycles of +252 reach 8191, then one cycle of -252 leaves 7939.
+        # A clamp only at the end would give 8064.
+        chips = [1] * (4 * 33) + [-1] * 4
+        samples = [(63, -64)] * 200
+        lanes = model.correlate(chips, samples, model.OFF)
+        self.assertEqual(lanes[0], (7939, -7936))
+
+
+class Fold(unittest.TestCase):
+
+    def test_coherent_sum_saturates_per_half(self):
+        config = model.Config(nsb_m1=4, fp_thresh=1)
+        memories = model.Memories()
+        for j in range(5):
+            model.fold(config, memories, j, [(8000, -8000)] * model.LANES)
+        self.assertEqual(model.unpack_pair(memories.coh[0]), (32767, -32768))
+        self.assertEqual(memories.eng[0], 5 * 128000000)
+
+    def test_energy_saturates_at_word_limit(self):
+        config = model.Config(nsb_m1=31)
+        memories = model.Memories()
+        for j in range(31):
+            model.fold(config, memories, j, [(-8192, -8192)] * model.LANES)
+        self.assertEqual(memories.eng[0], (1 << 32) - (1 << 27))
+        model.fold(config, memories, 31, [(-8192, -8192)] * model.LANES)
+        self.assertEqual(memories.eng[0], 0xFFFFFFFF)
+
+    def test_new_segment_overwrites(self):
+        config = model.Config(nseg_m1=1, fp_thresh=100)
+        memories = model.Memories()
+        model.fold(config, memories, 0, [(3, 4)] * model.LANES)
+        first_path = model.fold(config, memories, 1, [(0, 0)] * 5 + [(-6, 8)] * 27)
+        self.assertEqual(first_path, 5)
+        self.assertEqual(memories.coh[32 + 5], 0x0008FFFA)
+        self.assertEqual(memories.eng[5], 25 + 100)
+        raw, address = memories.raw_location(1, 5)
+        self.assertEqual(raw[address], 0x0008FFFA)
+
+    def test_first_measurement_fold_writes_without_reading(self):
+        memories = model.Memories()
+        with self.assertRaises(model.ModelError):
+            model.fold(model.Config(nsb_m1=1), memories, 1, [(0, 0)] * model.LANES)
+
+
+class Check(unittest.TestCase):
+    # ENG peak 4000 at tap 12, first path 1000 at tap 10 (level 4000 >> 2),
+    # ET = (1000 >> 1) // 2 = 250, early window taps 6 to 8
+
+    eng = {10: 1000, 12: 4000}
+
+    def decide(self, raw_tap7=(0, 0), first_paths=(10, 12), lost=False, **fields):
+        memories = profile_memories(self.eng, [{7: raw_tap7}, {}])
+        return model.check(tiny_config(**fields), memories, list(first_paths), lost)
+
+    def test_accept(self):
+        decision = self.decide(raw_tap7=(10, 12))
+        self.assertEqual((decision.fp_p, decision.e_fp, decision.et, decision.e_early),
+                         (10, 1000, 250, 244))
+        self.assertEqual(decision.code, model.ACCEPT)
+
+    def test_early_energy(self):
+        decision = self.decide(raw_tap7=(11, 12))
+        self.assertEqual(decision.e_early, 265)
+        self.assertEqual(decision.code, model.EARLY_ENERGY)
+
+    def test_guard_taps_are_not_read(self):
+        memories = profile_memories(self.eng, [{9: (100, 100)}, {}])
+        decision = model.check(tiny_config(), memories, [10, 12])
+        self.assertEqual(decision.code, model.ACCEPT)
+
+    def test_spread_before_early_energy(self):
+        self.assertEqual(self.decide(raw_tap7=(11, 12), spread_max=1).code, model.SPREAD)
+
+    def test_unobservable_before_spread(self):
+        decision = self.decide(raw_tap7=(11, 12), spread_max=1, early=11, guard=0)
+        self.assertEqual(decision.code, model.UNOBSERVABLE)
+        self.assertIsNone(decision.e_early)
+
+    def test_no_path_before_unobservable(self):
+        decision = self.decide(first_paths=(None, None), early=11, guard=0)
+        self.assertEqual(decision.code, model.NO_PATH)
+
+    def test_sample_lost_first(self):
+        decision = self.decide(raw_tap7=(11, 12), first_paths=(None, None), lost=True)
+        self.assertEqual(decision.code, model.SAMPLE_LOST)
+
+    def test_empty_profile(self):
+        memories = profile_memories({}, [{}, {}])
+        decision = model.check(tiny_config(), memories, [None, None])
+        self.assertEqual((decision.code, decision.fp_p), (model.NO_PATH, 0))
+
+    def test_reads_only_stored_subbursts(self):
+        config = tiny_config(nsb_m1=2)
+        memories = profile_memories(self.eng, [{}, {}])
+        with self.assertRaises(model.ModelError):
+            model.check(config, memories, [10, 12, 10])
+
+
+class Result(unittest.TestCase):
+
+    def test_timestamp_wraps_below_zero(self):
+        decision = model.Decision(model.ACCEPT, 3, 0, 0, 0, 0, 3, 3)
+        config = model.Config(ant_delay=10)
+        self.assertEqual(model.result_word(config, decision), 0x00FFFFFFFFFFFFFA)
+
+    def test_timestamp_wraps_at_counter_end(self):
+        decision = model.Decision(model.ACCEPT, 3, 0, 0, 0, 0, 3, 3)
+        config = model.Config(ant_delay=0)
+        self.assertEqual(model.result_word(config, decision, t0=(1 << 54) - 1), 0)
+
+    def test_reject_hides_timestamp(self):
+        decision = model.Decision(model.SPREAD, 3, 0, 0, 0, 0, 3, 9)
+        self.assertEqual(model.result_word(model.Config(), decision, t0=12345), 0x0400000000000000)
+
+
+class Measurement(unittest.TestCase):
+
+    def test_single_path(self):
+        config = model.Config(sb_period=137, sb_words=1, nco_phase=0x4000, nco_freq=0x0100,
+                              fp_thresh=20000, fp_shift=1, spread_max=0, early=2, guard=0,
+                              early_shift=0, ant_delay=9, readout=1)
+        words = [0x9A3C51E7]
+        chips = model.expand_template(words)
+        tap = 6
+        received = [0j] * (4 * config.groups)
+        for n, chip in enumerate(chips):
+            phase = 2 * math.pi * model.nco_phase(config, model.OFF + tap + n) / 65536
+            received[model.OFF + tap + n] = 12 * chip * complex(math.cos(phase), math.sin(phase))
+        groups = []
+        for g in range(config.groups):
+            samples = [(round(x.real), round(x.imag)) for x in received[4 * g:4 * g + 4]]
+            groups.append(model.pack_group(samples))
+
+        result = model.measure(config, words, groups)
+        self.assertEqual(result.decision.code, model.ACCEPT)
+        self.assertEqual(result.decision.fp_p, tap)
+        self.assertEqual(result.beats[0], (1 << 56) - 2)
+        self.assertEqual(len(result.beats), 1 + 2 * model.LANES // 2)
+        self.assertEqual(result.beats[-1] & 0xFFFFFFFF, result.memories.eng[model.LANES - 2])
+
+    def test_configuration_word(self):
+        config = model.Config(nseg_m1=7, nsb_m1=31, sb_period=1023, sb_words=15,
+                              fp_thresh=(1 << 28) - 1, ant_delay=0xABCD, readout=1)
+        word = config.word()
+        self.assertLess(word, 1 << model.CFG_BITS)
+        self.assertEqual((word >> 102) & 0xFFFF, 0xABCD)
+        self.assertEqual(model.Config.from_word(word), config)
+
+    def test_validity_bounds(self):
+        self.assertTrue(model.Config(sb_period=137, sb_words=8, early=8, guard=7).valid())
+        self.assertFalse(model.Config(sb_period=137, sb_words=9).valid())
+        self.assertFalse(model.Config(sb_period=136, sb_words=1).valid())
+        self.assertFalse(model.Config(sb_words=0).valid())
+        self.assertFalse(model.Config(early=9).valid())
+        self.assertFalse(model.Config(early=3, guard=3).valid())
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import random
+import sys
+import zlib
+from dataclasses import dataclass, field
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "model"))
+
+import srr_model as model  # noqa: E402
+
+CASES = HERE / "cases"
+
+
+# STIMULUS
+@dataclass
+class Ray:
+    tap: int                       # peaks at this tap, so the delay is OFF + tap samples
+    gain: complex
+    subbursts: object = None       # sub-bursts that carry the ray, None for all
+
+
+@dataclass
+class Channel:
+    rays: list
+    noise: float = 0.4             # standard deviation per component, LSB
+    tail_groups: int = 0           # full-scale samples at the end of the last sub-burst
+
+
+@dataclass
+class Case:
+    name: str
+    config: model.Config
+    channels: list
+    expect: list = field(default_factory=list)     # (code, fp_p or None) per measurement
+    check: object = None                           # extra test of the measurements
+
+
+def polar(amplitude, degrees):
+    return cmath.rect(amplitude, math.radians(degrees))
+
+
+def peak_energy(amplitude, sb_words):
+    # A ray's expected correlation peak: 63/32 derotation gain and 1.5 pulses a window cycle
+    return round((amplitude * 63 / 32 * 1.5 * 8 * sb_words) ** 2)
+
+
+def quantize(value):
+    return max(-32, min(31, math.floor(value + 0.5)))
+
+
+def synthesize(config, words, channel, rng):
+    count = 4 * config.groups
+    signal = [0j] * count
+    period = 4 * config.sb_period
+
+    for j in range(config.subbursts):
+        chips = model.expand_template(words[j * config.sb_words:(j + 1) * config.sb_words])
+        for ray in channel.rays:
+            if ray.subbursts is not None and j not in ray.subbursts:
+                continue
+            start = j * period + model.OFF + ray.tap
+            for n, chip in enumerate(chips):
+                if chip:
+                    signal[start + n] += chip * ray.gain
+
+    tail_start = count - 4 * channel.tail_groups
+    groups = []
+    samples = []
+    for m in range(count):
+        angle = 2 * math.pi * model.nco_phase(config, m) / 65536
+        value = signal[m] * complex(math.cos(angle), math.sin(angle))
+        if m >= tail_start:
+            value = complex(rng.choice((-40, 40)), rng.choice((-40, 40)))
+        sample_i = quantize(value.real + rng.gauss(0, channel.noise))
+        sample_q = quantize(value.imag + rng.gauss(0, channel.noise))
+        samples.append((sample_i, sample_q))
+        if len(samples) == 4:
+            groups.append(model.pack_group(samples))
+            samples = []
+    return groups
+
+
+# CASES
+def smoke():
+    config = model.Config(nseg_m1=0, nsb_m1=1, sb_period=137, sb_words=4,
+                          nco_freq=0x0123, nco_phase=0x4000,
+                          fp_thresh=peak_energy(14, 4) // 6, fp_shift=2, spread_max=2,
+                          early=6, guard=3, early_shift=2, ant_delay=5)
+    channel = Channel([Ray(10, polar(14, 30))])
+    return Case("smoke", config, [channel], [(model.ACCEPT, 10)])
+
+
+def workload():
+    config = model.Config(nseg_m1=1, nsb_m1=19, sb_period=137, sb_words=8,
+                          nco_freq=0xFF9C, nco_phase=0x1234,
+                          fp_thresh=peak_energy(12, 8) // 4, fp_shift=2, spread_max=3,
+                          early=8, guard=0, early_shift=1, ant_delay=0x0100)
+    first = Channel([Ray(12, polar(12, -40)), Ray(17, polar(5, 100))])
+    second = Channel([Ray(20, polar(13, 75)), Ray(26, polar(7, 10))])
+    return Case("workload", config, [first, second], [(model.ACCEPT, 12), (model.ACCEPT, 20)])
+
+
+def rejects():
+    # The injected early ray carries a quarter of the true path's energy in two of
+    # eight sub-bursts: above ET (an eighth) yet below fp_thresh and the profile level.
+    config = model.Config(nseg_m1=0, nsb_m1=7, sb_period=137, sb_words=4,
+                          nco_freq=0x0040, nco_phase=0x9000,
+                          fp_thresh=peak_energy(14, 4) * 45 // 100, fp_shift=1, spread_max=2,
+                          early=8, guard=3, early_shift=3, ant_delay=3)
+    channels = [
+        Channel([Ray(14, polar(14, 20))]),
+        Channel([Ray(14, polar(2, 20))]),
+        Channel([Ray(5, polar(14, 200))]),
+        Channel([Ray(12, polar(14, 90), range(0, 4)), Ray(18, polar(14, 90), range(4, 8))]),
+        Channel([Ray(20, polar(14, -60)), Ray(14, polar(7, 45), (2, 5))]),
+    ]
+    expect = [
+        (model.ACCEPT, 14),
+        (model.NO_PATH, None),
+        (model.UNOBSERVABLE, 5),
+        (model.SPREAD, 12),
+        (model.EARLY_ENERGY, 20),
+    ]
+    return Case("rejects", config, channels, expect)
+
+
+def edges():
+    config = model.Config(nseg_m1=1, nsb_m1=2, sb_period=140, sb_words=5,
+                          nco_freq=0x0311, nco_phase=0x0000,
+                          fp_thresh=peak_energy(13, 5) // 4, fp_shift=2, spread_max=2,
+                          early=6, guard=2, early_shift=2, ant_delay=0x0800)
+    channels = [
+        Channel([Ray(0, polar(13, 0))]),
+        Channel([Ray(5, polar(13, 120))]),
+        Channel([Ray(6, polar(13, 240))]),
+    ]
+    expect = [(model.UNOBSERVABLE, 0), (model.UNOBSERVABLE, 5), (model.ACCEPT, 6)]
+    return Case("edges", config, channels, expect)
+
+
+def order():
+    config = model.Config(nseg_m1=0, nsb_m1=5, sb_period=150, sb_words=6,
+                          nco_freq=0x7F01, nco_phase=0x3333,
+                          fp_thresh=peak_energy(10, 6) // 4, fp_shift=2, spread_max=2,
+                          early=6, guard=3, early_shift=2, ant_delay=0x0010)
+    first = Channel([Ray(10, polar(10, 0)), Ray(13, polar(16, 150))])
+    second = Channel([Ray(21, polar(10, 300)), Ray(24, polar(16, 30))])
+    return Case("order", config, [first, second], [(model.ACCEPT, 10), (model.ACCEPT, 21)])
+
+
+def stale():
+    config = model.Config(nseg_m1=0, nsb_m1=3, sb_period=137, sb_words=4,
+                          nco_freq=0x0200, nco_phase=0xE000,
+                          fp_thresh=peak_energy(5, 4) // 3, fp_shift=2, spread_max=31,
+                          early=6, guard=3, early_shift=2, ant_delay=0, readout=1)
+    strong = Channel([Ray(27, polar(16, 45))], tail_groups=16)
+    weak = Channel([Ray(9, polar(5, -100))])
+    return Case("stale", config, [strong, weak], [(model.ACCEPT, 27), (model.ACCEPT, 9)])
+
+
+def saturation():
+    # nco_phase 0x0200 and zero frequency put every pulse at (-32, -32) or (31, 31)
+    # after the pins, so the derotator clips I. Every accumulator at tap 16 then ends
+    # at (-8192, -8192), and 32 sub-bursts of 2^27 bring ENG to exactly 2^32.
+    config = model.Config(nseg_m1=1, nsb_m1=16, sb_period=186, sb_words=15,
+                          nco_freq=0x0000, nco_phase=0x0200,
+                          fp_thresh=1 << 26, fp_shift=1, spread_max=1,
+                          early=8, guard=3, early_shift=1, ant_delay=0x0040, readout=1)
+    rotation = cmath.exp(-2j * math.pi * config.nco_phase / 65536)
+    channel = Channel([Ray(16, -40 * (1 + 1j) * rotation)])
+    return Case("saturation", config, [channel], [(model.ACCEPT, 16)], check_saturation)
+
+
+def check_saturation(results):
+    result = results[0]
+    eng = result.memories.eng
+    coh_i, coh_q = model.unpack_pair(result.memories.coh[16])
+    partial = sum(i * i + q * q for i, q in (lanes[16] for lanes in result.lanes[:32]))
+    assert all(lanes[16] == (-8192, -8192) for lanes in result.lanes), "lane not saturated"
+    assert partial == 1 << 32, "ENG does not reach 2^32 exactly"
+    assert eng[16] == model.WORD_MAX
+    assert (coh_i, coh_q) == (-32768, -32768)
+    assert any(-64 in sample for sample in result.samples), "derotator never clips"
+
+
+def readout():
+    config = model.Config(nseg_m1=2, nsb_m1=1, sb_period=150, sb_words=6,
+                          nco_freq=0x0A0A, nco_phase=0x5555,
+                          fp_thresh=peak_energy(12, 6) // 4, fp_shift=2, spread_max=2,
+                          early=5, guard=2, early_shift=2, ant_delay=0x0020, readout=1)
+    channel = Channel([Ray(15, polar(12, 200)), Ray(19, polar(6, 20))])
+    return Case("readout", config, [channel], [(model.ACCEPT, 15)])
+
+
+RANDOM_SHAPES = {                  # seed, nseg, nsb, longest period, measurements, read-out
+    "random0": (1100, (1, 2), (1, 6), 300, 2, 0),
+    "random1": (1207, (2, 2), (17, 20), 170, 2, 0),
+    "random2": (1303, (6, 8), (2, 3), 300, 3, 1),
+    "random3": (1401, (1, 3), (2, 9), 300, 3, 0),
+}
+
+
+def random_case(name):
+    seed, nseg_range, nsb_range, longest, measurements, readout_flag = RANDOM_SHAPES[name]
+    rng = random.Random(seed)
+
+    sb_words = rng.randint(1, min(15, (longest - 2 * model.LANES - 2) // 8))
+    period = rng.randint(max(137, 8 * sb_words + 2 * model.LANES + 2), longest)
+    early = rng.randint(1, 8)
+    config = model.Config(nseg_m1=rng.randint(*nseg_range) - 1,
+                          nsb_m1=rng.randint(*nsb_range) - 1,
+                          sb_period=period, sb_words=sb_words,
+                          nco_freq=rng.getrandbits(16), nco_phase=rng.getrandbits(16),
+                          fp_shift=rng.randint(1, 3), spread_max=rng.randint(1, 6),
+                          early=early, guard=rng.randint(0, early - 1),
+                          early_shift=rng.randint(1, 4), ant_delay=rng.getrandbits(16),
+                          readout=readout_flag)
+    amplitude = rng.uniform(9, 15)
+    config.fp_thresh = int(peak_energy(amplitude, sb_words) * rng.uniform(0.15, 0.35))
+
+    channels = []
+    taps = rng.sample(range(config.early, model.LANES - 3), measurements)
+    for tap in taps:
+        rays = [Ray(tap, polar(amplitude, rng.uniform(0, 360)))]
+        for _ in range(rng.randint(0, 2)):
+            later = min(model.LANES - 1, tap + rng.randint(1, 8))
+            rays.append(Ray(later, polar(amplitude * rng.uniform(0.3, 0.9), rng.uniform(0, 360))))
+        channels.append(Channel(rays))
+    return Case(name, config, channels)
+
+
+BUILDERS = {builder.__name__: builder
+            for builder in (smoke, workload, rejects, edges, order, stale, saturation, readout)}
+for random_name in RANDOM_SHAPES:
+    BUILDERS[random_name] = (lambda name=random_name: random_case(name))
+
+
+# FILES
+def build(case):
+    rng = random.Random(zlib.crc32(case.name.encode()))
+    config = case.config
+    if not config.valid():
+        raise SystemExit(f"{case.name}: invalid configuration {config}")
+
+    measurements = []
+    for channel in case.channels:
+        words = [rng.getrandbits(32) for _ in range(config.words)]
+        groups = synthesize(config, words, channel, rng)
+        result = model.measure(config, words, groups)
+        measurements.append((words, groups, result))
+    return measurements
+
+
+def describe(result):
+    decision = result.decision
+    text = f"{model.CODE_NAMES[decision.code]:<13} fp_p {decision.fp_p:2}"
+    if decision.e_early is not None:
+        text += f"  E_early/ET {decision.e_early}/{decision.et}"
+    if decision.fp_min is not None:
+        text += f"  fp_j {decision.fp_min}..{decision.fp_max}"
+    return text
+
+
+def verify(case, measurements):
+    results = [result for _, _, result in measurements]
+    for index, (code, tap) in enumerate(case.expect):
+        decision = results[index].decision
+        if decision.code != code or (tap is not None and decision.fp_p != tap):
+            raise SystemExit(f"{case.name} measurement {index}: expected {model.CODE_NAMES[code]} "
+                             f"at tap {tap}, model gives {describe(results[index])}")
+    if case.check:
+        case.check(results)
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write(case, measurements):
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in folder.iterdir():
+        old.unlink()
+
+    config = case.config
+    meta = [f"{len(measurements):016x}"]
+    keystream = []
+    samples = []
+    expected = []
+    for words, groups, result in measurements:
+        for value in (config.words, config.groups, len(result.beats), config.last_group):
+            if value >= 1 << 16:
+                raise SystemExit(f"{case.name}: {value} does not fit a meta field")
+        meta.append(f"{config.words:04x}{config.groups:04x}{len(result.beats):04x}{config.last_group:04x}")
+        keystream += [f"{word:08x}" for word in words]
+        samples += [f"{group:012x}" for group in groups]
+        expected += [f"{beat:016x}" for beat in result.beats]
+
+    write_lines(folder / "cfg.hex", [f"{config.word():030x}"])
+    write_lines(folder / "meta.hex", meta)
+    write_lines(folder / "ks.hex", keystream)
+    write_lines(folder / "smp.hex", samples)
+    write_lines(folder / "exp.hex", expected)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the srr_rx test cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to generate, all when none are given")
+    arguments = parser.parse_args()
+
+    for name in arguments.names:
+        if name not in BUILDERS:
+            raise SystemExit(f"unknown case {name}")
+    for name in arguments.names or BUILDERS:
+        case = BUILDERS[name]()
+        measurements = build(case)
+        verify(case, measurements)
+        write(case, measurements)
+        groups = sum(len(groups) for _, groups, _ in measurements)
+        print(f"tests/cases/{name}: generated, {len(measurements)} measurements, {groups} sample groups")
+        for index, (_, _, result) in enumerate(measurements):
+            print(f"  {index}: {describe(result)}")
+
+
+if __name__ == "__main__":
+    main()
