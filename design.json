@@ -6,6 +6,23 @@
     "rtl/srr_sync.sv",
     "rtl/srr_reset_sync.sv",
     "rtl/srr_sram.sv",
+    "rtl/srr_lane.sv",
+    "rtl/srr_lane_group.sv",
+    "rtl/srr_delay_line.sv",
+    "rtl/srr_template.sv",
+    "rtl/srr_sequencer.sv",
+    "rtl/srr_keystream.sv",
+    "rtl/srr_input.sv",
+    "rtl/srr_front.sv",
+    "rtl/srr_energy.sv",
+    "rtl/srr_divider.sv",
+    "rtl/srr_drain.sv",
+    "rtl/srr_fold.sv",
+    "rtl/srr_check.sv",
+    "rtl/srr_result.sv",
+    "rtl/srr_back.sv",
+    "rtl/srr_ring.sv",
+    "rtl/srr_shadow.sv",
     "rtl/srr_rx.sv"
   ],
   "inc": [],
@@ -19,9 +36,22 @@
     "top": "srr_rx_tb",
     "files": ["tb/srr_rx_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=gaps +seed=3",
+      "+test=rejects",
+      "+test=stale",
+      "+test=lost +seed=4",
+      "+test=readout +seed=5",
+      "+test=ring +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/srr_model.py",

@@ -54,7 +54,7 @@ The engine may hold ks_valid high for any time, and may drop it between words. T
 Result port
 -----------
 
-A beat transfers at every rising edge at which res_valid and res_ready are both high. res_data and res_valid change only at such an edge or when the port is empty, so a beat held with res_ready low stays unchanged. res_ready drives the enable of the result register's clock gate, so the next beat, when there is one, is presented in the cycle after a transfer.
+A beat transfers at every rising edge at which res_valid and res_ready are both high. res_data and res_valid change only at such an edge or when the port is empty, so a beat held with res_ready low stays unchanged. res_ready drives the enable of the result register's clock gate, so a beat that is already staged is presented in the cycle after a transfer. Read-out beats need two reads of one single-port SRAM each, so they come at most one every four cycles, and res_valid may drop between them.
 
 =========== ====================================================================
 Beat        res_data
@@ -122,7 +122,7 @@ pending         120     the update handshake is in progress
 cfg_ok          121     the core holds a valid configuration
 busy            122     a measurement, check, result or read-out is pending
 last_status     130:123 code of the last result
-fold_max        137:131 longest fold of the last measurement, cycles, saturating at 127
+fold_max        137:131 longest fold of the last measurement, in cycles
 =============== ======= ==========================================================
 
 cfg_ok and busy each pass a two-stage synchronizer. last_status and fold_max are copied into the ring domain only while the synchronized busy is low, and the core changes them only while busy is high, so a capture always reads a settled pair. They read as they were at the end of the last measurement.

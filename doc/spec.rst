@@ -105,7 +105,7 @@ Every word that the check or the read-out reads has been written in the same mea
 
 During the fold the block also finds the sub-burst's own first path, fp_j, the lowest tap with e >= fp_thresh. A sub-burst with no such tap has no fp_j. Over the measurement it keeps the lowest and highest fp_j and whether any sub-burst had one.
 
-The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles. The block records the longest fold of the measurement (fold_max, saturating at 127), which the ring reads (doc/interface.rst).
+The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles. The block records the longest fold of the measurement (fold_max, 7 bits), which the ring reads (doc/interface.rst).
 
 Each SRAM is single-ported, so COH and ENG are read on one cycle and written three cycles later, with reads and writes on alternate cycles. Every SRAM read is captured by a register at the macro's DOUT pins with no logic in between, because the slow-corner access time is 5.1 to 5.4 ns of the 7.299 ns period.
 
@@ -244,6 +244,7 @@ srr_drain                 second drain mux stage
 srr_fold                  COH, ENG and RAW updates, sub-burst first path
 srr_check                 peak, first path, early window, decision
 srr_divider               ET division
+srr_energy                squarer pair, I^2 + Q^2 in three stages
 srr_result                result word, read-out, result port
 srr_ring                  ring shift and update registers, handshake, status capture (ring_clk)
 srr_shadow                core side of the handshake, shadow registers, validity
