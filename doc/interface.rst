@@ -45,8 +45,9 @@ Keystream port
 A word transfers at every rising edge at which ks_valid and ks_ready are both high. ks_ready is low:
 
 - during a core reset and until a valid configuration has been loaded after it,
-- while the configuration is invalid, or a configuration load is pending,
-- once the running measurement's W words have all been taken, until its result and read-out have been taken,
+- while the configuration is invalid,
+- while a configuration load is pending and the block is idle with no keystream word held (a load that arrives during a measurement waits for its end, as below),
+- once the running measurement's W words have all been taken, until its result and read-out have been taken and the final sub-burst's period of P enabled cycles has ended (the block counts out that period's remaining sample groups, so they never start a new measurement),
 - while the 4-word FIFO, with the words in flight, is full.
 
 The engine may hold ks_valid high for any time, and may drop it between words. The words of a measurement are taken in order, and the block starts the measurement on the first sample group that finds a word held. The engine must therefore restart its session at a measurement boundary after a core reset.
@@ -151,5 +152,5 @@ FIFO empty while idle                        Sample groups are ignored.
 Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again.
 Core reset, first cycle after                 ks_ready is low (cfg_ok is low); a keystream word offered then is not taken. Sample groups are ignored. The ring's next update is loaded and then ks_ready rises.
 Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register. Until the ring has seen the core idle again, a capture reads busy high and last_status and fold_max as 0.
-Ring reset, first cycle after                 The ring acts on pins sampled from the first edge after the release, so a ring_update sampled there is served. It copies the cleared shift register, an invalid all-zero configuration, unless the host shifted a configuration in first.
+Ring reset, first cycle after                 The reset synchronizer releases the ring at the second rising edge of ring_clk after ring_rst_n rises, so the third edge is the first that samples the ring pins, and a ring_update sampled there is served. It copies the cleared shift register, an invalid all-zero configuration, unless the host shifted a configuration in first.
 ============================================ ===================================================================
