@@ -12,12 +12,13 @@ module srr_template (
 );
 
   // A nibble places one pulse, or a pair of opposite pulses two chips apart.
+  // Pulses are placed by shifts rather than by indexed writes, because Yosys turns an
+  // indexed write into a negative-offset part-select that Verilator reads wrongly in the netlist.
   function automatic logic [7:0] expand(input logic [3:0] nibble);
     logic [7:0] chips;
-    chips = '0;
-    chips[2*nibble[1:0] +: 2] = nibble[2] ? 2'b10 : 2'b01;
+    chips = 8'(nibble[2] ? 2'b10 : 2'b01) << (2 * nibble[1:0]);
     if (nibble[3]) begin
-      chips[2*(nibble[1:0] ^ 2'd2) +: 2] = nibble[2] ? 2'b01 : 2'b10;
+      chips = chips | (8'(nibble[2] ? 2'b01 : 2'b10) << (2 * (nibble[1:0] ^ 2'd2)));
     end
     return chips;
   endfunction
