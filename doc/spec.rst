@@ -8,13 +8,13 @@ The block is hardened flat on IHP SG13G2. core_clk runs at 137.0 MHz, so the ban
 Sizes
 -----
 
-LANES is the one size parameter. It is set to 32 after the first synthesis (runs/README.rst, sizing). The search window is LANES x 1.825 ns = 58.4 ns.
+LANES is the one size parameter. It must be a multiple of 4 from 24 to 32, because the broadcast registers serve groups of four lanes. It was planned at 32 and set to 24 after the first synthesis, which came out about 20% over the planned cell count (runs/README.rst, sizing). The search window is LANES x 1.825 ns = 43.8 ns.
 
 =========== ===================================== =========
-Name        Definition                            LANES=32
+Name        Definition                            LANES=24
 =========== ===================================== =========
-LANES       lanes, one per delay hypothesis (tap) 32
-WDLY        ceil((LANES-1)/4)                     8
+LANES       lanes, one per delay hypothesis (tap) 24
+WDLY        ceil((LANES-1)/4)                     6
 OFF         4 x WDLY - (LANES-1)                  1
 N           segments x sub-bursts per segment     1 to 256
 L           8 x sb_words, window cycles           8 to 120
@@ -105,7 +105,7 @@ Every word that the check or the read-out reads has been written in the same mea
 
 During the fold the block also finds the sub-burst's own first path, fp_j, the lowest tap with e >= fp_thresh. A sub-burst with no such tap has no fp_j. Over the measurement it keeps the lowest and highest fp_j and whether any sub-burst had one.
 
-The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles. The block records the longest fold of the measurement (fold_max, 7 bits), which the ring reads (doc/interface.rst).
+The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles, and is 53 with LANES = 24 (2 x LANES + 5). The block records the longest fold of the measurement (fold_max, 7 bits), which the ring reads (doc/interface.rst).
 
 Each SRAM is single-ported, so COH and ENG are read on one cycle and written three cycles later, with reads and writes on alternate cycles. Every SRAM read is captured by a register at the macro's DOUT pins with no logic in between, because the slow-corner access time is 5.1 to 5.4 ns of the 7.299 ns period.
 
@@ -140,17 +140,17 @@ in sample periods of 1/548 us. T0 is the value of the core cycle counter in the 
 
 The result word is {code[7:0], TS[55:0]}. When the code is not ACCEPT the lower 56 bits are zero, so a rejected measurement never releases a timestamp.
 
-The result latency, from the arrival at the pins of the last sample group that reaches any lane to the first cycle of res_valid, must not exceed 400 cycles. The last such group is the one of enabled cycle (N-1)P + WDLY + L - 1. The budget with LANES = 32:
+The result latency, from the arrival at the pins of the last sample group that reaches any lane to the first cycle of res_valid, must not exceed 400 cycles. The last such group is the one of enabled cycle (N-1)P + WDLY + L - 1. The budget with LANES = 24:
 
 ==================================== ==========
 Step                                 Cycles
 ==================================== ==========
 Pin register to the lanes            about 6
-Final fold                           at most 80
-Peak and first-path reads            2 x LANES + 8 = 72
+Final fold                           53
+Peak and first-path reads            2 x LANES + 8 = 56
 Early-window reads, two words a cycle at most 128
 Decision and result register         about 8
-Total                                about 294
+Total                                about 251
 ==================================== ==========
 
 The division for ET runs during the early-window reads.

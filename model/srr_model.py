@@ -2,14 +2,15 @@ from dataclasses import dataclass, field
 
 
 # SIZES
-LANES = 32
+LANES = 24
 WDLY = (LANES - 1 + 3) // 4
 OFF = 4 * WDLY - (LANES - 1)
 MIN_PERIOD = 137
 CFG_BITS = 119
-COH_STRIDE = 32                    # COH words per segment
-RAW_SLOTS = 32                     # sub-bursts held by RAW0 to RAW3
 SRAM_WORDS = 256
+COH_STRIDE = 32                    # COH words per segment at every LANES
+RAW_STRIDE = 32                    # RAW words per stored sub-burst
+RAW_SLOTS = 32                     # sub-bursts held by RAW0 to RAW3
 WORD_MAX = (1 << 32) - 1
 TS_BITS = 56
 
@@ -262,7 +263,8 @@ class Memories:
 
     def raw_location(self, j, k):
         slot = j % RAW_SLOTS
-        return self.raw[slot // 8], (slot % 8) * 32 + k
+        per_macro = SRAM_WORDS // RAW_STRIDE
+        return self.raw[slot // per_macro], (slot % per_macro) * RAW_STRIDE + k
 
 
 def read(memory, address):
@@ -375,6 +377,8 @@ def readout_beats(config, memories):
             words.append(read(memories.coh, segment * COH_STRIDE + k))
     for k in range(LANES):
         words.append(read(memories.eng, k))
+    if len(words) % 2:
+        raise ModelError(f"{len(words)} profile words do not fill whole beats")
     return [(words[2 * b + 1] << 32) | words[2 * b] for b in range(len(words) // 2)]
 
 

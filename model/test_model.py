@@ -24,6 +24,22 @@ def profile_memories(eng, raw_words):
     return memories
 
 
+class Sizes(unittest.TestCase):
+
+    def test_derived_sizes(self):
+        # WDLY = ceil(23 / 4) = 6 and OFF = 4 x 6 - 23 = 1
+        self.assertEqual((model.LANES, model.WDLY, model.OFF), (24, 6, 1))
+
+    def test_lanes_fit_the_strides(self):
+        self.assertLessEqual(model.LANES, model.COH_STRIDE)
+        self.assertLessEqual(model.LANES, model.RAW_STRIDE)
+
+    def test_last_group(self):
+        # (N - 1) x 137 + WDLY + L - 1 = 137 + 6 + 8 - 1
+        config = model.Config(nsb_m1=1, sb_period=137, sb_words=1)
+        self.assertEqual(config.last_group, 150)
+
+
 class SineTable(unittest.TestCase):
 
     def test_table_matches_definition(self):
@@ -95,8 +111,22 @@ class Lanes(unittest.TestCase):
         chips = model.expand_template([0x000000B0])[:8]
         samples = [(m, -m) for m in range(64)]
         lanes = model.correlate(chips, samples, model.OFF)
+        self.assertEqual(len(lanes), 24)
         self.assertEqual(lanes[0], (3, -3))
         self.assertEqual(lanes[1], (4, -4))
+        self.assertEqual(lanes[23], (26, -26))
+
+    def test_lane_reach(self):
+        # Sub-burst 1 with P = 137 starts at sample 4 x 137 + 1 = 549. Lane 0 reads
+        # samples 549 to 580, lane 23 reads 572 to 603, the last sample of group 150.
+        samples = [(0, 0)] * 604
+        samples[548] = (50, 50)
+        samples[549] = (1, 0)
+        samples[603] = (0, 1)
+        lanes = model.correlate([1] * 32, samples, 4 * 137 + model.OFF)
+        self.assertEqual(lanes[0], (1, 0))
+        self.assertEqual(lanes[23], (0, 1))
+        self.assertEqual(lanes[1:23], [(0, 0)] * 22)
 
     def test_clamp_after_every_add(self):
         # 33 cycles of +252 reach 8191, then one cycle of -252 leaves 7939.
@@ -130,12 +160,33 @@ class Fold(unittest.TestCase):
         config = model.Config(nseg_m1=1, fp_thresh=100)
         memories = model.Memories()
         model.fold(config, memories, 0, [(3, 4)] * model.LANES)
-        first_path = model.fold(config, memories, 1, [(0, 0)] * 5 + [(-6, 8)] * 27)
+        first_path = model.fold(config, memories, 1, [(0, 0)] * 5 + [(-6, 8)] * 19)
         self.assertEqual(first_path, 5)
         self.assertEqual(memories.coh[32 + 5], 0x0008FFFA)
         self.assertEqual(memories.eng[5], 25 + 100)
         raw, address = memories.raw_location(1, 5)
+        self.assertIs(raw, memories.raw[0])
+        self.assertEqual(address, 37)
         self.assertEqual(raw[address], 0x0008FFFA)
+
+    def test_strides_stay_at_32_words(self):
+        # Segment 1 and RAW slot 1 start at word 32, so words 24 to 31 stay unwritten.
+        config = model.Config(nseg_m1=1)
+        memories = model.Memories()
+        model.fold(config, memories, 0, [(1, 1)] * model.LANES)
+        model.fold(config, memories, 1, [(1, 1)] * model.LANES)
+        self.assertEqual(memories.coh[24:32], [None] * 8)
+        self.assertEqual(memories.raw[0][24:32], [None] * 8)
+        self.assertEqual(memories.eng[24:], [None] * 232)
+        self.assertEqual(memories.coh[55], 0x00010001)
+        self.assertIsNone(memories.coh[56])
+
+    def test_slot_wraps_after_32_subbursts(self):
+        memories = model.Memories()
+        self.assertEqual(memories.raw_location(31, 23)[1], 7 * 32 + 23)
+        self.assertIs(memories.raw_location(31, 23)[0], memories.raw[3])
+        self.assertEqual(memories.raw_location(33, 23)[1], 32 + 23)
+        self.assertIs(memories.raw_location(33, 23)[0], memories.raw[0])
 
     def test_first_measurement_fold_writes_without_reading(self):
         memories = model.Memories()
@@ -190,6 +241,15 @@ class Check(unittest.TestCase):
         decision = model.check(tiny_config(), memories, [None, None])
         self.assertEqual((decision.code, decision.fp_p), (model.NO_PATH, 0))
 
+    def test_top_tap(self):
+        # Peak and first path at tap 23: ET = (4000 >> 1) // 2 = 1000, early window
+        # taps 15 to 20, and tap 20 carries exactly ET. Taps 24 and up are never written.
+        memories = profile_memories({23: 4000}, [{20: (30, 10), 21: (100, 100)}, {}])
+        decision = model.check(tiny_config(early=8, guard=2), memories, [23, 23])
+        self.assertEqual((decision.fp_p, decision.et, decision.e_early), (23, 1000, 1000))
+        self.assertEqual(decision.code, model.ACCEPT)
+        self.assertIsNone(memories.eng[24])
+
     def test_reads_only_stored_subbursts(self):
         config = tiny_config(nsb_m1=2)
         memories = profile_memories(self.eng, [{}, {}])
@@ -214,6 +274,26 @@ class Result(unittest.TestCase):
         self.assertEqual(model.result_word(model.Config(), decision, t0=12345), 0x0400000000000000)
 
 
+class Readout(unittest.TestCase):
+
+    def test_order_with_two_segments(self):
+        # Three times 24 words in 36 beats. Segment 1 is read from word 32 on.
+        config = model.Config(nseg_m1=1, readout=1)
+        memories = model.Memories()
+        for segment in range(2):
+            for k in range(24):
+                memories.coh[32 * segment + k] = 0x1000 + 32 * segment + k
+        for k in range(24):
+            memories.eng[k] = 0x2000 + k
+        beats = model.readout_beats(config, memories)
+        self.assertEqual(len(beats), 36)
+        self.assertEqual(beats[11], 0x0000101700001016)
+        self.assertEqual(beats[12], 0x0000102100001020)
+        self.assertEqual(beats[23], 0x0000103700001036)
+        self.assertEqual(beats[24], 0x0000200100002000)
+        self.assertEqual(beats[35], 0x0000201700002016)
+
+
 class Measurement(unittest.TestCase):
 
     def test_single_path(self):
@@ -222,7 +302,7 @@ class Measurement(unittest.TestCase):
                               early_shift=0, ant_delay=9, readout=1)
         words = [0x9A3C51E7]
         chips = model.expand_template(words)
-        tap = 6
+        tap = 21
         received = [0j] * (4 * config.groups)
         for n, chip in enumerate(chips):
             phase = 2 * math.pi * model.nco_phase(config, model.OFF + tap + n) / 65536
@@ -235,9 +315,14 @@ class Measurement(unittest.TestCase):
         result = model.measure(config, words, groups)
         self.assertEqual(result.decision.code, model.ACCEPT)
         self.assertEqual(result.decision.fp_p, tap)
-        self.assertEqual(result.beats[0], (1 << 56) - 2)
-        self.assertEqual(len(result.beats), 1 + 2 * model.LANES // 2)
-        self.assertEqual(result.beats[-1] & 0xFFFFFFFF, result.memories.eng[model.LANES - 2])
+        # TS = OFF + 21 - 9, then 24 COH and 24 ENG words in 24 beats
+        self.assertEqual(result.beats[0], 13)
+        eng = result.memories.eng
+        coh = result.memories.coh
+        self.assertEqual(len(result.beats), 25)
+        self.assertEqual(result.beats[12], (coh[23] << 32) | coh[22])
+        self.assertEqual(result.beats[13], (eng[1] << 32) | eng[0])
+        self.assertEqual(result.beats[24], (eng[23] << 32) | eng[22])
 
     def test_configuration_word(self):
         config = model.Config(nseg_m1=7, nsb_m1=31, sb_period=1023, sb_words=15,
@@ -248,8 +333,12 @@ class Measurement(unittest.TestCase):
         self.assertEqual(model.Config.from_word(word), config)
 
     def test_validity_bounds(self):
-        self.assertTrue(model.Config(sb_period=137, sb_words=8, early=8, guard=7).valid())
-        self.assertFalse(model.Config(sb_period=137, sb_words=9).valid())
+        # 8 x sb_words + 2 x 24 + 2 must not exceed sb_period
+        self.assertTrue(model.Config(sb_period=137, sb_words=10, early=8, guard=7).valid())
+        self.assertFalse(model.Config(sb_period=137, sb_words=11).valid())
+        self.assertTrue(model.Config(sb_period=138, sb_words=11).valid())
+        self.assertTrue(model.Config(sb_period=170, sb_words=15).valid())
+        self.assertFalse(model.Config(sb_period=169, sb_words=15).valid())
         self.assertFalse(model.Config(sb_period=136, sb_words=1).valid())
         self.assertFalse(model.Config(sb_words=0).valid())
         self.assertFalse(model.Config(early=9).valid())

@@ -2,7 +2,7 @@
 package srr_pkg;
 
   // SIZES
-  localparam int LANES      = 32;                       // delay hypotheses, one lane each
+  localparam int LANES      = 24;                       // delay hypotheses, one lane each
   localparam int GROUPS     = LANES / 4;                // lanes per broadcast register: 4
   localparam int WDLY       = (LANES - 1 + 3) / 4;      // delay-line fill before the first add
   localparam int OFF        = 4 * WDLY - (LANES - 1);   // sample offset of tap 0

@@ -10,6 +10,8 @@ module srr_rx_tb;
   localparam int MEAS_MAX = 64;
   localparam int PLAN_MAX = 64;
   localparam int FOLD_MIN = 2 * (LANES - 1) + 1;   // one tap drained every two cycles
+  localparam int EDGE_WORDS  = (MIN_PERIOD - 2 * LANES - 2) / 8 + 1;
+  localparam int EDGE_PERIOD = 8 * EDGE_WORDS + 2 * LANES + 2;
 
   // MODES
   localparam int PACE_FULL    = 0;                 // a word offered in every cycle
@@ -1281,9 +1283,10 @@ module srr_rx_tb;
     $display("pending update served after the measurement");
 
     // validity rules at their boundaries: {sb_words, sb_period, early, guard, valid}
+    // EDGE_WORDS is the fewest words whose drain bound lies above the minimum period, EDGE_PERIOD that bound.
     variants = '{'{0, 200, 4, 1, 0},
-              '{9, 138, 4, 1, 1},
-              '{9, 137, 4, 1, 0},
+              '{EDGE_WORDS, EDGE_PERIOD, 4, 1, 1},
+              '{EDGE_WORDS, EDGE_PERIOD - 1, 4, 1, 0},
               '{1, 136, 4, 1, 0},
               '{8, 137, 4, 1, 1},
               '{4, 200, 0, 0, 0},

@@ -101,8 +101,8 @@ def workload():
                           fp_thresh=peak_energy(12, 8) // 4, fp_shift=2, spread_max=3,
                           early=8, guard=0, early_shift=1, ant_delay=0x0100)
     first = Channel([Ray(12, polar(12, -40)), Ray(17, polar(5, 100))])
-    second = Channel([Ray(20, polar(13, 75)), Ray(26, polar(7, 10))])
-    return Case("workload", config, [first, second], [(model.ACCEPT, 12), (model.ACCEPT, 20)])
+    second = Channel([Ray(17, polar(13, 75)), Ray(23, polar(7, 10))])
+    return Case("workload", config, [first, second], [(model.ACCEPT, 12), (model.ACCEPT, 17)])
 
 
 def rejects():
@@ -149,8 +149,8 @@ def order():
                           fp_thresh=peak_energy(10, 6) // 4, fp_shift=2, spread_max=2,
                           early=6, guard=3, early_shift=2, ant_delay=0x0010)
     first = Channel([Ray(10, polar(10, 0)), Ray(13, polar(16, 150))])
-    second = Channel([Ray(21, polar(10, 300)), Ray(24, polar(16, 30))])
-    return Case("order", config, [first, second], [(model.ACCEPT, 10), (model.ACCEPT, 21)])
+    second = Channel([Ray(20, polar(10, 300)), Ray(23, polar(16, 30))])
+    return Case("order", config, [first, second], [(model.ACCEPT, 10), (model.ACCEPT, 20)])
 
 
 def stale():
@@ -158,16 +158,18 @@ def stale():
                           nco_freq=0x0200, nco_phase=0xE000,
                           fp_thresh=peak_energy(5, 4) // 3, fp_shift=2, spread_max=31,
                           early=6, guard=3, early_shift=2, ant_delay=0, readout=1)
-    strong = Channel([Ray(27, polar(16, 45))], tail_groups=16)
+    strong = Channel([Ray(20, polar(16, 45))], tail_groups=16)
     weak = Channel([Ray(9, polar(5, -100))])
-    return Case("stale", config, [strong, weak], [(model.ACCEPT, 27), (model.ACCEPT, 9)])
+    return Case("stale", config, [strong, weak], [(model.ACCEPT, 20), (model.ACCEPT, 9)])
 
 
 def saturation():
     # nco_phase 0x0200 and zero frequency put every pulse at (-32, -32) or (31, 31)
     # after the pins, so the derotator clips I. Every accumulator at tap 16 then ends
     # at (-8192, -8192), and 32 sub-bursts of 2^27 bring ENG to exactly 2^32.
-    config = model.Config(nseg_m1=1, nsb_m1=16, sb_period=186, sb_words=15,
+    # The period is the shortest that the drain allows with the longest window.
+    period = 8 * 15 + 2 * model.LANES + 2
+    config = model.Config(nseg_m1=1, nsb_m1=16, sb_period=period, sb_words=15,
                           nco_freq=0x0000, nco_phase=0x0200,
                           fp_thresh=1 << 26, fp_shift=1, spread_max=1,
                           early=8, guard=3, early_shift=1, ant_delay=0x0040, readout=1)
@@ -247,6 +249,12 @@ def build(case):
     if not config.valid():
         raise SystemExit(f"{case.name}: invalid configuration {config}")
 
+    for channel in case.channels:
+        for ray in channel.rays:
+            if not 0 <= ray.tap < model.LANES:
+                raise SystemExit(f"{case.name}: ray at tap {ray.tap} lies outside "
+                                 f"the {model.LANES} lanes")
+
     measurements = []
     for channel in case.channels:
         words = [rng.getrandbits(32) for _ in range(config.words)]
@@ -281,8 +289,8 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write(case, measurements):
-    folder = CASES / case.name
+def write(case, measurements, out):
+    folder = out / case.name
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.iterdir():
         old.unlink()
@@ -311,6 +319,7 @@ def write(case, measurements):
 def main():
     parser = argparse.ArgumentParser(description="Generate the srr_rx test cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to generate, all when none are given")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder that receives the case folders")
     arguments = parser.parse_args()
 
     for name in arguments.names:
@@ -320,9 +329,9 @@ def main():
         case = BUILDERS[name]()
         measurements = build(case)
         verify(case, measurements)
-        write(case, measurements)
+        write(case, measurements, arguments.out)
         groups = sum(len(groups) for _, groups, _ in measurements)
-        print(f"tests/cases/{name}: generated, {len(measurements)} measurements, {groups} sample groups")
+        print(f"{arguments.out / name}: generated, {len(measurements)} measurements, {groups} sample groups")
         for index, (_, _, result) in enumerate(measurements):
             print(f"  {index}: {describe(result)}")
 
