@@ -1,0 +1,92 @@
+export DESIGN_NAME = srr_rx
+export PLATFORM    = ihp-sg13g2
+export NUM_CORES   = 8
+
+SRR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SRR_FLOW := $(SRR_ROOT)/flow
+
+# MACRO VIEWS
+SRAM     = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Both corners are loaded in every stage after synthesis, so repair sees setup at slow and hold at fast.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# CONSTRAINTS
+# The flow's mode leaves scan_en and test_mode free, so that shift and reset-bypass paths are repaired too.
+export SDC_FILE = $(SRR_FLOW)/srr_rx.sdc
+export SRR_SDC  = $(SDC_FILE)
+export SRR_MODE = flow
+
+# SYNTHESIS
+SRR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SRR_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(SRR_ROOT)/,$(SRR_RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(SRR_FLOW)/synth_keep.tcl
+export SYNTH_KEEP_REGISTERS ?= tmpl_q acc_add_q acc_first_q
+
+# On this kit the area script maps for delay and gives faster logic than the speed script.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+
+# FLOORPLAN
+# The core holds the standard cells (an estimate until RTL freeze, then the netlist's area) and the six
+# SRAMs at 52% utilization, 1.6:1 with the long edge south. Width is kept on the site grid, height on
+# whole rows, with a margin of two rows and sixteen sites to the die edge.
+export SRR_CELL_AREA_UM2 ?= 500000
+export SRR_UTILIZATION   ?= 0.52
+export SRR_ASPECT        ?= 1.6
+SRR_OUTLINE := $(shell awk -v cells=$(SRR_CELL_AREA_UM2) -v util=$(SRR_UTILIZATION) -v aspect=$(SRR_ASPECT) \
+  'BEGIN { core = (cells + 6 * 416.64 * 118.78) / util; width = int(sqrt(core * aspect) / 0.48 + 0.5) * 0.48; \
+  height = int(width / aspect / 3.78 + 0.5) * 3.78; mx = 7.68; my = 7.56; \
+  printf "%.2f %.2f %.2f %.2f %.2f %.2f", mx, my, mx + width, my + height, 2 * mx + width, 2 * my + height }')
+export CORE_AREA = $(wordlist 1,4,$(SRR_OUTLINE))
+export DIE_AREA  = 0 0 $(wordlist 5,6,$(SRR_OUTLINE))
+
+export MAKE_TRACKS         = $(SRR_FLOW)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(SRR_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(SRR_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS      = $(SRR_FLOW)/pins.tcl
+export PDN_TCL             = $(SRR_FLOW)/pdn.tcl
+export SRR_PIN_ORDER       = $(SRR_FLOW)/srr_rx.pins
+export SRR_HALO_UM         = 6
+export SRR_CHANNEL_UM      = 40.32
+export SRR_STRIP_UM        = 50
+
+# ABC's buffers go at the floorplan, and placement repair puts back the ones that timing needs.
+export REMOVE_ABC_BUFFERS = 1
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(SRR_FLOW)/scan.tcl
+export SRR_SCAN_CHAINS    = 8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# Routability-driven placement tripled the placement time without lowering the estimated overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(SRR_FLOW)/place.tcl
+
+# CLOCK TREE
+# Liberty caps fanout at 8 on this kit, the clock tree included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SRR_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(SRR_FLOW)/fastroute.tcl
+# Fill after routing takes no decap cells, which break the kit's rules there. Decap goes in before detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,91 @@
+FLOW_CONFIG   ?= $(CURDIR)/flow/config.mk
+FLOW_BUILD    ?= $(CURDIR)/build/flow
+FLOW_SIGNOFF  ?= signoff/srr_rx.toml
+FLOW_RESULTS   = $(FLOW_BUILD)/results/ihp-sg13g2/srr_rx/base
+FLOW_LOGS      = $(FLOW_BUILD)/logs/ihp-sg13g2/srr_rx/base
+FLOW_STAMPS    = $(FLOW_BUILD)/stamps
+FLOW_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD)
+
+FLOW_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL_FILES) flow/config.mk flow/srr_rx.sdc flow/synth_keep.tcl
+FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/macros.tcl \
+  flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/place.tcl
+
+.PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns after a real edit and
+# not after a touch or a fresh checkout.
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha256: flow-force
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
+$(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS)))
+
+# SYNTHESIS
+# Each lane group must keep its own template broadcast register.
+synth: $(FLOW_BUILD)/synth.odb
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_STAMPS)/synth.sha256
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_ORFS) synth
+	@groups=$$(grep -o 'g_group\[[0-9]*\][^ ]*tmpl_q' $(FLOW_RESULTS)/1_2_yosys.v | cut -d']' -f1 | sort -u | wc -l); \
+	  lanes=$$(sed -n 's/.*localparam int LANES *= *\([0-9]*\);.*/\1/p' rtl/srr_pkg.sv); \
+	  echo "lane groups with their own tmpl_q: $$groups of $$((lanes / 4))"; test $$groups -eq $$((lanes / 4))
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+
+# FLOORPLAN
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb $(FLOW_STAMPS)/floorplan.sha256
+	$(FLOW_ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# PLACEMENT
+place: $(FLOW_BUILD)/place.odb
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_STAMPS)/place.sha256
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $@
+	$(FLOW_ORFS) elapsed
+
+# PLACED TIMING AND PICTURE
+flow-report: $(FLOW_BUILD)/place_timing.rpt
+
+$(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place.odb flow/report_place.tcl flow/picture.tcl flow/srr_rx.sdc
+	SRR_PLACED_ODB=$< SRR_REPORT=$@ SRR_PICTURE=$(FLOW_BUILD)/place.png \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	cat $@
+
+# FLOORPLAN TARGETS
+FLOW_CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	FLOORPLAN_DB=$< FLOW_CONFIG=flow/config.mk PIN_ORDER=flow/srr_rx.pins $(FLOW_CHECK_FLOORPLAN)
+
+# The bad case must fail the check, so this target passes only when it does.
+check-floorplan-bad:
+	! FLOORPLAN_DB=tests/cases/floorplan_bad/srr_rx.def FLOW_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  PIN_ORDER=tests/cases/floorplan_bad/srr_rx.pins $(FLOW_CHECK_FLOORPLAN)
+
+# CI
+# Synthesis through placement, the flow's own checks in both modes, the floorplan targets and sign-off's
+# early run. A name in the constraints that matches nothing shows as an STA warning in the check's log.
+flow-ci: $(FLOW_BUILD)/place.odb
+	for mode in func shift; do \
+	  SRR_CHECK_MODE=$$mode SRR_PLACED_ODB=$< SRR_CHECK_LOG=$(FLOW_BUILD)/unconstrained_$$mode.txt \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode; \
+	  if grep -E 'STA-[0-9]+\].* not found' $(FLOW_LOGS)/ci_checks_$$mode.log; then exit 1; fi; \
+	  grep -q '^flow checks passed' $(FLOW_LOGS)/ci_checks_$$mode.log || exit 1; \
+	done
+	FLOORPLAN_DB=$< FLOW_CONFIG=flow/config.mk PIN_ORDER=flow/srr_rx.pins $(FLOW_CHECK_FLOORPLAN)
+	signoff run $(FLOW_SIGNOFF) --early $< --out $(FLOW_BUILD)/early
