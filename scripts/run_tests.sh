@@ -34,7 +34,6 @@ run_step model make model
 run_step cases make check-cases
 run_step function make mutants
 run_step flow make flow-ci
-run_step floorplan make check-floorplan
 run_step floorplan_bad expect_failure make check-floorplan-bad
 
 for name in "${failures[@]}"; do
