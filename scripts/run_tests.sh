@@ -21,20 +21,12 @@ run_step() {
   fi
 }
 
-# The bad floorplan case must be rejected by the floorplan check.
-expect_failure() {
-  if "$@"; then
-    echo "the check accepted a bad input"
-    return 1
-  fi
-  return 0
-}
-
 run_step model make model
 run_step cases make check-cases
 run_step function make mutants
 run_step flow make flow-ci
-run_step floorplan_bad expect_failure make check-floorplan-bad
+# The -bad target passes only when the check rejects its bad case.
+run_step floorplan_bad make check-floorplan-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
