@@ -54,13 +54,19 @@ Found while writing the specification
 ===== ======== ============================================================== ================================================================ ====================================
 Id    Severity Failing case                                                   Fix                                                              Covered by
 ===== ======== ============================================================== ================================================================ ====================================
-DR14  medium   A load pending at the end of a measurement races the next      A pending load holds ks_ready low, and ks_ready rises no         run ring
-               measurement's first keystream word, so the configuration       earlier than one cycle after busy falls.
-               could change after that word was taken.
+DR14  medium   A load pending at the end of a measurement races the next      A pending load holds ks_ready low while the block is idle with   run ring
+               measurement's first keystream word, so the configuration       no word held, ks_ready rises no earlier than one cycle after
+               could change after that word was taken.                        busy falls, and the shadow loads only once pending has been
+                                                                              high for a cycle.
 DR15  low      The fold time is internal, so no port shows the 80-cycle       The block measures its longest fold and the ring's status        run workload, FIGURE fold_cycles
                requirement being met.                                         capture reads it (fold_max).
 DR16  low      A ring reset followed at once by a new update could change     The core's synchronizer settles within two core cycles, and the  not tested: rests on the clock ratio
                the update register while the core still loads it.             ring's reset synchronizer alone takes two ring cycles (100 ns),  stated in the specification
                                                                               so this needs core_clk at least three times faster than
                                                                               ring_clk, which func gives.
+DR17  low      A core reset clears last_status and fold_max asynchronously,   None: the pair is status only, and a capture after the reset     not tested: a capture at the instant
+               so a ring capture at that instant may read a mixed pair.       reads it settled at 0.                                           of a reset is not a supported use
+DR18  medium   The result can leave before the final sub-burst's period has   The sequencer counts out the rest of the final period before it  runs random, gaps
+               ended; the period's remaining sample groups then find the      returns to idle, and ks_ready stays low until then.
+               next measurement's first word and start it early.
 ===== ======== ============================================================== ================================================================ ====================================
