@@ -3,7 +3,7 @@
 SIGNOFF_CFG := signoff/srr_rx.toml
 JOBS        ?= 8
 
-.PHONY: all test model cases check-cases bench mutants signoff early
+.PHONY: all test model cases check-cases bench function signoff early
 
 all: test
 
@@ -23,8 +23,8 @@ check-cases:
 bench:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+function:
+	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # LAYOUT
 include flow/flow.mk

@@ -23,7 +23,7 @@ run_step() {
 
 run_step model make model
 run_step cases make check-cases
-run_step function make mutants
+run_step function make function
 run_step flow make flow-ci
 # The -bad target passes only when the check rejects its bad case.
 run_step floorplan_bad make check-floorplan-bad

@@ -215,10 +215,6 @@ module srr_rx_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit case_exists(input string name);
-    return file_exists($sformatf("tests/cases/%s/meta.hex", name));
-  endfunction
-
   task automatic read_case_cfg(input string name, output logic [CFG_BITS-1:0] value);
     string path;
     path = $sformatf("tests/cases/%s/cfg.hex", name);
@@ -1086,14 +1082,11 @@ module srr_rx_tb;
     print_figures(1'b0);
   endtask
 
+  // threshold goes first, so that the first ET division after reset decides an EARLY_ENERGY reject
   task automatic test_rejects();
     string names [$];
-    if (case_exists("rejects")) begin
-      names.push_back("rejects");
-    end else begin
-      names.push_back("rejects_a");
-      names.push_back("rejects_b");
-    end
+    names.push_back("threshold");
+    names.push_back("rejects");
     names.push_back("edges");
     names.push_back("order");
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 20);

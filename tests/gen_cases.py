@@ -29,6 +29,8 @@ class Channel:
     rays: list
     noise: float = 0.4             # standard deviation per component, LSB
     tail_groups: int = 0           # full-scale samples at the end of the last sub-burst
+    words: list = None             # keystream, drawn with the noise when None
+    edits: dict = field(default_factory=dict)      # sample index: (I, Q) added after quantization
 
 
 @dataclass
@@ -53,7 +55,7 @@ def quantize(value):
     return max(-32, min(31, math.floor(value + 0.5)))
 
 
-def synthesize(config, words, channel, rng):
+def raw_samples(config, words, channel, rng):
     count = 4 * config.groups
     signal = [0j] * count
     period = 4 * config.sb_period
@@ -69,7 +71,6 @@ def synthesize(config, words, channel, rng):
                     signal[start + n] += chip * ray.gain
 
     tail_start = count - 4 * channel.tail_groups
-    groups = []
     samples = []
     for m in range(count):
         angle = 2 * math.pi * model.nco_phase(config, m) / 65536
@@ -79,10 +80,19 @@ def synthesize(config, words, channel, rng):
         sample_i = quantize(value.real + rng.gauss(0, channel.noise))
         sample_q = quantize(value.imag + rng.gauss(0, channel.noise))
         samples.append((sample_i, sample_q))
-        if len(samples) == 4:
-            groups.append(model.pack_group(samples))
-            samples = []
-    return groups
+
+    for m, (add_i, add_q) in channel.edits.items():
+        sample_i = samples[m][0] + add_i
+        sample_q = samples[m][1] + add_q
+        if not (-32 <= sample_i <= 31 and -32 <= sample_q <= 31):
+            raise SystemExit(f"edit of sample {m} leaves the 6-bit range")
+        samples[m] = (sample_i, sample_q)
+    return samples
+
+
+def synthesize(config, words, channel, rng):
+    samples = raw_samples(config, words, channel, rng)
+    return [model.pack_group(samples[4 * n:4 * n + 4]) for n in range(len(samples) // 4)]
 
 
 # CASES
@@ -199,6 +209,127 @@ def readout():
     return Case("readout", config, [channel], [(model.ACCEPT, 15)])
 
 
+def threshold():
+    # The first measurement carries its early ray in the last sub-burst and the last
+    # window tap only. The other two put the early-window energy exactly at ET and one
+    # above it. Zero NCO phase and frequency keep the derotation per component.
+    config = model.Config(nseg_m1=0, nsb_m1=7, sb_period=137, sb_words=4,
+                          nco_freq=0x0000, nco_phase=0x0000,
+                          fp_thresh=peak_energy(14, 4) * 45 // 100, fp_shift=1, spread_max=2,
+                          early=6, guard=2, early_shift=3, ant_delay=0x0021)
+    rng = random.Random(2208)
+    late = Channel([Ray(14, polar(14, 20)), Ray(11, polar(7, 110), (7,))])
+    at = exact_early_channel(config, rng, 0, path_tap=14, early_tap=10, subburst=3)
+    above = exact_early_channel(config, rng, 1, path_tap=14, early_tap=8, subburst=0)
+    expect = [(model.EARLY_ENERGY, 14), (model.ACCEPT, 14), (model.EARLY_ENERGY, 14)]
+    return Case("threshold", config, [late, at, above], expect, check_threshold)
+
+
+def check_threshold(results):
+    late, at, above = (result.decision for result in results)
+    config = results[0].config
+    lanes = results[0].lanes
+    window = range(late.fp_p - config.early, late.fp_p - config.guard)
+    earlier = [lanes[j][k] for j in range(config.subbursts - 1) for k in window]
+    assert all(i * i + q * q <= late.et for i, q in earlier), "early energy before the last sub-burst"
+    assert sum(x * x for x in lanes[-1][window[0]]) <= late.et, "early energy at the first window tap"
+    assert at.e_early == at.et, "early energy is not exactly ET"
+    assert above.e_early == above.et + 1, "early energy is not exactly ET + 1"
+
+
+def lane_value(config, words, samples, subburst, tap):
+    chips = model.expand_template(words[subburst * config.sb_words:(subburst + 1) * config.sb_words])
+    start = 4 * subburst * config.sb_period + model.OFF + tap
+    total_i = 0
+    total_q = 0
+    for n, chip in enumerate(chips):
+        if chip:
+            d_i, d_q = model.derotate(samples[start + n], model.nco_phase(config, start + n))
+            total_i += chip * d_i
+            total_q += chip * d_q
+    return total_i, total_q
+
+
+def two_squares(value, near):
+    # (x, y) with x^2 + y^2 = value and the parities of near, nearest to near first
+    pairs = set()
+    x = 0
+    while x * x <= value:
+        y = math.isqrt(value - x * x)
+        if x * x + y * y == value:
+            for a in (x, -x):
+                for b in (y, -y):
+                    pairs |= {(a, b), (b, a)}
+        x += 1
+    pairs = [pair for pair in pairs if (pair[0] - near[0]) % 2 == 0 and (pair[1] - near[1]) % 2 == 0]
+    return sorted(pairs, key=lambda pair: (abs(pair[0] - near[0]) + abs(pair[1] - near[1]), pair))
+
+
+def lane_edits(config, samples, chips, start, free, lane, target):
+    # single raw steps on the free samples that move the lane from lane to target, or None
+    edited = list(samples)
+    edits = {}
+    for axis in (0, 1):
+        left = target[axis] - lane[axis]
+        for n in free:
+            if left == 0:
+                break
+            m = start + n
+            direction = 1 if left > 0 else -1
+            sample = list(edited[m])
+            sample[axis] += chips[n] * direction
+            if not -32 <= sample[axis] <= 31:
+                continue
+            phase = model.nco_phase(config, m)
+            old = model.derotate(edited[m], phase)[axis]
+            step = chips[n] * (model.derotate(tuple(sample), phase)[axis] - old)
+            if 0 < step * direction <= abs(left):
+                edited[m] = tuple(sample)
+                edits[m] = (sample[0] - samples[m][0], sample[1] - samples[m][1])
+                left -= step
+        if left != 0:
+            return None
+    return edits
+
+
+def exact_early_channel(config, rng, offset, path_tap, early_tap, subburst):
+    """A noiseless channel whose early-window energy is exactly ET + offset.
+
+    An early ray brings one lane near the target, and single raw steps then set it. The
+    steps only touch samples that the first path's lane multiplies by a zero chip, so
+    E_fp and ET stay as they were.
+    """
+    words = [rng.getrandbits(32) for _ in range(config.words)]
+    chips = model.expand_template(words[subburst * config.sb_words:(subburst + 1) * config.sb_words])
+    start = 4 * subburst * config.sb_period + model.OFF + early_tap
+    lag = path_tap - early_tap
+    free = [n for n, chip in enumerate(chips)
+            if chip and not (0 <= n - lag < len(chips) and chips[n - lag])]
+
+    # A turn of the channel by 90 degrees gives the same energies, so one quadrant is searched.
+    for tenths in range(135, 100, -3):
+        for degrees in range(0, 90, 5):
+            amplitude = tenths / 10
+            channel = Channel([Ray(path_tap, polar(amplitude, degrees)),
+                               Ray(early_tap, polar(amplitude * 0.32, degrees + 90), (subburst,))],
+                              noise=0, words=words)
+            samples = raw_samples(config, words, channel, random.Random(0))
+            e_fp = sum(x * x for j in range(config.subbursts)
+                       for x in lane_value(config, words, samples, j, path_tap))
+            target_energy = (e_fp >> config.early_shift) // config.subbursts + offset
+            lane = lane_value(config, words, samples, subburst, early_tap)
+
+            for target in two_squares(target_energy, lane)[:2]:
+                edits = lane_edits(config, samples, chips, start, free, lane, target)
+                if edits is None:
+                    continue
+                channel.edits = edits
+                result = model.measure(config, words, synthesize(config, words, channel, random.Random(0)))
+                if result.decision.et + offset == result.decision.e_early == target_energy:
+                    return channel
+    raise SystemExit(f"no channel gives an early-window energy of ET + {offset}")
+
+
 RANDOM_SHAPES = {                  # seed, nseg, nsb, longest period, measurements, read-out
     "random0": (1100, (1, 2), (1, 6), 300, 2, 0),
     "random1": (1207, (2, 2), (17, 20), 170, 2, 0),
@@ -237,7 +368,8 @@ def random_case(name):
 
 
 BUILDERS = {builder.__name__: builder
-            for builder in (smoke, workload, rejects, edges, order, stale, saturation, readout)}
+            for builder in (smoke, workload, rejects, edges, order, stale, saturation, readout,
+                            threshold)}
 for random_name in RANDOM_SHAPES:
     BUILDERS[random_name] = (lambda name=random_name: random_case(name))
 
@@ -257,7 +389,7 @@ def build(case):
 
     measurements = []
     for channel in case.channels:
-        words = [rng.getrandbits(32) for _ in range(config.words)]
+        words = channel.words or [rng.getrandbits(32) for _ in range(config.words)]
         groups = synthesize(config, words, channel, rng)
         result = model.measure(config, words, groups)
         measurements.append((words, groups, result))
