@@ -24,6 +24,11 @@ From build/flow/place_timing.rpt (slow corner, func, ideal clocks, 220 ps uncert
 - A trial global route of this database (layer adjustments 0.65, 0.5 and 0.15 on Metal2, Metal3 and above) showed no overflow, with Metal2 at 40% and Metal3 at 38%.
 - A static IR estimate on this database (activity 0.2 on inputs, no clock tree) gave 0.67% on VDD and 0.55% on VSS with 2.2 um TopMetal1 straps every 50.4 um; straps every 75.6 um had given 1.9%.
 
+Margin
+------
+
+The slack above is timed with ideal clocks (design review DR7). The propagated tree will add skew, and 5% OCV on the unshared part of the clock paths, about 0.14 ns at the planned 1.8 ns of insertion, on top of the 220 ps of uncertainty. The flow will therefore carry an internal setup margin from placement through global route, first set at 0.2 ns and sized again from the insertion delay and skew that the first clock-tree run measures. At +0.298 ns the placed design already clears that margin.
+
 Layout
 ------
 
