@@ -215,7 +215,7 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 - The template expander and sequencer sit at the middle of the strip above the keystream pins. The template and its controls reach each group of four lanes through one register stage per group.
 - Drain, fold and check lie east of centre between the strip and COH/ENG, and the result register near res_data.
 - The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
-- Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps and TopMetal1 straps, which are the block's VDD and VSS pins. TopMetal2 is left to the SoC. Metal5 straps cross the SRAMs' Metal4 supply pins. Static IR drop must stay within 3% on each rail.
+- Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1: TopMetal1 straps, 2.2 um every 50.4 um, are the block's VDD and VSS pins and feed the Metal1 rails directly, and Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid and climb to TopMetal1. Over the standard cells Metal5 would run parallel to the rails and only take signal tracks, so it carries no core straps there. TopMetal2 is left to the SoC. Static IR drop must stay within 3% on each rail; the strap pitch sets it, since the drop is mostly along the rails between straps.
 
 Timing plan
 -----------
