@@ -28,6 +28,7 @@ function:
 
 # LAYOUT
 include flow/flow.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 signoff:

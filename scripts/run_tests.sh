@@ -25,8 +25,16 @@ run_step model make model
 run_step cases make check-cases
 run_step function make function
 run_step flow make flow-ci
-# The -bad target passes only when the check rejects its bad case.
+run_step xprop make check-xprop
+run_step gating make check-gating
+run_step enable_report make check-enable-report
+
+# Each -bad target passes only when its check rejects its bad input.
 run_step floorplan_bad make check-floorplan-bad
+run_step xprop_bad make check-xprop-bad
+run_step gating_bad make check-gating-bad
+run_step enable_report_bad make check-enable-report-bad
+run_step scan_bad make check-scan-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
