@@ -12,7 +12,7 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/s
   flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/place.tcl
 
-.PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force handoff
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns after a real edit and
@@ -89,3 +89,20 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	done
 	FLOORPLAN_DB=$< FLOW_CONFIG=flow/config.mk PIN_ORDER=flow/srr_rx.pins $(FLOW_CHECK_FLOORPLAN)
 	signoff run $(FLOW_SIGNOFF) --early $< --out $(FLOW_BUILD)/early
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode.
+HANDOFF = build/handoff
+
+handoff: $(HANDOFF)/srr_rx.gds
+
+$(HANDOFF)/srr_rx.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/srr_rx.sdc
+	mkdir -p $(HANDOFF)
+	for view in slow:func typ:func fast:func slow:shift; do \
+	  SRR_VIEW_CORNER=$${view%:*} SRR_VIEW_MODE=$${view#*:} SRR_HANDOFF=$(CURDIR)/$(HANDOFF) SRR_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    SRR_FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef SRR_SDC_FILE=$(CURDIR)/flow/srr_rx.sdc \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$(echo $$view | tr : _) || exit 1; \
+	done
+	cp flow/srr_rx.pins $(HANDOFF)/
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/srr_rx.spef
+	cp $(FLOW_RESULTS)/6_final.gds $@
