@@ -1,10 +1,18 @@
 include = "signoff/srr_rx.limits.toml"
 design = "design.json"
 
+# The flow's results; -D results=FOLDER judges a saved copy of them instead.
+[vars]
+results = "build/flow/results/ihp-sg13g2/srr_rx/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/srr_rx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/srr_rx/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/srr_rx/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Over 10,000 cells the release leaves the kit's extra DRC rules out, and every run does the same.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -35,13 +43,20 @@ reason = "in test mode the reset pins drive the internal resets directly"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req_q", "u_shadow.ack_q", "u_shadow.cfg_ok*", "u_front.u_sequencer.busy*"]
+from = ["u_ring.req", "u_shadow.ack", "u_shadow.cfg_ok", "u_front.u_sequencer.busy"]
 reason = "handshake request and acknowledge, and the cfg_ok and busy status bits, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.upd_q"]
-reason = "the update register is held from request to acknowledge, and the shadow loads only on the synchronized request"
+from = ["u_ring.upd_data"]
+to = ["u_shadow.cfg"]
+reason = "the update register is held from request to acknowledge, and the shadow's clock gate opens only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_back.u_result.last_status", "u_back.u_result.fold_max"]
+to = ["u_ring.last_status_q", "u_ring.fold_max_q"]
+reason = "the core changes the status pair only while busy, and the ring's copy loads only while the synchronized busy is low"
 
 # SCAN
 [[inserted]]
@@ -49,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are chained by location after placement"
+
+# SCAN LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where scan chain 4 enters and leaves the ring's registers; they feed only scan inputs"
