@@ -66,6 +66,8 @@ export REMOVE_ABC_BUFFERS = 1
 # SCAN
 export POST_FLOORPLAN_TCL = $(SRR_FLOW)/scan.tcl
 export SRR_SCAN_CHAINS    = 8
+# Chain order for the scan shift simulation, written when the chains are stitched ahead of the tree
+export SRR_SCAN_RECORD    = $(WORK_HOME)/scan_chains.txt
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -74,18 +76,27 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(SRR_FLOW)/place.tcl
 
 # CLOCK TREE
-# Liberty caps fanout at 8 on this kit, the clock tree included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Scan chains, the trunk and the tree builder's list of nets are set up ahead of the tree, the SRAM clocks
+# and the balance of the branches after it. Liberty caps fanout at 8 on this kit, the clock tree included.
+export PRE_CTS_TCL            = $(SRR_FLOW)/cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SRR_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export POST_CTS_TCL           = $(SRR_FLOW)/post_cts.tcl
+
+# REPAIR MARGINS
+# From the tree on, repair sees propagated clocks, so the tree's skew and its 0.075 ns of clock-path OCV
+# are in the slack. The first routed run closed 0.40 ns above the slack at the tree and 0.48 ns above the
+# one at global route, so both estimates are pessimistic here. The setup margin keeps 0.1 ns against
+# sign-off's maximum RC and stops at global route, the last stage that repairs.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN  = 0.03
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(SRR_FLOW)/fastroute.tcl
-# Fill after routing takes no decap cells, which break the kit's rules there. Decap goes in before detailed routing.
+# Fill cells only: decap cells placed after routing break the kit's Metal1 spacing rule (M1.b).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS

@@ -11,8 +11,11 @@ FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL_FILES) flow/config.mk flow/srr_rx.sdc
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/macros.tcl \
   flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/place.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/srr_rx.sdc flow/scan_stitch.tcl flow/cts.tcl flow/post_cts.tcl
+FLOW_ROUTE_INPUTS = flow/config.mk
 
-.PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force handoff
+.PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force
+.PHONY: cts route final gds route-report handoff
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns after a real edit and
@@ -26,6 +29,8 @@ endef
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS)))
+$(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS)))
 
 # SYNTHESIS
 # Each lane group must keep its own template broadcast register.
@@ -57,6 +62,49 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	$(FLOW_ORFS) elapsed
+
+# CLOCK TREE
+# The scan chains are stitched ahead of the tree, which also writes their record for the shift simulation.
+cts: $(FLOW_BUILD)/cts.odb
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_STAMPS)/cts.sha256
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# ROUTING
+# Global route with repair and antenna diodes, detailed route, then fill cells.
+route: $(FLOW_BUILD)/route.odb
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_STAMPS)/route.sha256
+	$(FLOW_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# FINAL DATABASE AND GDS
+# 6_final.odb, .def, .v and .spef come from the final report, the GDS from KLayout's merge.
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_BUILD)/route.odb
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_ORFS) elapsed
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ORFS) do-gds
+
+# ROUTED TIMING AND PICTURE
+# Both modes on the extracted parasitics, and a small picture of the routed block.
+route-report: $(FLOW_BUILD)/route.png
+
+$(FLOW_BUILD)/route.png: $(FLOW_RESULTS)/6_final.odb flow/report_timing.tcl flow/route_picture.tcl flow/srr_rx.sdc
+	for mode in func shift; do \
+	  SRR_MODE=$$mode SRR_STAGE_ODB=$< SRR_STAGE_SPEF="$(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.spef" \
+	    SRR_REPORT=$(FLOW_BUILD)/route_timing_$$mode.rpt \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_route_$$mode; \
+	done
+	cat $(FLOW_BUILD)/route_timing_func.rpt $(FLOW_BUILD)/route_timing_shift.rpt
+	SRR_ROUTED_ODB=$< SRR_PICTURE=$@ \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl RUN_LOG_NAME_STEM=route_picture
 
 # PLACED TIMING AND PICTURE
 flow-report: $(FLOW_BUILD)/place_timing.rpt

@@ -1,6 +1,161 @@
+# SRAM CLOCKS
+# Each SRAM clock joins the register tree on the net that clocks its read data gate, so it arrives a gate
+# and a leaf buffer ahead of the read data registers. That early clock gives the read path its margin and
+# the write pins their hold.
+set block [ord::get_db_block]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set read_register ""
+  foreach term [[[$sram findITerm {A_DOUT[0]}] getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "D"} {
+      set read_register [$term getInst]
+    }
+  }
+  set driver [[[$read_register findITerm CLK] getNet] getFirstOutput]
+  while {[[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate_clock [[[$driver getInst] findITerm CLK] getNet]
+  [$sram findITerm A_CLK] connect $gate_clock
+  puts "[$sram getName] clocked from [$gate_clock getName], [llength [$gate_clock getITerms]] pins"
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
+estimate_parasitics -placement
 set ::clock_tree_built 1
+source $::env(SRR_SDC)
+
+# FREE-RUNNING REGISTERS
+# The tree builder gives the registers without a clock gate a tree of their own and, not seeing the
+# latency below the gates, clocks them about 0.4 ns ahead of the rest, among them the smp_valid and
+# ks_valid pin registers. Delay buffers go ahead of that tree's root until its registers reach the mean
+# of their clock at the slow corner.
+proc registers_below {net} {
+  set registers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      # Names as the timer prints them, without the database's escapes
+      lappend registers [string map {\\ {}} "[$inst getName]/[[$term getMTerm] getName]"]
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      foreach output [$inst getITerms] {
+        # The tree builder's dummy loads drive nothing.
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[registers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Mean slow-corner latency of the clock's registers inside and outside the free-running tree.
+proc latency_lag {free} {
+  foreach {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set inside {}
+    set outside {}
+    dict for {pin corners} $pins {
+      if {[get_full_name $pin] in $free} {
+        lappend inside [dict get $corners slow]
+      } else {
+        lappend outside [dict get $corners slow]
+      }
+    }
+    if {[llength $inside]} {
+      set mean_inside [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+      set mean_outside [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
+      return [sta::time_sta_ui [expr {$mean_outside - $mean_inside}]]
+    }
+  }
+  return 0.0
+}
+
+set delay_master sg13g2_buf_16
+foreach root [$block getInsts] {
+  if {![string match clkbuf_regs_* [$root getName]]} {
+    continue
+  }
+  set free [registers_below [[$root findITerm X] getNet]]
+  for {set step 0} {$step < 8} {incr step} {
+    set lag [latency_lag $free]
+    puts [format "%s: %d free-running registers %.3f ns ahead" [$root getName] [llength $free] $lag]
+    if {$lag < 0.06} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$root getName]/A] \
+      -buffer_name [$root getName]_delay_$step -net_name [$root getName]_delay
+    estimate_parasitics -placement
+  }
+}
+# DEEP GATED BRANCHES
+# Gates whose registers lie far apart (the configuration shadow, the ring, the fold) get branches of up
+# to six levels, and their registers are clocked up to 0.4 ns after the clock's mean. Such a gate is
+# hooked onto an earlier net of its own branch, one level for each 0.12 ns of lag, where that net has room
+# under the fanout limit of 8.
+proc gate_lags {} {
+  set lags {}
+  foreach {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set by_name {}
+    dict for {pin corners} $pins {
+      dict set by_name [get_full_name $pin] [dict get $corners slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $by_name]] / [dict size $by_name]}]
+    foreach gate [[ord::get_db_block] getInsts] {
+      if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+      }
+      set sum 0.0
+      set count 0
+      foreach pin [registers_below [[$gate findITerm GCLK] getNet]] {
+        if {[dict exists $by_name $pin]} {
+          set sum [expr {$sum + [dict get $by_name $pin]}]
+          incr count
+        }
+      }
+      if {$count} {
+        dict set lags $gate [sta::time_sta_ui [expr {$sum / $count - $mean}]]
+      }
+    }
+  }
+  return $lags
+}
+
+set level_delay 0.12
+dict for {gate lag} [gate_lags] {
+  set levels [expr {int(floor($lag / $level_delay + 0.5))}]
+  if {$levels < 1} {
+    continue
+  }
+  set net [[$gate findITerm CLK] getNet]
+  set climbed 0
+  while {$climbed < $levels} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$upper getITerms]] > 8} {
+      break
+    }
+    set net $upper
+    incr climbed
+  }
+  if {$climbed} {
+    [$gate findITerm CLK] connect $net
+    puts [format "%s: registers %.3f ns after the mean, gate moved %d levels up to %s" [$gate getName] $lag \
+      $climbed [$net getName]]
+  }
+}
+detailed_placement
+
+# The port budgets are set again from the balanced tree's mean arrival.
+estimate_parasitics -placement
 source $::env(SRR_SDC)
 
 # REPAIR
