@@ -217,6 +217,13 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 - The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
 - Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1: TopMetal1 straps, 2.2 um every 50.4 um, are the block's VDD and VSS pins and feed the Metal1 rails directly, and Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid and climb to TopMetal1. Over the standard cells Metal5 would run parallel to the rails and only take signal tracks, so it carries no core straps there. TopMetal2 is left to the SoC. Static IR drop must stay within 3% on each rail; the strap pitch sets it, since the drop is mostly along the rails between straps.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
+At freeze the routed block's placed standard-cell area is 567,247 um2 (runs/route_margin.rst), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. The flow still uses the estimate's core of 1,566 x 979 um, in which the routed block fills 56.4%. Moving the floorplan to the derived outline is the next run.
+
 Timing plan
 -----------
 

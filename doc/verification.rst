@@ -1,7 +1,7 @@
 srr_rx verification
 ===================
 
-The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification, by engineers other than the RTL's authors. The signoff command runs the bench, its coverage and its mutants. Figures below are from commit 35cc7f6 onward unless a line says otherwise.
+The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification, by engineers other than the RTL's authors. The signoff command runs the bench, its coverage and its mutants. Figures below are from commit 35cc7f6 onward, the RTL frozen there, unless a line says otherwise.
 
 Reference model and cases
 -------------------------
@@ -47,7 +47,7 @@ Results
 
 - All eleven runs pass in about 4 s of simulation. Figures: 548.02 MS/s, fold 53 cycles, result latency 243 cycles.
 - Coverage (signoff, commit 35cc7f6): 100% of lines and 97.7% of branches. The uncovered branches are listed in the run's coverage/uncovered.txt, mostly in the check's read scheduling.
-- Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic. The survivor, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses; port traces of four runs with the mutant active were identical cycle by cycle, so we take it as equivalent. signoff's own analysis of unused reads did not finish on this design, so it still shows as a survivor.
+- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic in the whole sign-off run of route-margin (20 of 20 in the run that added the threshold case). The control survivor there, the check's ``WINDOW`` case match stuck at 1 (srr_check.sv), needs a better test; it is the next verification work. The survivor, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses; port traces of four runs with the mutant active were identical cycle by cycle, so we take it as equivalent. signoff's own analysis of unused reads did not finish on this design, so it still shows as a survivor.
 - The threshold case must run first in the rejects run, because only the first ET division after a reset shows a divider that ignores its start. A reorder would let that mutant survive again.
 
 Not covered
