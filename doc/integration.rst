@@ -1,7 +1,7 @@
 srr_rx integration notes
 ========================
 
-These notes are for the SoC top that places srr_rx. The ports and their protocols are in the interface specification (doc/interface.rst), the function in the specification (doc/spec.rst).
+These notes are for the SoC top that places srr_rx. The ports and their protocols are in the interface specification, the function in the specification.
 
 Views
 -----

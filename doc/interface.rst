@@ -1,7 +1,7 @@
 srr_rx interface
 ================
 
-This note gives what is seen at the ports of srr_rx and in its configuration ring: every port, every register field, the handshakes cycle by cycle, and the outcome wherever two requests meet on one resource. The function behind it is in the specification (doc/spec.rst).
+This note gives what is seen at the ports of srr_rx and in its configuration ring: every port, every register field, the handshakes cycle by cycle, and the outcome wherever two requests meet on one resource. The function behind it is in the specification.
 
 Ports
 -----

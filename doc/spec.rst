@@ -3,12 +3,12 @@ srr_rx specification
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of the UWB access-control SoC. It takes four complex samples a cycle from the AFE digital front end, removes the carrier offset with an NCO, and correlates the samples against a ternary template expanded from the chip's keystream in a bank of lanes, one lane per delay hypothesis. After each sub-burst the lanes are folded into six SRAMs. After the final segment a consistency check decides whether the first path is genuine, and one 64-bit result word leaves the block: a timestamp, or a reject code.
 
-The block is hardened flat on IHP SG13G2. core_clk runs at 137.0 MHz, so the bank correlates 548 MS/s in real time. Configuration arrives over a daisy-chained register ring on ring_clk, which is asynchronous to core_clk. The ports, the configuration ring and the outcomes of colliding requests are given in the interface specification (doc/interface.rst). This document gives the function bit-exactly, the timeline, the clocking and the floorplan. The reference model (model/srr_model.py) follows it.
+The block is hardened flat on IHP SG13G2. core_clk runs at 137.0 MHz, so the bank correlates 548 MS/s in real time. Configuration arrives over a daisy-chained register ring on ring_clk, which is asynchronous to core_clk. The ports, the configuration ring and the outcomes of colliding requests are given in the interface specification. This document gives the function bit-exactly, the timeline, the clocking and the floorplan. The reference model (model/srr_model.py) follows it.
 
 Sizes
 -----
 
-LANES is the one size parameter. It must be a multiple of 4 from 24 to 32, because the broadcast registers serve groups of four lanes. It was planned at 32 and set to 24 after the first synthesis, which came out about 20% over the planned cell count (runs/README.rst, sizing). The search window is LANES x 1.825 ns = 43.8 ns.
+LANES is the one size parameter. It must be a multiple of 4 from 24 to 32, because the broadcast registers serve groups of four lanes. It was planned at 32 and set to 24 after the first synthesis, which came out about 20% over the planned cell count (the run table's sizing note). The search window is LANES x 1.825 ns = 43.8 ns.
 
 =========== ===================================== =========
 Name        Definition                            LANES=24
@@ -105,7 +105,7 @@ Every word that the check or the read-out reads has been written in the same mea
 
 During the fold the block also finds the sub-burst's own first path, fp_j, the lowest tap with e >= fp_thresh. A sub-burst with no such tap has no fp_j. Over the measurement it keeps the lowest and highest fp_j and whether any sub-burst had one.
 
-The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles, and is 53 with LANES = 24 (2 x LANES + 5). The block records the longest fold of the measurement (fold_max, 7 bits), which the ring reads (doc/interface.rst).
+The fold time runs from the cycle after the last add at the lanes up to and including the cycle whose closing edge makes the last SRAM write of that sub-burst. It must not exceed 80 cycles, and is 53 with LANES = 24 (2 x LANES + 5). The block records the longest fold of the measurement (fold_max, 7 bits), which the ring reads (interface specification, status fields).
 
 Each SRAM is single-ported, so COH and ENG are read on one cycle and written three cycles later, with reads and writes on alternate cycles. Every SRAM read is captured by a register at the macro's DOUT pins with no logic in between, because the slow-corner access time is 5.1 to 5.4 ns of the 7.299 ns period.
 
@@ -163,7 +163,7 @@ With readout set, the result word is followed by the profile, two 32-bit words a
 Configuration
 -------------
 
-The core works from a shadow of the configuration, loaded from the ring's update register by a request and acknowledge handshake (doc/interface.rst). It loads only while no measurement, check or read-out is pending and no keystream word has been accepted. A loaded configuration is valid when:
+The core works from a shadow of the configuration, loaded from the ring's update register by a request and acknowledge handshake (interface specification, update handshake). It loads only while no measurement, check or read-out is pending and no keystream word has been accepted. A loaded configuration is valid when:
 
 - sb_words >= 1,
 - sb_period >= 137 and 8 x sb_words + 2 x LANES + 2 <= sb_period,
@@ -222,7 +222,7 @@ RTL freeze
 
 The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-At freeze the routed block's placed standard-cell area is 567,247 um2 (runs/route_margin.rst), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. The flow still uses the estimate's core of 1,566 x 979 um, in which the routed block fills 56.4%. Moving the floorplan to the derived outline is the next run.
+At freeze the routed block's placed standard-cell area is 567,247 um2 (run route-margin), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. The flow still uses the estimate's core of 1,566 x 979 um, in which the routed block fills 56.4%. Moving the floorplan to the derived outline is the next run.
 
 Timing plan
 -----------
