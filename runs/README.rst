@@ -16,7 +16,7 @@ route-margin 381ca7d  24    whole run  +0.523   0.000    +0.023    0         0  
 Sizing
 ------
 
-LANES was planned at 32 and may be set from 24 to 32 after the first synthesis, to come nearest 31,000 placed cells. The trial at 32 lanes placed 35,565 cells before the clock tree, repair and hold buffers (trial_lanes32.rst). A lane with its share of its group's broadcast and drain registers costs about 450 placed cells, so the final count at 32 lanes would have been near 38,000, at 28 near 36,000 and at 24 near 34,000 after the tree and hold repair. We set LANES to 24, the setting nearest the plan, and the placed count at 24 lanes is 30,938 before the tree (place_lanes24.rst). The overrun against the plan's size table comes from input conditioning (about 4,750 cells against 3,000, mostly the 16 products), the check (about 3,800 against 2,500) and the synthesis script, which maps for speed.
+LANES was planned at 32 and may be set from 24 to 32 after the first synthesis, to come nearest 31,000 placed cells. The trial at 32 lanes placed 35,565 cells before the clock tree, repair and hold buffers (run trial-32). A lane with its share of its group's broadcast and drain registers costs about 450 placed cells, so the final count at 32 lanes would have been near 38,000, at 28 near 36,000 and at 24 near 34,000 after the tree and hold repair. We set LANES to 24, the setting nearest the plan, and the placed count at 24 lanes is 30,938 before the tree (run place-24). The overrun against the plan's size table comes from input conditioning (about 4,750 cells against 3,000, mostly the 16 products), the check (about 3,800 against 2,500) and the synthesis script, which maps for speed.
 
 Signoff history
 ---------------

@@ -1,7 +1,7 @@
 SRAM clocks and write-pin hold
 ==============================
 
-An earlier trial of the stock tree had left hold into the A_DIN pins of COH and ENG at -0.25 ns at the fast corner after 100 repair iterations. We looked for the cause on the same placement with two trees built from the same stitched database, and compared them with the designed tree of cts_trunk.rst.
+An earlier trial of the stock tree had left hold into the A_DIN pins of COH and ENG at -0.25 ns at the fast corner after 100 repair iterations. We looked for the cause on the same placement with two trees built from the same stitched database, and compared them with the designed tree of run cts-trunk.
 
 Cause
 -----
@@ -49,7 +49,7 @@ A_ADDR hold, fast / slow       +0.033 / +0.183  +0.108 / +0.391
 Setup WNS, slow                +0.157 ns        +0.120 ns
 ============================== ================ ================
 
-Both trees meet hold at the write pins here; the flow's repair settles the stock tree with almost twice the buffers. The -0.25 ns of the earlier trial was not reproduced. The designed tree's spread (0.400 ns against 0.319) costs it 0.04 ns of setup at this stage, which routing more than recovers (route_first.rst).
+Both trees meet hold at the write pins here; the flow's repair settles the stock tree with almost twice the buffers. The -0.25 ns of the earlier trial was not reproduced. The designed tree's spread (0.400 ns against 0.319) costs it 0.04 ns of setup at this stage, which routing more than recovers (run route-first).
 
 Not checked
 -----------

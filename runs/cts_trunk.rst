@@ -58,4 +58,4 @@ The SRAM clocks arrive 0.45 to 0.60 ns before their read data registers at the s
 Not checked
 -----------
 
-These figures rest on placement parasitics. The routed figures are in route_first.rst.
+These figures rest on placement parasitics. The routed figures are in the record of run route-first.

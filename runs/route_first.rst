@@ -1,7 +1,7 @@
 First route
 ===========
 
-Global route, detailed route, fill and the final stage on the balanced tree of cts_trunk.rst, with no setup margin in the flow (8 threads, ORFS stages run one by one).
+Global route, detailed route, fill and the final stage on the balanced tree of run cts-trunk, with no setup margin in the flow (8 threads, ORFS stages run one by one).
 
 Global route
 ------------

@@ -1,7 +1,7 @@
 Route with the setup margin
 ===========================
 
-The whole flow from synthesis to GDS (``make gds route-report``, 8 threads, 54 min) with the decisions of route_first.rst: SETUP_SLACK_MARGIN = 0.1 ns and a delay cell on each of the 120 crossings from ring_clk into core_clk. Sign-off's timing and layout groups then ran on the result (``signoff run signoff/srr_rx.toml -j 8 --only timing,layout --out build/route/signoff_tl``, 7 min).
+The whole flow from synthesis to GDS (``make gds route-report``, 8 threads, 54 min) with the decisions of run route-first: SETUP_SLACK_MARGIN = 0.1 ns and a delay cell on each of the 120 crossings from ring_clk into core_clk. Sign-off's timing and layout groups then ran on the result (``signoff run signoff/srr_rx.toml -j 8 --only timing,layout --out build/route/signoff_tl``, 7 min).
 
 Stage figures
 -------------
@@ -29,7 +29,7 @@ Thirteen checks passed. Slack held in every mode and corner::
   PASS  routing      6 of 6 items passed
   PASS  clocks       16 of 16 items passed
 
-The shift-mode hold at the fast corner went from -0.006 ns (route_first.rst) to +0.023 ns with the crossing delay cells. Two electrical items failed::
+The shift-mode hold at the fast corner went from -0.006 ns (run route-first) to +0.023 ns with the crossing delay cells. Two electrical items failed::
 
   fail slew/func/slow_1p08V_125C: 8 pins over; worst u_back.u_mem_raw1.u_macro/A_DIN[24] 0.7743 ns (at most 0.5952)
   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_back.u_check.u_energy.product_clk/X 16 (at most 8)

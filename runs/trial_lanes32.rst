@@ -20,7 +20,7 @@ Utilization of the core, sized from the plan's estimate of 0.50 mm2 of standard 
 Decision
 --------
 
-- The count is about 15% over the plan before the clock tree and hold repair, which add another 2,000 to 3,000 cells. LANES goes to 24 (runs/README.rst, sizing).
+- The count is about 15% over the plan before the clock tree and hold repair, which add another 2,000 to 3,000 cells. LANES goes to 24 (the run table's sizing note).
 - Timing has margin in every group at this stage. The worst path runs from the check's state register into the fold's squarer, which the check borrows after the final fold. It is an ideal-clock figure, so it is only read as a sign that no RTL change is needed yet.
 
 Not checked
