@@ -96,6 +96,7 @@ export HOLD_SLACK_MARGIN  = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(SRR_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SRR_FLOW)/route.tcl
 # Fill cells only: decap cells placed after routing break the kit's Metal1 spacing rule (M1.b).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -12,7 +12,7 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/s
   flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/place.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/srr_rx.sdc flow/scan_stitch.tcl flow/cts.tcl flow/post_cts.tcl
-FLOW_ROUTE_INPUTS = flow/config.mk
+FLOW_ROUTE_INPUTS = flow/config.mk flow/route.tcl
 
 .PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force
 .PHONY: cts route final gds route-report handoff
@@ -98,7 +98,7 @@ route-report: $(FLOW_BUILD)/route.png
 
 $(FLOW_BUILD)/route.png: $(FLOW_RESULTS)/6_final.odb flow/report_timing.tcl flow/route_picture.tcl flow/srr_rx.sdc
 	for mode in func shift; do \
-	  SRR_MODE=$$mode SRR_STAGE_ODB=$< SRR_STAGE_SPEF="$(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.spef" \
+	  SRR_REPORT_MODE=$$mode SRR_STAGE_ODB=$< SRR_STAGE_SPEF="$(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.spef" \
 	    SRR_REPORT=$(FLOW_BUILD)/route_timing_$$mode.rpt \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_route_$$mode; \
 	done

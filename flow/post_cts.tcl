@@ -22,6 +22,62 @@ foreach sram [$block getInsts] {
   puts "[$sram getName] clocked from [$gate_clock getName], [llength [$gate_clock getITerms]] pins"
 }
 
+estimate_parasitics -placement
+
+# CROWDED AND LONG CLOCK NETS
+# Where a gate's registers sit close together the tree builder can collapse the upper levels of their
+# branch and leave 16 buffers on one net, twice the kit's fanout limit. The free-running registers are few
+# and far apart, and a leaf net of theirs ran 790 um to the SRAMs' read_q registers, whose clock slew read
+# 156 ps at the typical corner against 150. Loads over 8 are split west to east into groups of 8, and the
+# registers of a leaf net longer than 400 um into a west and an east half, each group behind a buffer at
+# its centre.
+set dbu [$block getDbUnitsPerMicron]
+set splits {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  set leaf 0
+  lassign [$driver getAvgXY] found left bottom
+  set right $left
+  set top $bottom
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    lappend loads [list $x $y [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+    set master [[$term getInst] getMaster]
+    set leaf [expr {$leaf || ([$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1")}]
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set top [expr {max($top, $y)}]
+  }
+  set span [expr {($right - $left + $top - $bottom) / double($dbu)}]
+  if {[llength $loads] > 8} {
+    set size 8
+  } elseif {$leaf && $span > 400 && [llength $loads] > 1} {
+    set size [expr {([llength $loads] + 1) / 2}]
+  } else {
+    continue
+  }
+  lappend splits [list [$net getName] $size [lsort -integer -index 0 $loads]]
+}
+foreach split $splits {
+  lassign $split name size loads
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name ${name}_split_[expr {$first / $size}] -net_name ${name}_split
+  }
+  puts "$name: [llength $loads] loads split into groups of $size"
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 estimate_parasitics -placement
@@ -157,6 +213,36 @@ detailed_placement
 # The port budgets are set again from the balanced tree's mean arrival.
 estimate_parasitics -placement
 source $::env(SRR_SDC)
+
+# SRAM INPUT BUFFERS
+# The RAW write data reaches all four RAW SRAMs on one net, and the wires to the north row cross the south
+# row. Extracted, up to 8 of those pins missed their 0.595 ns slew limit, by up to 0.18 ns, even with a
+# slew margin of 65% at global route. Each SRAM input that logic drives gets a buffer of its own below its
+# pin, so the long wires end on buffer inputs.
+set buffered 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$sram getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    set pin [get_pins "[$sram getName]/[[$term getMTerm] getName]"]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu) - 10.0}]] -buffer_name sram_input_$buffered -net_name sram_input
+    incr buffered
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "buffers at $buffered SRAM inputs"
 
 # REPAIR
 repair_timing_helper

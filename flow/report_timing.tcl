@@ -19,7 +19,8 @@ if {$spef_files ne ""} {
   }
 }
 set ::clock_tree_built 1
-set mode $::env(SRR_MODE)
+set mode $::env(SRR_REPORT_MODE)
+set ::env(SRR_MODE) $mode
 read_sdc $::env(SRR_SDC)
 if {$spef_files eq ""} {
   estimate_parasitics -placement

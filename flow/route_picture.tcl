@@ -1,5 +1,5 @@
 # ROUTED LAYOUT PICTURE
-# Signal layers and cells, without the supply straps on the top metals, which would cover everything.
+# Signal layers and cells, without fill and without the supply straps on the top metals.
 read_db $::env(SRR_ROUTED_ODB)
 
 set view {
@@ -10,6 +10,8 @@ set view {
     gui::set_display_controls "Layers/$layer" visible false
   }
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 2.0 $::env(SRR_PICTURE)
