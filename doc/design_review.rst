@@ -39,8 +39,8 @@ DR9   high     Samples walk east and lane k sat k places along, so a later    La
                never examined the real early window.
 DR10  high     The delay line keeps the previous measurement's samples, so    The window opens WDLY = 8 enabled cycles into each sub-burst,    run stale
                the first window of a measurement correlates stale data.       when lane 0's oldest sample belongs to the measurement.
-DR11  high     A ring reset clears the update register while the core loads   The update register has no functional reset; ring_rst_n clears  run ring_reset
-               it, giving a mixed configuration.                              only the request.
+DR11  high     A ring reset clears the update register while the core loads   The update register has no functional reset; ring_rst_n          run ring_reset
+               it, giving a mixed configuration.                              clears only the request.
 DR12  high     After a core reset the block takes the engine's next word as   A core reset clears the shadow's valid flag; ks_ready stays low  run core_reset
                the first of a new measurement, misaligning every later one.   until the ring's next update is loaded, and the engine restarts
                                                                               at a measurement boundary before that update.
@@ -60,12 +60,17 @@ DR14  medium   A load pending at the end of a measurement races the next      A 
                                                                               high for a cycle.
 DR15  low      The fold time is internal, so no port shows the 80-cycle       The block measures its longest fold and the ring's status        run workload, FIGURE fold_cycles
                requirement being met.                                         capture reads it (fold_max).
-DR16  low      A ring reset followed at once by a new update could change     The core's synchronizer settles within two core cycles, and the  not tested: rests on the clock ratio
-               the update register while the core still loads it.             ring's reset synchronizer alone takes two ring cycles (100 ns),  stated in the specification
-                                                                              so this needs core_clk at least three times faster than
-                                                                              ring_clk, which func gives.
-DR17  low      A core reset clears last_status and fold_max asynchronously,   None: the pair is status only, and a capture after the reset     not tested: a capture at the instant
-               so a ring capture at that instant may read a mixed pair.       reads it settled at 0.                                           of a reset is not a supported use
+DR16  low      A ring reset followed at once by a new update could change the The core's synchronizer settles within two core cycles, and the  run ring_reset at the func ratio
+               update register while the core still loads it.                 ring's reset synchronizer alone takes two ring cycles (100 ns),  (update at once after a ring reset,
+                                                                              so this needs core_clk at least three times faster than          update register read back, cfg_ok
+                                                                              ring_clk, which func gives.                                      low); a slower core clock is outside
+                                                                                                                                               the specification and not run
+
+DR17  low      A core reset clears last_status and fold_max asynchronously,   None in the RTL: the pair is status only. The interface          run core_reset (capture at the first
+               so a ring capture at that instant may read a mixed pair.       specification states that a capture after a core reset of at     ring edge after the release reads 0;
+                                                                              least three ring_clk cycles reads 0, and that one during the     the capture during the reset is
+                                                                              reset may read the old pair.                                     printed, not judged)
+
 DR18  medium   The result can leave before the final sub-burst's period has   The sequencer counts out the rest of the final period before it  runs random, gaps
                ended; the period's remaining sample groups then find the      returns to idle, and ks_ready stays low until then.
                next measurement's first word and start it early.

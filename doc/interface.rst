@@ -126,7 +126,7 @@ last_status     130:123 code of the last result
 fold_max        137:131 longest fold of the last measurement, in cycles
 =============== ======= ==========================================================
 
-cfg_ok and busy each pass a two-stage synchronizer. last_status and fold_max are copied into the ring domain only while the synchronized busy is low, and the core changes them only while busy is high, so a capture always reads a settled pair. They read as they were at the end of the last measurement.
+cfg_ok and busy each pass a two-stage synchronizer. last_status and fold_max are copied into the ring domain only while the synchronized busy is low, and the core changes them only while busy is high, so a capture always reads a settled pair. They read as they were at the end of the last measurement, or 0 after a core reset (see below).
 
 Update handshake
 ~~~~~~~~~~~~~~~~
@@ -149,7 +149,7 @@ res_ready held low                           The beat stays on res_data; the blo
 FIFO full                                    ks_ready is low; no word is lost.
 FIFO empty during sampling                   en is low, the sampling stalls, and each group that arrives is lost: the result is SAMPLE_LOST.
 FIFO empty while idle                        Sample groups are ignored.
-Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again.
+Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again. last_status and fold_max clear, and the ring's copy follows at the third ring_clk edge after the reset is asserted, once the synchronized busy is low. A capture after a core reset of at least three ring_clk cycles therefore reads 0. A capture during the reset, or after a shorter one, may still read the old pair.
 Core reset, first cycle after                 ks_ready is low (cfg_ok is low); a keystream word offered then is not taken. Sample groups are ignored. The ring's next update is loaded and then ks_ready rises.
 Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register. Until the ring has seen the core idle again, a capture reads busy high and last_status and fold_max as 0.
 Ring reset, first cycle after                 The reset synchronizer releases the ring at the second rising edge of ring_clk after ring_rst_n rises, so the third edge is the first that samples the ring pins, and a ring_update sampled there is served. It copies the cleared shift register, an invalid all-zero configuration, unless the host shifted a configuration in first.

@@ -36,8 +36,8 @@ stale               back-to-back measurements where the first one's samples stay
 lost                a starved keystream gives SAMPLE_LOST; groups offered while idle are ignored
 readout             read-out and saturation cases with res_ready held low for long stretches
 ring                write and read-back, update during a measurement, refusal and the sticky bit, capture and update in one cycle, validity bounds
-core_reset          core reset alone in mid-measurement, a word offered in the first cycle after it, a pending request served after it
-ring_reset          ring reset alone in mid-measurement and mid-handshake, an update at the first edge that samples the pins
+core_reset          core reset alone in mid-measurement, a word offered in the first cycle after it, a pending request served after it, a ring capture at the first ring edge after it (status pair 0)
+ring_reset          ring reset alone in mid-measurement and mid-handshake, an update at the first edge that samples the pins, read back
 =================== ==========================================================================================
 
 Every beat is compared with the model's. In every cycle the bench also checks that a held beat does not change, that no beat appears unless one is due, that ks_ready and res_valid are low in reset, and ring_so wherever the bench's copy of the ring knows the bit.
@@ -45,9 +45,13 @@ Every beat is compared with the model's. In every cycle the bench also checks th
 Results
 -------
 
-- All eleven runs pass in about 4 s of simulation. Figures: 548.02 MS/s, fold 53 cycles, result latency 243 cycles.
+- All eleven runs pass in about 4 s of simulation (core_reset now runs 26,877 cycles). Figures: 548.02 MS/s, fold 53 cycles, result latency 243 cycles.
 - Coverage (signoff, commit 35cc7f6): 100% of lines and 97.7% of branches. The uncovered branches are listed in the run's coverage/uncovered.txt, mostly in the check's read scheduling.
-- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic in the whole sign-off run of route-margin (20 of 20 in the run that added the threshold case). The control survivor there, the check's ``WINDOW`` case match stuck at 1 (srr_check.sv), needs a better test; it is the next verification work. The survivor, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses; port traces of four runs with the mutant active were identical cycle by cycle, so we take it as equivalent. signoff's own analysis of unused reads did not finish on this design, so it still shows as a survivor.
+- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, function groups on the RTL of commit 35cc7f6; the same draw as in the whole sign-off run of route-margin). Both survivors change no output, so no test can catch them, and they stay listed as survivors:
+
+  - Mutant 100 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, and the back end masks that address with the check's raw_enable. raw_enable is set only in the cycle after a ``WINDOW`` cycle, and that ``WINDOW`` cycle loads raw_row with the same value in both designs, so no SRAM pin differs. This rests on reading the RTL; no proof was run on it, and signoff's own proof did not finish within its time.
+  - Mutant 4, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses. Port traces of four runs with the mutant active were identical cycle by cycle. signoff's own analysis of unused reads did not finish on this design, so it still shows as a survivor.
+
 - The threshold case must run first in the rejects run, because only the first ET division after a reset shows a divider that ignores its start. A reorder would let that mutant survive again.
 
 Not covered
@@ -57,4 +61,6 @@ Not covered
 - fold_max is checked to be at least 2 x (LANES - 1) + 1, not its exact value.
 - res_data while res_valid is low is not checked.
 - ks_ready high is checked only when the block is idle after a confirmed load.
+- A ring capture during a core reset is printed, not judged, since the interface specification allows the old pair there.
+- The handshake's clock-ratio assumption is not run outside func. In an experiment outside the committed runs, the ring_reset run with core_clk slowed to periods of 75, 95, 100, 115 and 125 ns lost the update at once after a ring reset (the core loaded the old request from its synchronizer, and its acknowledge was taken for the new one); periods of 15 to 60 ns passed. These periods are far outside the specification, which needs core_clk at least three times faster than ring_clk.
 - The model is exercised at LANES = 24, and replays the LANES = 32 cases of the trial exactly; 28 was run through the generator's own checks only.

@@ -1301,6 +1301,8 @@ module srr_rx_tb;
   task automatic test_core_reset();
     logic [RING_BITS-1:0] status;
     logic [CFG_BITS-1:0]  order_cfg;
+    logic [7:0]           code_before;
+    int                   fold_before;
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 4);
     load_case("smoke");
     load_config(case_cfg, 1'b1);
@@ -1370,6 +1372,72 @@ module srr_rx_tb;
     ks_active = 1'b1;
     load_config(case_cfg, 1'b1);
     run_case("order after a reset with a held result");
+
+    // status pair across a reset: a reject leaves a nonzero code and fold time
+    load_case("rejects");
+    load_config(case_cfg, 1'b1);
+    core_sync();
+    plan_clear();
+    plan_add(1, ENTRY_NORMAL);
+    wait_plan();
+    ring_idle(8);
+    ring_read(status, 1'b0);
+    check_idle_status(status, entry_code[0], "reject before a core reset");
+    code_before = status_code(status);
+    fold_before = status_fold(status);
+    if (code_before == CODE_ACCEPT) begin
+      fail("the measurement before the core reset left last_status at ACCEPT");
+    end
+
+    // reset in mid-measurement, held over a whole ring read
+    core_sync();
+    plan_clear();
+    plan_add(2, ENTRY_NORMAL);
+    wait_word_taken();
+    repeat (meas_groups[2] / 2) begin
+      core_sync();
+    end
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    abort_plan();
+    expect_ks_low = 1'b1;
+
+    // What a capture in the reset reads is not defined, because the pair clears asynchronously while the ring
+    // may be copying it. Its flags and update register are checked, and the pair is only printed.
+    ring_read(status, 1'b0);
+    check_status(status, 0, 0, -1, -1, "capture in a core reset");
+    $display("capture in a core reset: last_status %h fold_max %0d (before the reset %h %0d, not judged)",
+             status_code(status), status_fold(status), code_before, fold_before);
+
+    // Release between the edge that samples ring_capture and the capture edge, so the capture is the first
+    // ring edge after the release. It must read the cleared pair.
+    fork
+      ring_read(status, 1'b0);
+      begin
+        @(negedge ring_clk);
+        @(posedge ring_clk);
+        core_sync();
+        #(core_period * 0.25);
+        core_rst_n = 1'b1;
+      end
+    join
+    check_status(status, 0, 0, 0, 0, "capture at the first ring edge after a core reset");
+    if (status_code(status) != CODE_ACCEPT || status_fold(status) != 0) begin
+      fail($sformatf("capture at the first ring edge after a core reset: last_status %h fold_max %0d, expected 0",
+                     status_code(status), status_fold(status)));
+    end
+    $display("capture at the first ring edge after a core reset: last_status %h fold_max %0d",
+             status_code(status), status_fold(status));
+
+    // the next measurement sets the pair again
+    ks_active = 1'b1;
+    load_config(case_cfg, 1'b1);
+    core_sync();
+    plan_clear();
+    plan_add(1, ENTRY_NORMAL);
+    wait_plan();
+    read_idle_status(code_before, "reject after a core reset");
+    $display("status pair cleared by a core reset and set again by the next measurement");
   endtask
 
   task automatic test_ring_reset();
@@ -1430,6 +1498,8 @@ module srr_rx_tb;
       ring_reset_pulse(2, 1'b1);
       ring_settle(status);
       check_status(status, 0, 0, 0, 0, $sformatf("update at the first edge that samples the ring pins after a ring reset (handshake delay %0d)", delays[i]));
+      $display("update at once after a ring reset (handshake delay %0d): update register %h, cfg_ok %b",
+               delays[i], status[CFG_BITS-1:0], status[CFG_BITS + ST_CFG_OK]);
       core_sync();
       expect_ks_low = 1'b1;
       repeat (40) begin
