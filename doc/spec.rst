@@ -93,13 +93,13 @@ Profile fold
 
 After the last add of sub-burst j the lanes are drained in tap order, k = 0 first, one tap every two cycles, and each tap updates the memories. With CI and CQ the accumulator's I and Q, sign-extended to 16 bits, and e = CI^2 + CQ^2 (at most 2^27):
 
-============= ================= ===================================================================
-SRAM          Word address      Update
-============= ================= ===================================================================
-COH           seg x 32 + k      {Q, I}: written as {CQ, CI} by the segment's first sub-burst, otherwise each half becomes sat16(old + new), clamped to -32768 to 32767
-ENG           k                 written as e by the measurement's first sub-burst (j = 0), otherwise min(old + e, 2^32 - 1)
+============= ================== ===================================================================
+SRAM          Word address       Update
+============= ================== ===================================================================
+COH           seg x 32 + k       {Q, I}: written as {CQ, CI} by the segment's first sub-burst, otherwise each half becomes sat16(old + new), clamped to -32768 to 32767
+ENG           k                  written as e by the measurement's first sub-burst (j = 0), otherwise min(old + e, 2^32 - 1)
 RAW[r]        (j mod 8) x 32 + k {CQ, CI}, with r = (j mod 32) / 8
-============= ================= ===================================================================
+============= ================== ===================================================================
 
 Every word that the check or the read-out reads has been written in the same measurement, so no result depends on an earlier measurement or on the memories' power-up contents.
 
@@ -127,7 +127,7 @@ Code  Name              Condition
 0x01  SAMPLE_LOST       a sample group was lost during the sampling phase
 0x02  NO_PATH           no sub-burst had a first path fp_j
 0x03  UNOBSERVABLE      fp_p < early: part of the early window lies before tap 0
-0x04  SPREAD            max(|fp_max - fp_p|, |fp_min - fp_p|) > spread_max
+0x04  SPREAD            ``max(abs(fp_max - fp_p), abs(fp_min - fp_p)) > spread_max``
 0x05  EARLY_ENERGY      E_early > ET
 0x00  ACCEPT            none of the above
 ===== ================= ==============================================================
@@ -142,16 +142,16 @@ The result word is {code[7:0], TS[55:0]}. When the code is not ACCEPT the lower 
 
 The result latency, from the arrival at the pins of the last sample group that reaches any lane to the first cycle of res_valid, must not exceed 400 cycles. The last such group is the one of enabled cycle (N-1)P + WDLY + L - 1. The budget with LANES = 24:
 
-==================================== ==========
-Step                                 Cycles
-==================================== ==========
-Pin register to the lanes            about 6
-Final fold                           53
-Peak and first-path reads            2 x LANES + 8 = 56
-Early-window reads, two words a cycle at most 128
-Decision and result register         about 8
-Total                                about 251
-==================================== ==========
+======================================== ==========
+Step                                     Cycles
+======================================== ==========
+Pin register to the lanes                about 6
+Final fold                               53
+Peak and first-path reads                2 x LANES + 8 = 56
+Early-window reads, two words a cycle    at most 128
+Decision and result register             about 8
+Total                                    about 251
+======================================== ==========
 
 The division for ET runs during the early-window reads.
 
@@ -176,7 +176,7 @@ Resets
 
 core_rst_n and ring_rst_n are asserted asynchronously and released through a two-stage reset synchronizer in their own domain. In test_mode the internal resets follow the pins.
 
-A core reset alone clears the FIFO, the sequencer, the fold, check and result state, the result port (res_valid low) and the shadow's valid flag. ks_ready is low during the reset and stays low until the ring's next update has been loaded, because the keystream engine must be restarted at a measurement boundary before that update. A request that was pending at the ring is served after the reset, and counts as that update. The ring's registers are untouched.
+A core reset alone clears the FIFO, the sequencer, the fold, check and result state, the status pair (last_status and fold_max), the result port (res_valid low) and the shadow's valid flag. ks_ready is low during the reset and stays low until the ring's next update has been loaded, because the keystream engine must be restarted at a measurement boundary before that update. A request that was pending at the ring is served after the reset, and counts as that update. The ring's registers are untouched.
 
 A ring reset alone clears the ring's shift register, its request and its sticky status bit. The update register has no functional reset, so a load that the core is making at that moment reads stable data. The core's shadow and any running measurement are untouched.
 
@@ -217,12 +217,28 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 - The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
 - Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1: TopMetal1 straps, 2.2 um every 50.4 um, are the block's VDD and VSS pins and feed the Metal1 rails directly, and Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid and climb to TopMetal1. Over the standard cells Metal5 would run parallel to the rails and only take signal tracks, so it carries no core straps there. TopMetal2 is left to the SoC. Static IR drop must stay within 3% on each rail; the strap pitch sets it, since the drop is mostly along the rails between straps.
 
+Clock tree
+----------
+
+The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output, and ring_clk gets its own tree.
+
+The tree builder balances these branches coarsely, so four corrections follow it:
+
+- The six SRAM clock pins are taken off the net before the tree is built, since the builder would give them a late tree of their own. Each is then hung on the clock net of the gate that clocks its read-data registers, so the SRAM clock arrives a gate and a leaf buffer ahead of those registers. The read path gains that time, and the write pins keep their hold.
+- The free-running registers (those without a gate, among them the smp_valid and ks_valid pin registers) get a tree about 0.4 ns earlier than the gated ones. Delay buffers go ahead of that tree's root until its registers reach the mean slow-corner arrival within 0.06 ns.
+- Gates whose registers are spread widely (the shadow, the ring copies, the fold) get deep branches. Each is moved one level up its own branch for every 0.12 ns by which its registers trail the mean, where that net has room under the fanout limit.
+- A clock net left with more than 8 loads is split west to east into groups of 8, and a leaf net over 400 um long into two halves, each group behind a buffer at its centre.
+
+Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree arrives about 0.1 ns before the core's at the fast corner. The delay cell gives those paths their hold, and it costs nothing against the crossing's one-period bound in func. Scan chain 4 enters and leaves the ring's registers through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
+
+Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold, 65% of slew and 50% of capacitance in hand, because extraction reads those nets worse than the global-route estimate (runs route-slew and route-outline). The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-cap the mean insertion delay at the core_clk registers is 1.77 ns at the slow corner and 0.81 ns at the fast one (sign-off and the flow's routed report). The registers' arrivals spread over 0.29 ns at slow and 0.15 ns at fast, and the SRAM clocks arrive 0.42 to 0.50 ns ahead of their read data registers, as intended.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-At freeze the routed block's placed standard-cell area is 567,247 um2 (run route-margin), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. The flow still uses the estimate's core of 1,566 x 979 um, in which the routed block fills 56.4%. Moving the floorplan to the derived outline is the next run.
+At freeze the routed block's placed standard-cell area is 567,247 um2 (run route-margin), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. On the site grid and whole rows the core is 1,630.56 x 1,020.60 um and the die 1,645.92 x 1,035.72 um. The flow uses this outline from run route-outline on; the estimate's core of 1,566 x 979 um, in which the routed block filled 56.4%, is no longer used.
 
 Timing plan
 -----------

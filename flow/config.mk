@@ -37,10 +37,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7299
 
 # FLOORPLAN
-# The core holds the standard cells (an estimate until RTL freeze, then the netlist's area) and the six
-# SRAMs at 52% utilization, 1.6:1 with the long edge south. Width is kept on the site grid, height on
-# whole rows, with a margin of two rows and sixteen sites to the die edge.
-export SRR_CELL_AREA_UM2 ?= 500000
+# The core holds the standard cells and the six SRAMs at 52% utilization, 1.6:1 with the long edge south.
+# The cell area is the routed standard-cell area of the frozen RTL (run route-margin). Width is kept on the
+# site grid, height on whole rows, with a margin of two rows and sixteen sites to the die edge.
+export SRR_CELL_AREA_UM2 ?= 567247
 export SRR_UTILIZATION   ?= 0.52
 export SRR_ASPECT        ?= 1.6
 SRR_OUTLINE := $(shell awk -v cells=$(SRR_CELL_AREA_UM2) -v util=$(SRR_UTILIZATION) -v aspect=$(SRR_ASPECT) \

@@ -15,7 +15,7 @@ FLOW_CTS_INPUTS = flow/config.mk flow/srr_rx.sdc flow/scan_stitch.tcl flow/cts.t
 FLOW_ROUTE_INPUTS = flow/config.mk flow/route.tcl
 
 .PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force
-.PHONY: cts route final gds route-report handoff
+.PHONY: cts route final gds route-report handoff power-sources figure
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns after a real edit and
@@ -139,18 +139,30 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	signoff run $(FLOW_SIGNOFF) --early $< --out $(FLOW_BUILD)/early
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode.
+# GDS, LEF, Liberty at the slow, typical and fast corners with their SPEF, the final netlist, the pin order
+# and the SDC of each mode.
 HANDOFF = build/handoff
 
 handoff: $(HANDOFF)/srr_rx.gds
 
 $(HANDOFF)/srr_rx.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/srr_rx.sdc
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for view in slow:func typ:func fast:func slow:shift; do \
 	  SRR_VIEW_CORNER=$${view%:*} SRR_VIEW_MODE=$${view#*:} SRR_HANDOFF=$(CURDIR)/$(HANDOFF) SRR_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    SRR_FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef SRR_SDC_FILE=$(CURDIR)/flow/srr_rx.sdc \
+	    SRR_SDC_FILE=$(CURDIR)/flow/srr_rx.sdc \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$(echo $$view | tr : _) || exit 1; \
 	done
 	cp flow/srr_rx.pins $(HANDOFF)/
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/srr_rx.spef
 	cp $(FLOW_RESULTS)/6_final.gds $@
+	ls -l $(HANDOFF)
+
+# IR-DROP FEED POINTS
+# Rewrites signoff/srr_rx.power.toml from the routed database; commit the result with the floorplan.
+power-sources: $(FLOW_RESULTS)/6_final.odb scripts/power_sources.tcl
+	POWER_DB=$< POWER_OUT=signoff/srr_rx.power.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# README PICTURE
+# The routed picture at 640 pixels and 64 colours, to keep the repository small.
+figure: $(FLOW_BUILD)/route.png
+	convert $< -resize 640x -colors 64 PNG8:doc/figures/routed.png

@@ -13,32 +13,45 @@ read_liberty $sram_dir/${sram}_$sram_corner($corner).lib
 read_db $::env(SRR_FINAL_ODB)
 
 # PARASITICS
-source $platform/setRC.tcl
-if {[info exists ::env(SRR_FINAL_SPEF)] && [file exists $::env(SRR_FINAL_SPEF)]} {
-  read_spef $::env(SRR_FINAL_SPEF)
-} else {
-  estimate_parasitics -placement
+# The extraction rules are nominal. Maximum and minimum RC take their capacitance times 1.12 and 0.88,
+# which the SPEF's capacitance unit carries.
+array set cap_scale {slow 1.12 typ 1.0 fast 0.88}
+set spef $out/srr_rx_$corner.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef.nominal
+set nominal [open $spef.nominal]
+set scaled [open $spef w]
+while {[gets $nominal line] >= 0} {
+  if {[string match {\*C_UNIT *} $line]} {
+    set line [format "*C_UNIT %s PF" [expr {[lindex $line 1] * $cap_scale($corner)}]]
+  }
+  puts $scaled $line
 }
+close $nominal
+close $scaled
+file delete $spef.nominal
+read_spef $spef
 
 # CONSTRAINTS
 set mode $::env(SRR_VIEW_MODE)
 set ::env(SRR_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(SRR_SDC_FILE)
-if {$mode eq "shift"} {
-  write_sdc $out/srr_rx_shift.sdc
-  return
+write_sdc $out/srr_rx_$mode.sdc
+
+# TIMING MODEL
+# Functional mode only. The SoC drives the clock pins itself, so the view leaves the port's driving cell
+# out of every arc.
+if {$mode eq "func"} {
+  set_propagated_clock [all_clocks]
+  set_drive 0 [get_ports {core_clk ring_clk}]
+  write_timing_model -library_name srr_rx_$stdcell_corner($corner) $out/srr_rx_$stdcell_corner($corner).lib
 }
-set_propagated_clock [all_clocks]
-# The SoC drives the clock pins itself, so the view leaves the port's driving cell out of every arc.
-set_drive 0 [get_ports {core_clk ring_clk}]
 
-write_timing_model -library_name srr_rx_$stdcell_corner($corner) $out/srr_rx_$stdcell_corner($corner).lib
-
-# LEF, NETLIST AND SDC
+# LEF AND NETLIST
 # Written once, from the slow session.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/srr_rx.lef
   write_verilog $out/srr_rx.v
-  write_sdc $out/srr_rx_func.sdc
 }

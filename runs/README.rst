@@ -1,20 +1,22 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline and route-cap were judged by the whole run.
 
-============ ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
-Run          Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
-============ ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
-trial-32     dbe9464  32    placement  +0.406   0.000    not run   not run   not run 56.8% 35,565 trial_lanes32.rst
-place-24     5ae61c5  24    placement  +0.298   0.000    not run   0 (trial) not run 52.1% 30,938 place_lanes24.rst
-cts-trunk    <381ca7d 24    clock tree +0.120   0.000    +0.030    n/a       n/a     n/a   n/a    cts_trunk.rst, cts_sram_clock.rst
-route-first  <381ca7d 24    routed     +0.344   0.000    -0.007    0         not run 56.2% 33,316 route_first.rst
-route-margin 381ca7d  24    whole run  +0.523   0.000    +0.023    0         0       56.4% 33,450 route_margin.rst
-route-slew   <next>   24    routed     +0.623   0.000    +0.025    0         not run 56.4% n/a    route_slew.rst
-route-leaf   <next>   24    routed     +0.403   0.000    +0.031    0         not run 56.4% n/a    route_leaf.rst
-route-final  next     24    tl+decks   +0.441   0.000    +0.028    0         0       56.5% 33,699 route_final.rst
-============ ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
+============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
+Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
+============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
+trial-32      dbe9464  32    placement  +0.406   0.000    not run   not run   not run 56.8% 35,565 trial_lanes32.rst
+place-24      5ae61c5  24    placement  +0.298   0.000    not run   0 (trial) not run 52.1% 30,938 place_lanes24.rst
+cts-trunk     <381ca7d 24    clock tree +0.120   0.000    +0.030    n/a       n/a     n/a   n/a    cts_trunk.rst, cts_sram_clock.rst
+route-first   <381ca7d 24    routed     +0.344   0.000    -0.007    0         not run 56.2% 33,316 route_first.rst
+route-margin  381ca7d  24    whole run  +0.523   0.000    +0.023    0         0       56.4% 33,450 route_margin.rst
+route-slew    <65deb42 24    routed     +0.623   0.000    +0.025    0         not run 56.4% n/a    route_slew.rst
+route-leaf    <65deb42 24    routed     +0.403   0.000    +0.031    0         not run 56.4% n/a    route_leaf.rst
+route-final   65deb42  24    tl+decks   +0.441   0.000    +0.028    0         0       56.5% 33,699 route_final.rst
+route-outline <next    24    whole run  +0.497   0.000    +0.007    0         0       52.4% 33,986 route_outline.rst
+route-cap     next     24    whole run  +0.489   0.000    +0.043    0         0       52.4% 34,029 route_cap.rst
+============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing
 ------
@@ -24,4 +26,4 @@ LANES was planned at 32 and may be set from 24 to 32 after the first synthesis, 
 Signoff history
 ---------------
 
-signoff.csv holds the figures of the whole run on route-margin (``--record``). That run gave SIGNOFF FAIL on one check, electrical, which signoff/pending lists.
+signoff.csv holds the figures of the whole run on route-cap (``--record``), which gave SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).

@@ -8,12 +8,12 @@ Cause
 
 The SRAM's Liberty asks for a long hold on its write pins, longer at the slow corner than at the fast one:
 
-============ ============== ==============
+============ =============== ===============
 Pin          slow_1p08V_125C fast_1p32V_m55C
-============ ============== ==============
-A_DIN, A_BM  0.91 ns        0.36 ns
-A_ADDR       0.85 ns        0.34 ns
-============ ============== ==============
+============ =============== ===============
+A_DIN, A_BM  0.91 ns         0.36 ns
+A_ADDR       0.85 ns         0.34 ns
+============ =============== ===============
 
 A register's clock-to-output is 0.13 ns at the fast corner and 0.33 ns at the slow one, so every write pin needs delay in its path, about one sg13g2_dlygate4sd3_1 (0.25 ns fast), as long as the SRAM is clocked no later than the registers that write it. Any lateness of the SRAM clock adds to that.
 

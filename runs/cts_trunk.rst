@@ -37,19 +37,19 @@ Figures
 
 Placement parasitics, 5% derates and the sign-off uncertainty, latencies midway between early and late:
 
-=============================== ============ ============
-Figure                          First tree   Balanced
-=============================== ============ ============
-core_clk insertion, slow (mean) 1.687 ns     1.688 ns
-core_clk spread, slow           0.848 ns     0.400 ns
-core_clk spread, fast           0.391 ns     0.257 ns
-ring_clk insertion, slow (mean) 1.678 ns     1.683 ns
-Worst port register off mean    -0.417 ns    -0.104 ns
-func setup WNS, slow            +0.125 ns    +0.120 ns
-func hold WNS, slow / fast      0.149 / 0.031 0.168 / 0.030
+=============================== =============== ===============
+Figure                          First tree      Balanced
+=============================== =============== ===============
+core_clk insertion, slow (mean) 1.687 ns        1.688 ns
+core_clk spread, slow           0.848 ns        0.400 ns
+core_clk spread, fast           0.391 ns        0.257 ns
+ring_clk insertion, slow (mean) 1.678 ns        1.683 ns
+Worst port register off mean    -0.417 ns       -0.104 ns
+func setup WNS, slow            +0.125 ns       +0.120 ns
+func hold WNS, slow / fast      0.149 / 0.031   0.168 / 0.030
 shift hold WNS, slow / fast     -0.070 / -0.041 0.168 / 0.030
-Hold buffers inserted           234          176
-=============================== ============ ============
+Hold buffers inserted           234             176
+=============================== =============== ===============
 
 The 5% derates on the clock network cost the worst setup path 0.075 ns after balancing, below the plan's 0.14 ns, because the shared trunk carries 0.36 ns of the insertion. Placed slack with ideal clocks was +0.298 ns, so the tree, its skew and its OCV cost 0.18 ns after the post-tree repair.
 

@@ -6,16 +6,16 @@ The whole flow from synthesis to GDS (``make gds route-report``, 8 threads, 54 m
 Stage figures
 -------------
 
-=============== ========= ============ ==================================================
-Stage           Time      Setup WNS    Notes
-=============== ========= ============ ==================================================
-Synthesis       1 min     ideal        unchanged netlist
-Placement       3.2 min   +0.298       ideal clocks, unchanged database
-Clock tree      3.7 min   +0.120       func, placement parasitics; flow mode +0.101
+=============== ========= ============= ==================================================
+Stage           Time      Setup WNS     Notes
+=============== ========= ============= ==================================================
+Synthesis       1 min     ideal         unchanged netlist
+Placement       3.2 min   +0.298        ideal clocks, unchanged database
+Clock tree      3.7 min   +0.120        func, placement parasitics; flow mode +0.101
 Global route    5.5 min   -0.259/+0.172 before and after repair; no overflow, 37 diodes
-Detailed route  35 min    0 markers    7282, 1826, 1527, 12, 0; one antenna round
-Final and GDS   3 min     +0.473       flow mode on the single-corner SPEF
-=============== ========= ============ ==================================================
+Detailed route  35 min    0 markers     7282, 1826, 1527, 12, 0; one antenna round
+Final and GDS   3 min     +0.473        flow mode on the single-corner SPEF
+=============== ========= ============= ==================================================
 
 Sign-off
 --------

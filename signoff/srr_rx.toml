@@ -1,4 +1,4 @@
-include = "signoff/srr_rx.limits.toml"
+include = ["signoff/srr_rx.limits.toml", "signoff/srr_rx.power.toml"]
 design = "design.json"
 
 # The flow's results; -D results=FOLDER judges a saved copy of them instead.

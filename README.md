@@ -2,33 +2,33 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: not signed off.** On the routed block of run route-final, sign-off's timing, layout and decks groups all pass (setup +0.441 ns, hold +0.028 ns, DRC and LVS clean); its function and logic groups were last run whole on route-margin, where they passed. No whole run has been made on route-final yet, and the floorplan is not yet moved to the outline derived at freeze (signoff/pending). The RTL is frozen at commit 35cc7f6.
+**Status: signed off.** The whole sign-off run on the routed block of run route-cap gave SIGNOFF PASS, and the project's own scripts (scan shift, four-state reset, gating share, floorplan targets, enable and broadcast report) pass on it. That database was built with `make gds` from the committed flow, in two steps of the same work folder (synthesis to the tree in run route-outline, global route on in run route-cap); no single `make signoff` from a clean checkout has been run yet. The RTL is frozen at commit 35cc7f6.
 
 ![Routed srr_rx](doc/figures/routed.png)
 
-Routed layout of run route-margin (flow of commit 381ca7d): the six SRAMs in two rows at the north-east, the lane strip below them from group 5 at the west to group 0 at the east, and the wide interfaces on the south edge.
+Routed layout of run route-cap: the six SRAMs in two rows at the north-east, the lane strip below them from group 5 at the west to group 0 at the east, and the wide interfaces on the south edge.
 
 ## Targets
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sample rate | 548 MS/s in real time | 548.02 MS/s | bench workload, route-margin whole run |
+| Sample rate | 548 MS/s in real time | 548.02 MS/s | bench workload, route-cap whole run |
 | Drain and fold of a sub-burst | at most 80 cycles | 53 cycles | bench workload (fold_max) |
 | Result latency | at most 400 cycles | 243 cycles | bench runs |
-| Setup, slow corner, both modes | met | +0.523 ns func, +4.438 ns shift | route-margin, sign-off |
-| Hold, slow and fast, both modes | met | +0.023 ns (func and shift, fast) | route-margin, sign-off |
-| Enable and broadcast paths, own groups, no exception | reported | enable +3.145 ns, broadcast +5.657 ns at placement; no exception covers them | make check-enable-report on place-24 |
+| Setup, slow corner, both modes | met | +0.489 ns func, +4.253 ns shift | route-cap, sign-off |
+| Hold, slow and fast, both modes | met | +0.043 ns (func and shift, fast) | route-cap, sign-off |
+| Enable and broadcast paths, own groups, no exception | reported | enable +3.097 ns, broadcast +5.196 ns at slow; hold +0.217 and +0.286 ns at fast; no exception covers them | make check-enable-report on route-cap with sign-off's parasitics |
 | Flops behind clock gates | at least 85% | 97.5% (3,906 of 4,007) | make check-gating on the synthesized netlist |
-| Static IR drop | at most 3% per rail | 0.055% (0.66 mV) | route-margin, sign-off |
-| Slew, capacitance, fanout | within limits | met (route-margin had 8 SRAM pins over slew and one clock buffer at fanout 16) | route-final, sign-off timing group |
-| DRC and LVS | clean | 0 markers (kit's main rules; the extra rules left out, as at a release over 10,000 cells), LVS clean | route-margin, sign-off |
-| Placed cells | about 31,000 | 33,450 | route-margin, sign-off |
-| Utilization | 52% sets the outline | 56.4% of the estimate's core; the freeze outline is 1,631 x 1,019 um (pending) | route-margin |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.7% branches; 29 of 30, 19 of 20 (one control survivor to test) | route-margin, sign-off |
-| Scan | 8 chains, every flop | 8 chains of 500 or 501 flops, shifted through | make check-scan on route-margin's netlist |
-| Sign-off | SIGNOFF PASS | route-margin whole run: FAIL on electrical only (runs/signoff.csv); route-final: timing, layout and decks pass | route-margin, route-final |
+| Static IR drop | at most 3% per rail | 0.072% (0.86 mV) on VDD, fed at rows every 150 um | route-cap, sign-off |
+| Slew, capacitance, fanout | within limits | met; worst SRAM output 49.4 fF of 64 | route-cap, sign-off |
+| DRC and LVS | clean | 0 markers (kit's main rules; the extra rules left out, as at a release over 10,000 cells), LVS clean | route-cap, sign-off |
+| Placed cells | about 31,000 | 34,029 (27,541 logic cells without buffers and ties) | route-cap, sign-off |
+| Utilization | 52% sets the outline | 52.4% of a 1,630.56 x 1,020.60 um core | route-cap, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.7% branches; 29 of 30, 19 of 20 (both survivors change no output) | route-cap, sign-off |
+| Scan | 8 chains, every flop | 8 chains of 500 or 501 flops, shifted through | make check-scan on route-cap's netlist |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs/signoff.csv) | route-cap |
 
-Power on the workload is 26.3 mW at the typical corner. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs.
+Power on the workload is 27.1 mW at the typical corner. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs. The SRAMs are black boxes to DRC and LVS, which check only their edges.
 
 ## Using it
 
@@ -38,12 +38,14 @@ make test          # what CI runs: model tests, case check, bench with coverage 
 make bench         # the testbench runs through signoff
 make place         # synthesis, floorplan and placement into build/flow
 make gds           # clock tree, routing, final database and GDS
-make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode into build/handoff
-make signoff       # the whole sign-off run (about 15 minutes on the routed block)
+make handoff       # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode into build/handoff
+make signoff       # the block to GDS, the whole sign-off run and the own scripts (about 50 minutes)
 make check-scan    # scan shift simulation on the final netlist
+make power-sources # IR-drop feed points from the routed database into signoff/srr_rx.power.toml
+make figure        # the README picture from the routed database
 ```
 
-The project needs the machine's tools: the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ihp-sg13g2 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3 (standard library only). `build/` is the work folder; every result is rebuilt from the committed files.
+The project needs the machine's tools: the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ihp-sg13g2 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick (for the README picture) and Python 3 (standard library only). `build/` is the work folder; every result is rebuilt from the committed files.
 
 ## Layout of the repository
 
