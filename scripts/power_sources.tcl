@@ -1,9 +1,10 @@
-# Writes signoff/srr_rx.power.toml: IR-drop feed points where the SoC's TopMetal2 straps would cross the
-# block's TopMetal1 supply straps. The SoC grid is not known yet, so its straps are taken as horizontal
-# rows every POWER_ROW_PITCH_UM, the first half a pitch above the core's lower edge.
-
 set db_file $::env(POWER_DB)
 set out_file $::env(POWER_OUT)
+
+# SOC ROWS
+# The supply is fed where the SoC's TopMetal2 straps cross the block's TopMetal1 straps. The SoC grid is not
+# known yet, so its straps are taken as horizontal rows every 150 um, the first half a pitch above the
+# core's lower edge.
 set row_pitch [expr {[info exists ::env(POWER_ROW_PITCH_UM)] ? $::env(POWER_ROW_PITCH_UM) : 150.0}]
 
 read_db $db_file
