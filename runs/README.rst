@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline and route-cap were judged by the whole run.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline and route-cap were judged by the whole run, and release is ``make signoff`` on a clean checkout.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -14,8 +14,9 @@ route-margin  381ca7d  24    whole run  +0.523   0.000    +0.023    0         0 
 route-slew    <65deb42 24    routed     +0.623   0.000    +0.025    0         not run 56.4% n/a    route_slew.rst
 route-leaf    <65deb42 24    routed     +0.403   0.000    +0.031    0         not run 56.4% n/a    route_leaf.rst
 route-final   65deb42  24    tl+decks   +0.441   0.000    +0.028    0         0       56.5% 33,699 route_final.rst
-route-outline <next    24    whole run  +0.497   0.000    +0.007    0         0       52.4% 33,986 route_outline.rst
-route-cap     next     24    whole run  +0.489   0.000    +0.043    0         0       52.4% 34,029 route_cap.rst
+route-outline <bdd4e20 24    whole run  +0.497   0.000    +0.007    0         0       52.4% 33,986 route_outline.rst
+route-cap     bdd4e20  24    whole run  +0.489   0.000    +0.043    0         0       52.4% 34,029 route_cap.rst
+release       f354a20  24    clean run  +0.489   0.000    +0.043    0         0       52.4% 34,029 release.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing

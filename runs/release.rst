@@ -1,0 +1,21 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` on a fresh clone of commit f354a20, with an empty build folder (8 threads, 47 min): synthesis to GDS, the whole sign-off run, then the project's own scripts. No stage was taken from an earlier build.
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS srr_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  netlist build/flow/results/ihp-sg13g2/srr_rx/base/6_final.v: 8 chains, 4007 flops on chains
+  XPROP PASS: ks_ready, res_valid, ring_so and scan_out known in all 428 core cycles
+  flops behind a clock gate: 3906 of 4007 (97.5%, at least 85%)
+  enable            98           73        25      3.097      0.634      5.583      0.217
+  broadcast         60            0        60      5.196      0.865      6.378      0.286
+
+The record check compared every figure in runs/signoff.csv, written by the whole run of route-cap, and found them equal, so the flow repeats exactly at 8 threads: setup +0.489 ns, hold +0.043 ns, 34,029 placed cells, 27.1 mW. The floorplan check, the scan shift simulation, the four-state reset simulation on the RTL and on the final netlist, the gating share and the enable and broadcast report all passed.
+
+Not checked
+-----------
+
+The clone had no locked limits beside it, so sign-off's lock check was not applicable there; in the project's own checkout it passes. The kit's extra DRC rules were not run (decks.extra_rules is false over 10,000 cells).

@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: signed off.** The whole sign-off run on the routed block of run route-cap gave SIGNOFF PASS, and the project's own scripts (scan shift, four-state reset, gating share, floorplan targets, enable and broadcast report) pass on it. That database was built with `make gds` from the committed flow, in two steps of the same work folder (synthesis to the tree in run route-outline, global route on in run route-cap); no single `make signoff` from a clean checkout has been run yet. The RTL is frozen at commit 35cc7f6.
+**Status: signed off.** `make signoff` on a clean checkout of commit f354a20 built the block from synthesis to GDS, gave SIGNOFF PASS, and the project's own scripts (floorplan targets, scan shift, four-state reset, gating share, enable and broadcast report) passed on it (run release). Its figures equal those of run route-cap, which recorded them. The RTL is frozen at commit 35cc7f6.
 
 ![Routed srr_rx](doc/figures/routed.png)
 
@@ -26,7 +26,7 @@ Routed layout of run route-cap: the six SRAMs in two rows at the north-east, the
 | Utilization | 52% sets the outline | 52.4% of a 1,630.56 x 1,020.60 um core | route-cap, sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.7% branches; 29 of 30, 19 of 20 (both survivors change no output) | route-cap, sign-off |
 | Scan | 8 chains, every flop | 8 chains of 500 or 501 flops, shifted through | make check-scan on route-cap's netlist |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs/signoff.csv) | route-cap |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, repeated by `make signoff` from a clean checkout (runs/signoff.csv) | route-cap, release |
 
 Power on the workload is 27.1 mW at the typical corner. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs. The SRAMs are black boxes to DRC and LVS, which check only their edges.
 
@@ -39,7 +39,7 @@ make bench         # the testbench runs through signoff
 make place         # synthesis, floorplan and placement into build/flow
 make gds           # clock tree, routing, final database and GDS
 make handoff       # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode into build/handoff
-make signoff       # the block to GDS, the whole sign-off run and the own scripts (about 50 minutes)
+make signoff       # the block to GDS, the whole sign-off run and the own scripts (47 minutes at 8 threads)
 make check-scan    # scan shift simulation on the final netlist
 make power-sources # IR-drop feed points from the routed database into signoff/srr_rx.power.toml
 make figure        # the README picture from the routed database
