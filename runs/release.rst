@@ -15,7 +15,13 @@ Sign-off from a clean checkout
 
 The record check compared every figure in runs/signoff.csv, written by the whole run of route-cap, and found them equal, so the flow repeats exactly at 8 threads: setup +0.489 ns, hold +0.043 ns, 34,029 placed cells, 27.1 mW. The floorplan check, the scan shift simulation, the four-state reset simulation on the RTL and on the final netlist, the gating share and the enable and broadcast report all passed.
 
+The release bars were then run on the same database in the project's checkout (``signoff run signoff/srr_rx.toml --release -j 8``, 10 min)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS srr_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not checked
 -----------
 
-The clone had no locked limits beside it, so sign-off's lock check was not applicable there; in the project's own checkout it passes. The kit's extra DRC rules were not run (decks.extra_rules is false over 10,000 cells).
+The clone had no locked limits beside it, so sign-off's lock check was not applicable there; the release run in the project's own checkout passed it. The kit's extra DRC rules were not run (decks.extra_rules is false over 10,000 cells).

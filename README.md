@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: signed off.** `make signoff` on a clean checkout of commit f354a20 built the block from synthesis to GDS, gave SIGNOFF PASS, and the project's own scripts (floorplan targets, scan shift, four-state reset, gating share, enable and broadcast report) passed on it (run release). Its figures equal those of run route-cap, which recorded them. The RTL is frozen at commit 35cc7f6.
+**Status: signed off.** `make signoff` on a clean checkout of commit f354a20 built the block from synthesis to GDS, gave SIGNOFF PASS, and the project's own scripts (floorplan targets, scan shift, four-state reset, gating share, enable and broadcast report) passed on it (run release). Its figures equal those of run route-cap, which recorded them, and the release bars (`signoff run --release`) pass on the same database. The RTL is frozen at commit 35cc7f6.
 
 ![Routed srr_rx](doc/figures/routed.png)
 
