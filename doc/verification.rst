@@ -46,8 +46,8 @@ Results
 -------
 
 - All eleven runs pass in about 4 s of simulation (core_reset now runs 26,877 cycles). Figures: 548.02 MS/s, fold 53 cycles, result latency 243 cycles.
-- Coverage (signoff, commit 35cc7f6): 100% of lines and 97.7% of branches. The uncovered branches are listed in the run's coverage/uncovered.txt, mostly in the check's read scheduling.
-- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, function groups on the RTL of commit 35cc7f6; the same draw as in the whole sign-off run of route-margin). Both survivors change no output, so no test can catch them, and they stay listed as survivors:
+- Coverage (signoff, the whole runs of route-cap and release): 100% of lines and 97.7% of branches. The uncovered branches are listed in the run's coverage/uncovered.txt, mostly in the check's read scheduling.
+- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, the whole runs of route-cap and release; the same draw as in route-margin's). Both survivors change no output, so no test can catch them, and they stay listed as survivors:
 
   - Mutant 100 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, and the back end masks that address with the check's raw_enable. raw_enable is set only in the cycle after a ``WINDOW`` cycle, and that ``WINDOW`` cycle loads raw_row with the same value in both designs, so no SRAM pin differs. This rests on reading the RTL; no proof was run on it, and signoff's own proof did not finish within its time.
   - Mutant 4, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses. Port traces of four runs with the mutant active were identical cycle by cycle. signoff's own analysis of unused reads did not finish on this design, so it still shows as a survivor.
