@@ -21,7 +21,12 @@ The release bars were then run on the same database in the project's checkout (`
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS srr_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The kit's extra DRC rules, which every other run leaves out, were run once on the same GDS, through a scratch copy of the configuration with decks.extra_rules set to true (``signoff run ... --only drc -j 4``, 70 min, the longest deck on one core for 68 min)::
+
+  Number of DRC errors for maximum rule set: 0
+  PASS  drc          3 of 3 items passed, 4209 s
+
 Not checked
 -----------
 
-The clone had no locked limits beside it, so sign-off's lock check was not applicable there; the release run in the project's own checkout passed it. The kit's extra DRC rules were not run (decks.extra_rules is false over 10,000 cells).
+The clone had no locked limits beside it, so sign-off's lock check was not applicable there; the release run in the project's own checkout passed it.  Density was not checked by either DRC run.

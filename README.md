@@ -21,7 +21,7 @@ Routed layout of run route-cap: the six SRAMs in two rows at the north-east, the
 | Flops behind clock gates | at least 85% | 97.5% (3,906 of 4,007) | make check-gating on the synthesized netlist |
 | Static IR drop | at most 3% per rail | 0.072% (0.86 mV) on VDD, fed at rows every 150 um | route-cap, sign-off |
 | Slew, capacitance, fanout | within limits | met; worst SRAM output 49.4 fF of 64 | route-cap, sign-off |
-| DRC and LVS | clean | 0 markers (kit's main rules; the extra rules left out, as at a release over 10,000 cells), LVS clean | route-cap, sign-off |
+| DRC and LVS | clean | 0 markers with the kit's main rules, and 0 with its extra rules in one run of their own; LVS clean | route-cap and release, sign-off |
 | Placed cells | about 31,000 | 34,029 (27,541 logic cells without buffers and ties) | route-cap, sign-off |
 | Utilization | 52% sets the outline | 52.4% of a 1,630.56 x 1,020.60 um core | route-cap, sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.7% branches; 29 of 30, 19 of 20 (both survivors change no output) | route-cap, sign-off |
