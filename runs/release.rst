@@ -29,4 +29,4 @@ The kit's extra DRC rules, which every other run leaves out, were run once on th
 Not checked
 -----------
 
-The clone had no locked limits beside it, so sign-off's lock check was not applicable there; the release run in the project's own checkout passed it.  Density was not checked by either DRC run.
+The clone had no locked limits beside it, so sign-off's lock check was not applicable there; the release run in the project's own checkout passed it. Density was not checked by either DRC run.
