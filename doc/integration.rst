@@ -13,6 +13,7 @@ Placement and pins
 
 - The macro is a 1.6:1 rectangle with every wide interface on its south edge, in the digital spine's order from west to east: smp_data, smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge.
 - South pins are on Metal4 and west pins on Metal3. The block routes signals on Metal1 to Metal5 only.
+- The rows are filled with filler cells (sg13g2_fill_1 and sg13g2_fill_2, no decap), but no metal or Activ fill is drawn. The block's GDS passes the kit's main and extra DRC rules without the density rules, so the SoC's fill must cover the block's area before the density check.
 - VDD and VSS are TopMetal1 straps across the block. TopMetal2 is free for the SoC, which joins the straps from above.
 - The static IR-drop limit of 3% is shared between the levels: the block's own drop is reported in the README, and the SoC grid must keep its part within what remains.
 - The block's drop is computed with its supply fed where SoC TopMetal2 straps would cross its TopMetal1 straps, in rows every 150 um from 75 um above the core's lower edge (signoff/srr_rx.power.toml, written by ``make power-sources``). An SoC grid with sparser TopMetal2 rows raises the block's share, and the feed points should then be regenerated at the SoC's pitch.
