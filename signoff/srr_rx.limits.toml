@@ -115,3 +115,10 @@ max = 80
 [[goal]]
 figure = "bench_max_result_latency_cycles"
 max = 400
+
+# Outline at RTL freeze: 52% utilization of the frozen netlist's routed standard-cell area (567,247 um2)
+# and the six SRAMs (296,931 um2) gives a 1,661,880 um2 core at 1.6:1; on whole rows and sites with the die
+# margin that is a die of 1,645.92 x 1,035.72 um. The die may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max = 1705000
