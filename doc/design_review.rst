@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second round of cases came in later against the same plan. Each finding below was fixed in the specification before the RTL was written, or is listed with the reason why not. The last column names the testbench run or flow run that shows the case. Runs are those of tb/srr_rx_tb.sv, named by their plusargs.
+The plan was reviewed before design work, from the requirements and the plan alone. A second round of cases was worked later against the same plan. Each finding below was fixed in the specification before the RTL was written, or is listed with the reason why not. The last column names the testbench run or flow run that shows the case. Runs are those of tb/srr_rx_tb.sv, named by their plusargs.
 
 First round
 -----------
@@ -22,9 +22,9 @@ DR5   high     One squarer pair over 256 RAW words gives 416 cycles, over     Tw
                the 400-cycle limit.                                                                                                            result_latency_cycles
 DR6   medium   A deferred shadow load samples the update register while the   Four-phase handshake; the ring holds the update register while   run ring
                ring changes it.                                               pending and refuses updates, with a sticky bit.
-DR7   high     Placed slack at -0.365 ns meets the tree's skew and clock OCV  Placed slack is an ideal-clock figure; the flow carries an       runs/ record of the first clock-tree
-               on top of the 220 ps.                                          internal setup margin sized at the first clock-tree run.         run
-DR8   medium   A 1.6 x 1.0 mm core is 49.8% utilized; COH and ENG do not fit  Core sized from the estimate (about 1,566 x 979 um); SRAM block   scripts/check_floorplan in CI
+DR7   high     Placed slack at -0.365 ns meets the tree's skew and clock OCV  Placed slack is an ideal-clock figure; the flow carries an       run cts-trunk
+               on top of the 220 ps.                                          internal setup margin sized at the first clock-tree run.
+DR8   medium   A 1.6 x 1.0 mm core is 49.8% utilized; COH and ENG do not fit  Core sized from the estimate (about 1,566 x 979 um); SRAM block   make check-floorplan in CI
                east of centre with the SRAM block centred.                    flush north and east.
 ===== ======== ============================================================== ================================================================ ====================================
 
@@ -37,8 +37,9 @@ Id    Severity Failing case                                                   Fi
 DR9   high     Samples walk east and lane k sat k places along, so a later    Lane k reads delay-line position LANES-1-k: a higher tap is a    run rejects (case order), model
                path peaked at a lower tap; the check timed an echo and        later arrival, lane 0 at the east end.                           unit test
                never examined the real early window.
-DR10  high     The delay line keeps the previous measurement's samples, so    The window opens WDLY = 8 enabled cycles into each sub-burst,    run stale
-               the first window of a measurement correlates stale data.       when lane 0's oldest sample belongs to the measurement.
+DR10  high     The delay line keeps the previous measurement's samples, so    The window opens WDLY enabled cycles (6 at 24 lanes) into each   run stale
+               the first window of a measurement correlates stale data.       sub-burst, when lane 0's oldest sample belongs to the
+                                                                              measurement.
 DR11  high     A ring reset clears the update register while the core loads   The update register has no functional reset; ring_rst_n          run ring_reset
                it, giving a mixed configuration.                              clears only the request.
 DR12  high     After a core reset the block takes the engine's next word as   A core reset clears the shadow's valid flag; ks_ready stays low  run core_reset

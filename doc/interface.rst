@@ -6,7 +6,7 @@ This note gives what is seen at the ports of srr_rx and in its configuration rin
 Ports
 -----
 
-All core ports are sampled and driven on the rising edge of core_clk, all ring ports on the rising edge of ring_clk. Every input goes straight to a register or a clock gate's enable, and every output comes straight from a register.
+All core ports are sampled and driven on the rising edge of core_clk, all ring ports on the rising edge of ring_clk. Every input goes straight to a register or a clock gate's enable, except test_mode, which selects the reset pins ahead of the reset synchronizers, and scan_en, which drives the scan multiplexers and the clock gates' test pins. Every output comes straight from a register.
 
 ============== ==== ===== ========= ==========================================================
 Port           Dir  Width Clock     Function

@@ -8,7 +8,7 @@ The block is hardened flat on IHP SG13G2. core_clk runs at 137.0 MHz, so the ban
 Sizes
 -----
 
-LANES is the one size parameter. It must be a multiple of 4 from 24 to 32, because the broadcast registers serve groups of four lanes. It was planned at 32 and set to 24 after the first synthesis, which came out about 20% over the planned cell count (the run table's sizing note). The search window is LANES x 1.825 ns = 43.8 ns.
+LANES is the one size parameter. It must be a multiple of 4 from 24 to 32, because the broadcast registers serve groups of four lanes. It was planned at 32 and set to 24 after the first synthesis, which came out about 15% over the planned 31,000 placed cells (run trial-32) (the run table's sizing note). The search window is LANES x 1.825 ns = 43.8 ns.
 
 =========== ===================================== =========
 Name        Definition                            LANES=24
@@ -201,7 +201,7 @@ In func the clocks are asynchronous. Every crossing is a two-stage synchronizer 
 
 The handshake's safety assumes core_clk is at least three times faster than ring_clk, which holds in func (137 against 20 MHz).
 
-Every register bank has an enable behind a clock gate, so at least 85% of flops are gated. The enable en reaches every gated flop in one cycle. Its paths and the template broadcast paths are reported in their own path groups, with no multicycle or false path.
+Register banks with an enable sit behind a clock gate. The pin registers that load every cycle and a few others run free, and at least 85% of flops must be gated. The enable en reaches every gated flop in one cycle. Its paths and the template broadcast paths are reported in their own path groups, with no multicycle or false path.
 
 Full scan runs in 8 chains over every flop of both domains, stitched by location. A chain that changes clock gets a lockup latch. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage.
 
@@ -243,7 +243,7 @@ At freeze the routed block's placed standard-cell area is 567,247 um2 (run route
 Timing plan
 -----------
 
-Placed slack is timed with ideal clocks, so it is not the sign-off figure. The propagated tree adds skew, and 5% OCV on the unshared part of the clock paths costs about 0.14 ns at an insertion delay of 1.8 ns, on top of the 220 ps. Following the reference paper on design uncertainty and the frequency gap (sections 8 and 9), the sign-off uncertainty stays in every stage, and the flow carries an internal setup margin from placement through global route. It is sized at the first clock-tree run and removed only for sign-off.
+Placed slack is timed with ideal clocks, so it is not the sign-off figure. The propagated tree adds skew, and 5% OCV on the unshared part of the clock paths costs about 0.14 ns at an insertion delay of 1.8 ns, on top of the 220 ps. Following the reference paper on design uncertainty and the frequency gap (section 8, methods for removing paths from the uncertainty window, and section 9, the uncertainty lifecycle), the sign-off uncertainty stays in every stage, and the flow carries an internal setup margin from placement through global route. It is sized at the first clock-tree run and removed only for sign-off.
 
 The binding paths are expected to be, in order: the lane's accumulate with clear, the SRAM read into its pin register, en to the clock gates across the block, the template broadcast into the group registers, the drain mux, and the squarers. The lane's four-term sum is registered ahead of the accumulate, so the accumulate with clear is one 14-bit saturating add.
 
