@@ -1,0 +1,43 @@
+REPORT_DB       ?= $(FLOW_RESULTS)/6_final.odb
+REPORT_SPEF_DIR ?= build/signoff/srr_rx/parasitics
+REPORT_OUT      ?= build/reports
+
+.PHONY: paths-report sram-report
+
+# SESSIONS
+# One openroad session for each corner and mode, with sign-off's SPEF of that corner. The log stays beside
+# the report and its end is shown when the session fails.
+# $(call report_session,script,corner,mode,report name)
+define report_session
+REPORT_CORNER=$(2) REPORT_MODE=$(3) REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF_DIR)/$(2).spef \
+  REPORT_SDC=flow/srr_rx.sdc REPORT_FILE=$(REPORT_OUT)/$(4)_$(2)_$(3).rpt \
+  openroad -no_init -no_splash -threads 4 -exit flow/$(1) > $(REPORT_OUT)/$(4)_$(2)_$(3).log 2>&1 \
+  || { tail -20 $(REPORT_OUT)/$(4)_$(2)_$(3).log; exit 1; }
+endef
+
+# WORST PATHS AND SLACK DISTRIBUTION
+# Setup at the slow corner in func, hold at the fast corner in both modes.
+PATHS_PARTS = slow_1p08V_125C_func fast_1p32V_m40C_func fast_1p32V_m40C_shift
+
+paths-report:
+	@mkdir -p $(REPORT_OUT)
+	rm -f $(REPORT_OUT)/paths.rpt $(REPORT_OUT)/paths_*.rpt
+	$(call report_session,report_paths.tcl,slow_1p08V_125C,func,paths)
+	$(call report_session,report_paths.tcl,fast_1p32V_m40C,func,paths)
+	$(call report_session,report_paths.tcl,fast_1p32V_m40C,shift,paths)
+	cat $(PATHS_PARTS:%=$(REPORT_OUT)/paths_%.rpt) > $(REPORT_OUT)/paths.rpt
+	@cat $(REPORT_OUT)/paths.rpt
+	@echo "report written to $(REPORT_OUT)/paths.rpt"
+
+# SRAM PINS
+# Wires, loads, slews, setup and the registers at the slow corner, hold at the fast corner, both in func.
+SRAM_PARTS = slow_1p08V_125C_func fast_1p32V_m40C_func
+
+sram-report:
+	@mkdir -p $(REPORT_OUT)
+	rm -f $(REPORT_OUT)/sram.rpt $(REPORT_OUT)/sram_*.rpt
+	$(call report_session,report_sram.tcl,slow_1p08V_125C,func,sram)
+	$(call report_session,report_sram.tcl,fast_1p32V_m40C,func,sram)
+	cat $(SRAM_PARTS:%=$(REPORT_OUT)/sram_%.rpt) > $(REPORT_OUT)/sram.rpt
+	@cat $(REPORT_OUT)/sram.rpt
+	@echo "report written to $(REPORT_OUT)/sram.rpt"
