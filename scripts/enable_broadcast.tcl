@@ -58,6 +58,14 @@ set broadcast_from [get_cells u_front.u_template.tmpl_q*]
 set broadcast_to [get_cells u_front.g_group*.u_group.tmpl_q*]
 set groups [dict create enable [list $enable_from {}] broadcast [list $broadcast_from [list -to $broadcast_to]]]
 
+# The second broadcast stage starts at each group's template register and at the add and first flags
+# that the group retimes from it. It ends at the data pins of the lanes' registers and the enable pins
+# of their clock gates, because the scan chains join neighbouring groups through the scan data pins.
+set lanes_from [get_cells {u_front.g_group*.u_group.tmpl_q* u_front.g_group*.u_group.acc_add_q*
+  u_front.g_group*.u_group.acc_first_q*}]
+set lanes_to [get_pins {u_front.g_group*.u_group.g_lane*.u_lane.*/D u_front.g_group*.u_group.g_lane*.u_lane.*/GATE}]
+dict set groups lanes [list $lanes_from [list -to $lanes_to]]
+
 proc time_group {starts to} {
   set found {}
   foreach corner {slow fast} {
@@ -127,6 +135,8 @@ foreach exception $held {
 set rows {}
 set lane_groups {}
 set lane_group_counts {}
+set lanes_reached {}
+set lanes_crossed {}
 dict for {group paths} $timed {
   set endpoints {}
   set worst {}
@@ -138,6 +148,15 @@ dict for {group paths} $timed {
     }
     if {$corner eq "slow" && $delay eq "max"} {
       dict set endpoints $end 1
+      if {$group eq "lanes"} {
+        regexp {g_group\[(\d+)\]} $start -> start_group
+        regexp {g_group\[(\d+)\]\.u_group\.g_lane\[(\d+)\]} $end -> end_group lane
+        if {$start_group == $end_group} {
+          dict set lanes_reached $end_group $lane 1
+        } else {
+          dict set lanes_crossed "$start_group to $end_group" 1
+        }
+      }
     }
   }
 
@@ -176,6 +195,18 @@ if {[dict size $lane_groups] < $group_count} {
   lappend failures "broadcast reaches [dict size $lane_groups] of $group_count lane groups"
 }
 
+set lane_counts {}
+for {set lane_group 0} {$lane_group < $group_count} {incr lane_group} {
+  set reached [expr {[dict exists $lanes_reached $lane_group] ? [dict size [dict get $lanes_reached $lane_group]] : 0}]
+  lappend lane_counts "$lane_group: $reached"
+  if {$reached < 4} {
+    lappend failures "lane group $lane_group's template registers reach $reached of its 4 lanes"
+  }
+}
+foreach crossing [dict keys $lanes_crossed] {
+  lappend failures "lane broadcast runs from lane group $crossing"
+}
+
 # REPORT
 set report_file $::env(ENABLE_REPORT)
 file mkdir [file dirname $report_file]
@@ -188,6 +219,12 @@ puts $report "Corners      slow (setup and hold), fast (setup and hold)"
 puts $report "Parasitics   $parasitics"
 puts $report "Clocks       [expr {$clock_tree ? "propagated" : "ideal"}]"
 puts $report ""
+puts $report [format "%-10s %-58s %s" Group From To]
+puts $report [format "%-10s %-58s %s" enable "u_input.smp_valid_q, u_sequencer.fifo_ne_q" "every endpoint"]
+puts $report [format "%-10s %-58s %s" broadcast "u_template.tmpl_q" "g_group\[*\].u_group.tmpl_q"]
+puts $report [format "%-10s %-58s %s" lanes "g_group\[*\].u_group.tmpl_q, acc_add_q, acc_first_q" \
+  "D and GATE pins of the group's own g_lane\[*\]"]
+puts $report ""
 puts $report "Slack in ns, worst over the group's endpoints"
 puts $report ""
 puts $report [format "%-10s %9s %12s %9s %10s %10s %10s %10s" Group Endpoints "Gate enables" Registers \
@@ -195,6 +232,7 @@ puts $report [format "%-10s %9s %12s %9s %10s %10s %10s %10s" Group Endpoints "G
 puts $report [join $rows "\n"]
 puts $report ""
 puts $report "Broadcast endpoints by lane group: [join $lane_group_counts {, }]"
+puts $report "Lanes reached by each lane group's registers: [join $lane_counts {, }]"
 puts $report ""
 puts $report "Exceptions in the constraints: [llength $held]"
 foreach exception $held {
@@ -212,7 +250,8 @@ if {[llength $failures]} {
 close $report
 
 # WORST PATHS
-foreach {group corner delay} {enable slow max enable fast min broadcast slow max broadcast fast min} {
+foreach {group corner delay} {enable slow max enable fast min broadcast slow max broadcast fast min
+                               lanes slow max lanes fast min} {
   lassign [dict get $groups $group] from to
   if {![llength $from]} {
     continue
