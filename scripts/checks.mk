@@ -1,8 +1,8 @@
 CHECKS_OUT     = build/checks
 CHECKS_RESULTS = build/flow/results/ihp-sg13g2/srr_rx/base
 
-.PHONY: check-xprop check-xprop-bad check-gating check-gating-bad check-enable-report check-enable-report-bad \
-  check-scan check-scan-bad
+.PHONY: check-xprop check-xprop-bad check-gating check-gating-final check-gating-bad check-enable-report \
+  check-enable-report-bad check-scan check-scan-bad
 
 # BAD INPUTS
 # A -bad target passes only when its check exits with 1 and prints the expected failure, so that a
@@ -32,6 +32,12 @@ GATING_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 check-gating:
 	python3 scripts/check_gating.py $(GATING_NETLIST)
 
+# The final netlist adds scan flops, the clock tree and the lockup latches, which the check reads through.
+GATING_FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+
+check-gating-final:
+	python3 scripts/check_gating.py $(GATING_FINAL_NETLIST)
+
 check-gating-bad:
 	$(call expect_failure,python3 scripts/check_gating.py tests/cases/gating_ungated/srr_rx.v,$(CHECKS_OUT)/gating_bad.log,^FAIL too few)
 
@@ -47,11 +53,14 @@ CHECKS_OPENROAD = $(if $(ENABLE_SPEF_SLOW),ENABLE_SPEF_SLOW=$(ENABLE_SPEF_SLOW) 
 check-enable-report:
 	ENABLE_DB=$(ENABLE_DB) ENABLE_SDC=flow/srr_rx.sdc ENABLE_REPORT=$(ENABLE_REPORT) $(CHECKS_OPENROAD)
 
-ENABLE_BAD = ENABLE_DB=$(ENABLE_DB) ENABLE_SDC="flow/srr_rx.sdc tests/cases/enable_multicycle/multicycle.sdc" \
-  ENABLE_REPORT=$(CHECKS_OUT)/enable_bad.rpt $(CHECKS_OPENROAD)
+# One run with an exception on the enable and one on the lane broadcast. The check must reject both.
+ENABLE_BAD = ENABLE_DB=$(ENABLE_DB) ENABLE_REPORT=$(CHECKS_OUT)/enable_bad.rpt \
+  ENABLE_SDC="flow/srr_rx.sdc tests/cases/enable_multicycle/multicycle.sdc tests/cases/enable_lanes_multicycle/lanes_multicycle.sdc" \
+  $(CHECKS_OPENROAD)
 
 check-enable-report-bad:
-	$(call expect_failure,$(ENABLE_BAD),$(CHECKS_OUT)/enable_bad.log,^FAIL .*set_multicycle_path)
+	$(call expect_failure,$(ENABLE_BAD),$(CHECKS_OUT)/enable_bad.log,^FAIL .*set_multicycle_path .* enable paths)
+	@grep -q '^FAIL .*set_multicycle_path .* lanes paths' $(CHECKS_OUT)/enable_bad.log
 
 # SCAN SHIFT
 # SCAN_RECORD, when given, is the stitching record whose chain lengths the netlist must match.
@@ -66,3 +75,16 @@ SCAN_BAD = python3 scripts/check_scan.py tests/cases/scan_broken/srr_rx.v --out 
 
 check-scan-bad:
 	$(call expect_failure,$(SCAN_BAD),$(CHECKS_OUT)/scan_bad.log,^FAIL chain 1)
+
+# DECAP CAPACITANCE
+# The kit's Liberty gives its decap cells no capacitance; this simulates them with the kit's device models.
+.PHONY: decap-capacitance decap-capacitance-bad
+
+decap-capacitance:
+	python3 scripts/decap_capacitance.py --out build/decap_cap
+
+DECAP_BAD = python3 scripts/decap_capacitance.py --out $(CHECKS_OUT)/decap_bad \
+  --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/cornerCAP.lib
+
+decap-capacitance-bad:
+	$(call expect_failure,$(DECAP_BAD),$(CHECKS_OUT)/decap_bad.log,^FAIL ngspice exited 1)
