@@ -1,57 +1,108 @@
-# HAND-OFF VIEWS
-# One session per corner, since with several corners loaded the fast view takes the slow clock-to-output.
-set corner $::env(SRR_VIEW_CORNER)
-set out $::env(SRR_HANDOFF)
-set platform $::env(PLATFORM_DIR)
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# LIBRARIES
+# One corner a session, since with several corners loaded the fast view takes the slow clock-to-output.
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set work $::env(HANDOFF_WORK)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
-
-array set stdcell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-read_liberty $platform/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
-read_liberty $sram_dir/${sram}_$sram_corner($corner).lib
-read_db $::env(SRR_FINAL_ODB)
-
-# PARASITICS
-# The extraction rules are nominal. Maximum and minimum RC take their capacitance times 1.12 and 0.88,
-# which the SPEF's capacitance unit carries.
-array set cap_scale {slow 1.12 typ 1.0 fast 0.88}
-set spef $out/srr_rx_$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef.nominal
-set nominal [open $spef.nominal]
-set scaled [open $spef w]
-while {[gets $nominal line] >= 0} {
-  if {[string match {\*C_UNIT *} $line]} {
-    set line [format "*C_UNIT %s PF" [expr {[lindex $line 1] * $cap_scale($corner)}]]
-  }
-  puts $scaled $line
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+array set sram_corner {
+  slow_1p08V_125C slow_1p08V_125C
+  typ_1p20V_25C   typ_1p20V_25C
+  fast_1p32V_m40C fast_1p32V_m55C
 }
-close $nominal
-close $scaled
-file delete $spef.nominal
-read_spef $spef
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+read_liberty $sram_dir/lib/${sram}_$sram_corner($corner).lib
+
+read_db $::env(HANDOFF_DB)
 
 # CONSTRAINTS
-set mode $::env(SRR_VIEW_MODE)
-set ::env(SRR_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $::env(SRR_SDC_FILE)
-write_sdc $out/srr_rx_$mode.sdc
-
-# TIMING MODEL
-# Functional mode only. The SoC drives the clock pins itself, so the view leaves the port's driving cell
-# out of every arc.
-if {$mode eq "func"} {
-  set_propagated_clock [all_clocks]
-  set_drive 0 [get_ports {core_clk ring_clk}]
-  write_timing_model -library_name srr_rx_$stdcell_corner($corner) $out/srr_rx_$stdcell_corner($corner).lib
+# The mode's resolved constraints without their driving cells, since write_timing_model would count a
+# driver's delay into every arc of its port. Each input gets the transition that the driver gave it.
+set constraints $work/${mode}_$corner.sdc
+set reader [open $::env(HANDOFF_SDC)]
+set writer [open $constraints w]
+while {[gets $reader line] >= 0} {
+  if {![string match {set_driving_cell *} $line]} {
+    puts $writer $line
+  }
+}
+close $reader
+close $writer
+read_sdc $constraints
+if {[info exists ::env(HANDOFF_EXTRA_SDC)]} {
+  read_sdc $::env(HANDOFF_EXTRA_SDC)
 }
 
-# LEF AND NETLIST
-# Written once, from the slow session.
-if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $out/srr_rx.lef
-  write_verilog $out/srr_rx.v
+set reader [open $::env(HANDOFF_TRANSITIONS)]
+while {[gets $reader line] >= 0} {
+  lassign [split $line \t] transition_corner port rise fall
+  if {$transition_corner eq $corner} {
+    set_input_transition -rise $rise [get_ports $port]
+    set_input_transition -fall $fall [get_ports $port]
+  }
+}
+close $reader
+
+# PARASITICS
+# Sign-off's own extraction at this corner
+read_spef $::env(HANDOFF_SPEF)
+
+# TIMING MODEL
+set nominal $work/${mode}_$corner.lib
+write_timing_model -library_name srr_rx_${mode}_$corner -cell_name srr_rx $nominal
+
+# INPUT CHECKS WITH OCV
+# write_timing_model leaves the 5% derates out. The SoC derates the model's delay arcs like any cell's, but
+# a setup or hold check at an input needs late data against an early clock, or the reverse, which no derate
+# on the model can give. Each input's checks are therefore timed here with the derates, as data delay to
+# the check less the capture clock's delay plus the margin, and replace the model's values.
+set measured [open $work/${mode}_$corner.checks w]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+  if {$port in $clock_ports} {
+    continue
+  }
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach {check delay} {setup max hold min} {
+      foreach edge {rise fall} {
+        set worst {}
+        set bounded 0
+        foreach end [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
+                       -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          if {[$end is_path_delay]} {
+            set bounded 1
+            continue
+          }
+          set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+          set capture [$end target_clk_delay]
+          set margin [$end margin]
+          set value [expr {($check eq "setup" ? $data - $capture : $capture - $data) + $margin}]
+          if {![llength $worst] || $value > $worst} {
+            set worst $value
+          }
+        }
+        if {[llength $worst]} {
+          puts $measured [join [list $port $clock $check $edge [format %.5f [expr {$worst * 1e9}]]] \t]
+        } elseif {$bounded} {
+          puts $measured [join [list $port $clock $check $edge bounded] \t]
+        }
+      }
+    }
+  }
+}
+close $measured
+
+exec python3 $::env(HANDOFF_SCRIPTS)/views_liberty_checks.py $nominal $work/${mode}_$corner.checks \
+  $::env(HANDOFF_LIBERTY) >@ stdout 2>@ stderr
+
+# ABSTRACT AND CDL
+# Written once, from the session that names them. The CDL refers to the kit's cell and SRAM subcircuits,
+# which stay in the kit.
+if {[info exists ::env(HANDOFF_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+}
+if {[info exists ::env(HANDOFF_CDL)]} {
+  write_cdl -masters [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+    $sram_dir/cdl/$sram.cdl] $::env(HANDOFF_CDL)
 }

@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+EDGE_NAMES = {"S": "south", "N": "north", "W": "west", "E": "east"}
+
+
+def read_lef(path, top):
+    macro = {"size": None, "pins": {}, "obstructions": {}}
+    inside = False
+    pin = None
+    section = None
+    layer = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = words[1] == top
+                continue
+            if not inside:
+                continue
+            if words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "use": "SIGNAL", "ports": 0, "rects": []}
+                if words[1] in macro["pins"]:
+                    macro["pins"][words[1]]["duplicate"] = True
+                else:
+                    macro["pins"][words[1]] = pin
+                section = "pin"
+            elif words[0] == "USE" and section == "pin":
+                pin["use"] = words[1]
+            elif words[0] == "PORT":
+                pin["ports"] += 1
+            elif words[0] == "OBS":
+                section = "obs"
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                box = tuple(float(word) for word in words[1:5])
+                if section == "pin":
+                    pin["rects"].append((layer, box))
+                elif section == "obs":
+                    macro["obstructions"].setdefault(layer, []).append(box)
+            elif words[0] == "END" and len(words) > 1 and words[1] == top:
+                inside = False
+    if macro["size"] is None:
+        raise ValueError(f"{path} has no MACRO {top} with a SIZE")
+    return macro
+
+
+def read_order(path):
+    order = []
+    edge = None
+    with open(path) as lines:
+        for line in lines:
+            line = line.strip()
+            if line.startswith("#"):
+                edge = line[1:2]
+                if edge not in EDGE_NAMES:
+                    raise ValueError(f"{path}: unknown edge in '{line}'")
+            elif line:
+                if edge is None:
+                    raise ValueError(f"{path}: {line} comes before any edge")
+                order.append((line, edge))
+    return order
+
+
+def read_layer_map(path):
+    drawing = {}
+    pins = {}
+    labels = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 4 or words[0].startswith("#"):
+                continue
+            name, purposes, number, datatype = words
+            key = (int(number), int(datatype))
+            if name == "NAME":
+                labels[purposes.split("/")[0]] = key
+            elif "PIN" in purposes.split(",") and "NET" not in purposes.split(","):
+                pins[name] = key
+            else:
+                drawing.setdefault(name, set()).add(key)
+    return drawing, pins, labels
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Abstract LEF against the GDS and the pin order file.")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--pins", required=True, help="pin order file")
+    parser.add_argument("--layer-map", required=True, help="the platform's GDS layer map")
+    parser.add_argument("--edge-layer", nargs="+", required=True, help="EDGE=LAYER, for example S=Metal4")
+    parser.add_argument("--free-layer", default="TopMetal2")
+    parser.add_argument("--supply-layer", default="TopMetal1")
+    parser.add_argument("--top", default="srr_rx")
+    arguments = parser.parse_args()
+
+    try:
+        import klayout.db as db
+        macro = read_lef(arguments.lef, arguments.top)
+        order = read_order(arguments.pins)
+        drawing, pin_layers, label_layers = read_layer_map(arguments.layer_map)
+        edge_layer = dict(item.split("=", 1) for item in arguments.edge_layer)
+        layout = db.Layout()
+        layout.read(arguments.gds)
+        top = layout.cell(arguments.top)
+        if top is None:
+            raise ValueError(f"{arguments.gds} has no cell {arguments.top}")
+    except (ImportError, OSError, ValueError, IndexError, RuntimeError) as error:
+        print(f"FAIL cannot read the views: {error}")
+        return 2
+
+    failures = []
+
+    def result(ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            failures.append(name)
+
+    # SIZE
+    width, height = macro["size"]
+    box = top.bbox().to_dtype(layout.dbu)
+    same = abs(box.left) < 1e-6 and abs(box.bottom) < 1e-6 and abs(box.right - width) < 1e-6 and \
+        abs(box.top - height) < 1e-6
+    result(same, "size", f"LEF {width:.2f} x {height:.2f} um, GDS boundary ({box.left:.2f}, {box.bottom:.2f}) "
+           f"to ({box.right:.2f}, {box.top:.2f})")
+
+    # PORTS
+    signal = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supply = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    listed = [name for name, _ in order]
+    repeated = sorted({name for name in listed if listed.count(name) > 1})
+    missing = sorted(set(listed) - set(signal))
+    extra = sorted(set(signal) - set(listed))
+    doubled = sorted(name for name, pin in signal.items()
+                     if pin.get("duplicate") or pin["ports"] != 1 or len(pin["rects"]) != 1)
+    result(not (repeated or missing or extra or doubled), "ports",
+           f"{len(signal)} signal pins in the LEF, {len(listed)} in the order file"
+           + (f"; listed twice {repeated}" if repeated else "")
+           + (f"; not in the LEF {missing}" if missing else "")
+           + (f"; not in the order file {extra}" if extra else "")
+           + (f"; not one shape {doubled}" if doubled else ""))
+
+    # EDGES AND LAYERS
+    misplaced = []
+    for name, edge in order:
+        if name not in signal or not signal[name]["rects"]:
+            continue
+        layer, (x1, y1, x2, y2) = signal[name]["rects"][0]
+        touches = {"S": abs(y1) < 1e-6, "N": abs(y2 - height) < 1e-6,
+                   "W": abs(x1) < 1e-6, "E": abs(x2 - width) < 1e-6}[edge]
+        if not touches or layer != edge_layer.get(edge):
+            misplaced.append(f"{name} on {layer} at ({x1:.2f}, {y1:.2f}), expected {edge_layer.get(edge)} "
+                             f"on the {EDGE_NAMES[edge]} edge")
+    for item in misplaced:
+        print(f"  {item}")
+    counts = ", ".join(f"{sum(1 for _, edge in order if edge == key)} {EDGE_NAMES[key]} on {layer}"
+                       for key, layer in sorted(edge_layer.items()))
+    result(not misplaced, "edges", f"{counts}" + (f"; {len(misplaced)} misplaced" if misplaced else ""))
+
+    # ORDER
+    out_of_order = []
+    for edge in EDGE_NAMES:
+        names = [name for name, key in order if key == edge and name in signal and signal[name]["rects"]]
+        axis = 0 if edge in "SN" else 1
+        centres = [(signal[name]["rects"][0][1][axis] + signal[name]["rects"][0][1][axis + 2]) / 2 for name in names]
+        for index in range(1, len(names)):
+            if centres[index] <= centres[index - 1]:
+                out_of_order.append(f"{names[index]} is not {'east' if axis == 0 else 'north'} of {names[index - 1]}")
+    for item in out_of_order:
+        print(f"  {item}")
+    result(not out_of_order, "order", "south and north west to east, west and east south to north, as listed"
+           + (f"; {len(out_of_order)} out of order" if out_of_order else ""))
+
+    # SUPPLY PINS
+    wrong_supply = sorted(name for name, pin in supply.items()
+                          if not pin["rects"] or any(layer != arguments.supply_layer for layer, _ in pin["rects"]))
+    result(len(supply) >= 2 and not wrong_supply, "supply",
+           f"{', '.join(sorted(supply))} on {arguments.supply_layer}" + (f"; elsewhere {wrong_supply}" if wrong_supply else ""))
+
+    # PINS IN THE GDS
+    dbu = layout.dbu
+    gds_pins = {}
+    for name in set(edge_layer.values()):
+        if name not in pin_layers or name not in label_layers:
+            result(False, "gds pins", f"the layer map has no pin or label purpose for {name}")
+            continue
+        shapes = layout.find_layer(*pin_layers[name])
+        texts = layout.find_layer(*label_layers[name])
+        rectangles = [] if shapes is None else [shape.box.to_dtype(dbu) for shape in top.shapes(shapes).each()
+                                               if shape.is_box()]
+        for shape in ([] if texts is None else top.shapes(texts).each()):
+            if not shape.is_text():
+                continue
+            point = shape.text.trans.disp.to_dtype(dbu)
+            inside = [r for r in rectangles if r.left <= point.x <= r.right and r.bottom <= point.y <= r.top]
+            gds_pins.setdefault(shape.text_string, []).append((name, inside[0] if inside else None))
+    unmatched = []
+    for name, pin in signal.items():
+        if not pin["rects"]:
+            continue
+        layer, (x1, y1, x2, y2) = pin["rects"][0]
+        found = gds_pins.get(name, [])
+        if len(found) != 1 or found[0][0] != layer or found[0][1] is None or \
+                max(abs(found[0][1].left - x1), abs(found[0][1].bottom - y1),
+                    abs(found[0][1].right - x2), abs(found[0][1].top - y2)) > 1e-6:
+            unmatched.append(f"{name}: LEF {layer} ({x1:.2f}, {y1:.2f}, {x2:.2f}, {y2:.2f}), GDS {found}")
+    unlabelled = sorted(set(gds_pins) - set(signal))
+    for item in unmatched[:10]:
+        print(f"  {item}")
+    result(not unmatched and not unlabelled, "gds pins",
+           f"{len(signal) - len(unmatched)} of {len(signal)} LEF pins have the same shape and label in the GDS"
+           + (f"; labels without a LEF pin {unlabelled}" if unlabelled else ""))
+
+    # FREE LAYER
+    lef_free = [name for name, pin in macro["pins"].items() if any(layer == arguments.free_layer for layer, _ in pin["rects"])]
+    if arguments.free_layer in macro["obstructions"]:
+        lef_free.append("OBS")
+    gds_free = 0
+    for key in drawing.get(arguments.free_layer, set()) | {pin_layers.get(arguments.free_layer), label_layers.get(arguments.free_layer)}:
+        if key is None:
+            continue
+        index = layout.find_layer(*key)
+        if index is not None:
+            gds_free += sum(1 for _ in top.begin_shapes_rec(index))
+    result(not lef_free and gds_free == 0, arguments.free_layer,
+           f"LEF geometry {lef_free if lef_free else 'none'}, GDS shapes {gds_free}; "
+           f"obstructions on {', '.join(sorted(macro['obstructions']))}")
+
+    print(f"LEF CHECK {'FAIL' if failures else 'PASS'}: {arguments.lef} against {arguments.gds} and {arguments.pins}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
