@@ -31,8 +31,8 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The routed block first, then the sign-off run and the project's own scripts. Every step runs, and the
-# target fails if any of them does.
+# The routed block first, then the sign-off run, the project's own scripts and the timing and SRAM pin
+# reports on sign-off's parasitics. Every step runs, and the target fails if any of them does.
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) || status=1; \
@@ -40,9 +40,11 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-scan SCAN_RECORD=build/flow/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory check-gating || status=1; \
+	$(MAKE) --no-print-directory check-gating-final || status=1; \
 	$(MAKE) --no-print-directory check-enable-report ENABLE_DB=$(FLOW_RESULTS)/6_final.odb \
 	  ENABLE_SPEF_SLOW=build/signoff/srr_rx/parasitics/slow_1p08V_125C.spef ENABLE_SPEF_FAST=build/signoff/srr_rx/parasitics/fast_1p32V_m40C.spef \
 	  ENABLE_REPORT=build/reports/enable_broadcast_final.rpt || status=1; \
+	$(MAKE) --no-print-directory paths-report sram-report || status=1; \
 	exit $$status
 
 test:

@@ -73,6 +73,9 @@ export SRR_SCAN_RECORD    = $(WORK_HOME)/scan_chains.txt
 export PLACE_DENSITY = 0.62
 # Routability-driven placement tripled the placement time without lowering the estimated overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Each SRAM's pin registers are held below its pins through global placement.
+export PRE_GLOBAL_PLACE_TCL  = $(SRR_FLOW)/place_guide.tcl
+export POST_GLOBAL_PLACE_TCL = $(SRR_FLOW)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(SRR_FLOW)/place.tcl
 
 # CLOCK TREE
@@ -97,7 +100,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(SRR_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SRR_FLOW)/route.tcl
-# Fill cells only: decap cells placed after routing break the kit's Metal1 spacing rule (M1.b).
+# Decap cells go in ahead of detailed routing, fill cells after it: decap cells placed after routing break
+# the kit's Metal1 spacing rule (M1.b).
+export PRE_DETAIL_ROUTE_TCL = $(SRR_FLOW)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS

@@ -81,6 +81,22 @@ foreach term [$clock_net getITerms] {
 foreach net [list $clock_net $trunk_net $tree_net] {
   $net setSigType CLOCK
 }
+
+# RING CLOCK ROOT
+# The ring registers sit up to 900 um from the ring_clk pin on the west edge. A root buffer just inside
+# the core beside the pin keeps the port's own net short, because a timing view sees that net only as a
+# load. Without it the ring ports' view and flat timing differed by up to 28 ps.
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+set ring_root [odb::dbInst_create $block $root_master ring_clock_root]
+$ring_root setLocation [$core xMin] [[[$block findBTerm ring_clk] getBBox] yMin]
+$ring_root setPlacementStatus PLACED
+set ring_tree_net [odb::dbNet_create $block ring_clock_tree]
+foreach term [$ring_clock_net getITerms] {
+  $term connect $ring_tree_net
+}
+[$ring_root findITerm A] connect $ring_clock_net
+[$ring_root findITerm X] connect $ring_tree_net
+$ring_tree_net setSigType CLOCK
 global_connect
 detailed_placement
 
@@ -93,7 +109,7 @@ puts [format "clock trunk from %.1f, %.1f to %.1f, %.1f um" [expr {$pin_x / doub
 # TREE NETS
 # Given its own list, the tree builder leaves the trunk as it is, and builds the tree below the trunk end,
 # the ring clock's tree and one below each clock gate.
-set clock_nets [list [$tree_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
+set clock_nets [list [$tree_net getName] [$ring_tree_net getName]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]

@@ -10,12 +10,12 @@ FLOW_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL_FILES) flow/config.mk flow/srr_rx.sdc flow/synth_keep.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/macros.tcl \
   flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/place.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/place_guide.tcl flow/place_release.tcl flow/place.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/srr_rx.sdc flow/scan_stitch.tcl flow/cts.tcl flow/post_cts.tcl
-FLOW_ROUTE_INPUTS = flow/config.mk flow/route.tcl
+FLOW_ROUTE_INPUTS = flow/config.mk flow/route.tcl flow/decap.tcl
 
 .PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force
-.PHONY: cts route final gds route-report handoff power-sources figure
+.PHONY: cts route final gds route-report power-sources figure
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns after a real edit and
@@ -72,7 +72,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_STAMPS)/cts.sha256
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # ROUTING
-# Global route with repair and antenna diodes, detailed route, then fill cells.
+# Global route with repair and antenna diodes, decap cells, detailed route, then fill cells.
 route: $(FLOW_BUILD)/route.odb
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_STAMPS)/route.sha256
@@ -138,24 +138,14 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	FLOORPLAN_DB=$< FLOW_CONFIG=flow/config.mk PIN_ORDER=flow/srr_rx.pins $(FLOW_CHECK_FLOORPLAN)
 	signoff run $(FLOW_SIGNOFF) --early $< --out $(FLOW_BUILD)/early
 
+# TIMING AND SRAM PIN REPORTS
+include flow/reports.mk
+
+# PICTURE BY UNIT
+include flow/figures.mk
+
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at the slow, typical and fast corners with their SPEF, the final netlist, the pin order
-# and the SDC of each mode.
-HANDOFF = build/handoff
-
-handoff: $(HANDOFF)/srr_rx.gds
-
-$(HANDOFF)/srr_rx.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/srr_rx.sdc
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for view in slow:func typ:func fast:func slow:shift; do \
-	  SRR_VIEW_CORNER=$${view%:*} SRR_VIEW_MODE=$${view#*:} SRR_HANDOFF=$(CURDIR)/$(HANDOFF) SRR_FINAL_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    SRR_SDC_FILE=$(CURDIR)/flow/srr_rx.sdc \
-	    $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$(echo $$view | tr : _) || exit 1; \
-	done
-	cp flow/srr_rx.pins $(HANDOFF)/
-	cp $(FLOW_RESULTS)/6_final.gds $@
-	ls -l $(HANDOFF)
+include flow/handoff.mk
 
 # IR-DROP FEED POINTS
 # Rewrites signoff/srr_rx.power.toml from the routed database; commit the result with the floorplan.

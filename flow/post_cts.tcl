@@ -215,10 +215,11 @@ estimate_parasitics -placement
 source $::env(SRR_SDC)
 
 # SRAM INPUT BUFFERS
-# The RAW write data reaches all four RAW SRAMs on one net, and the wires to the north row cross the south
-# row. Extracted, up to 8 of those pins missed their 0.595 ns slew limit, by up to 0.18 ns, even with a
-# slew margin of 65% at global route. Each SRAM input that logic drives gets a buffer of its own below its
-# pin, so the long wires end on buffer inputs.
+# The SRAM inputs allow 0.595 ns of slew. The RAW write data reaches all four RAW SRAMs on one net, and the
+# wires to the north row cross the south row. Extracted, up to 8 of those pins missed the limit by up to
+# 0.18 ns, even with a slew margin of 65% at global route (run route-slew). Where only nets longer than
+# 50 um were buffered, the address and enable gates beside the pins drove them at up to 0.577 ns (run
+# route-guide). Each SRAM input that logic drives therefore gets a buffer of its own below its pin.
 set buffered 0
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} {
