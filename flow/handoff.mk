@@ -33,7 +33,8 @@ HANDOFF_FILES = srr_rx.gds srr_rx.lef srr_rx.v srr_rx.cdl srr_rx_func.sdc srr_rx
   srr_model.py srr_rx.power.toml
 
 .PHONY: handoff handoff-views handoff-checks handoff-check-timing handoff-check-lef handoff-check-netlist
-.PHONY: handoff-bad handoff-check-timing-bad handoff-check-lef-bad handoff-check-netlist-bad
+.PHONY: handoff-bad handoff-check-timing-bad handoff-check-lef-bad handoff-check-lef-obstruction-bad
+.PHONY: handoff-check-netlist-bad
 
 handoff: handoff-views handoff-checks
 
@@ -72,7 +73,8 @@ $(HANDOFF_VIEWS)/srr_rx_shift.sdc: $(HANDOFF_DB) $(foreach corner,$(HANDOFF_CORN
 define handoff_liberty
 $(HANDOFF_VIEWS)/srr_rx_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_VIEWS)/srr_rx_$(1).sdc \
     $(HANDOFF_VIEWS)/srr_rx_input_transitions.tsv $(HANDOFF_SPEF_DIR)/$(2).spef flow/handoff.tcl \
-    scripts/views_liberty_checks.py
+    scripts/views_liberty_checks.py scripts/views_liberty_cell.py \
+    $(if $(filter func_slow_1p08V_125C,$(1)_$(2)),scripts/views_lef_obstructions.py)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_VIEWS)/srr_rx_$(1).sdc \
 	  HANDOFF_TRANSITIONS=$(HANDOFF_VIEWS)/srr_rx_input_transitions.tsv HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$(2).spef \
@@ -81,6 +83,7 @@ $(HANDOFF_VIEWS)/srr_rx_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_VIEWS)/srr_rx_$(1
 	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/liberty_$(1)_$(2).log 2>&1 \
 	  || { grep -v ODB-0284 $(HANDOFF_LOGS)/liberty_$(1)_$(2).log | tail; exit 1; }
 	grep -A2 'input checks timed with OCV' $(HANDOFF_LOGS)/liberty_$(1)_$(2).log
+	grep -e 'outputs with max_capacitance' -e 'below its max_capacitance' -e 'obstructions over the die' $(HANDOFF_LOGS)/liberty_$(1)_$(2).log
 endef
 $(foreach view,$(HANDOFF_LIBERTY),$(eval $(call handoff_liberty,$(firstword $(subst _, ,$(view))),$(patsubst func_%,%,$(patsubst shift_%,%,$(view))))))
 
@@ -186,14 +189,15 @@ define handoff_expect_failure
 @$(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 1 && grep -q '$(3)' $(2)
 endef
 
-handoff-bad: handoff-check-timing-bad handoff-check-lef-bad handoff-check-netlist-bad
+handoff-bad: handoff-check-timing-bad handoff-check-lef-bad handoff-check-lef-obstruction-bad handoff-check-netlist-bad
 
 # A slow functional view written with the clock ports' driving cell, so that every arc carries its delay.
 # The expected failure is on ks_ready, whose view matches flat timing within 1 ps when written correctly.
 HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
 
 $(HANDOFF_BAD)/model_func_slow_1p08V_125C.tsv: $(HANDOFF_VIEWS)/srr_rx_func.sdc $(HANDOFF_VIEWS)/srr_rx_input_transitions.tsv \
-    $(HANDOFF_CHECKS)/flat_func_slow_1p08V_125C.tsv tests/cases/views_clock_driver/clock_driver.sdc flow/handoff.tcl
+    $(HANDOFF_CHECKS)/flat_func_slow_1p08V_125C.tsv tests/cases/views_clock_driver/clock_driver.sdc flow/handoff.tcl \
+    scripts/views_liberty_checks.py scripts/views_liberty_cell.py
 	@mkdir -p $(HANDOFF_BAD)/work
 	HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=func HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_VIEWS)/srr_rx_func.sdc \
 	  HANDOFF_EXTRA_SDC=tests/cases/views_clock_driver/clock_driver.sdc \
@@ -215,6 +219,11 @@ handoff-check-lef-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $
 	@mkdir -p $(HANDOFF_BAD)
 	sed -f tests/cases/views_lef_topmetal2/lef.sed $< > $(HANDOFF_BAD)/srr_rx.lef
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_BAD)/srr_rx.lef,$(HANDOFF_BAD)/lef.log,^FAIL TopMetal2: LEF geometry \[.ks_valid.\])
+
+handoff-check-lef-obstruction-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/views_lef_short_obstruction/lef.sed $< > $(HANDOFF_BAD)/srr_rx_short.lef
+	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_BAD)/srr_rx_short.lef,$(HANDOFF_BAD)/lef_short.log,^FAIL obstructions: Metal5 uncovered)
 
 handoff-check-netlist-bad: $(HANDOFF_VIEWS)/srr_rx.cdl $(HANDOFF_VIEWS)/srr_rx_func.sdc $(HANDOFF_VIEWS)/srr_rx_shift.sdc
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_NETLIST) --netlist tests/cases/views_netlist_bad/srr_rx.v \

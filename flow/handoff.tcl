@@ -48,6 +48,31 @@ close $reader
 # Sign-off's own extraction at this corner
 read_spef $::env(HANDOFF_SPEF)
 
+# OUTPUT DRIVERS
+# Each output's limit is that of the cell that drives it inside the block. The script also reads the port
+# net's capacitance from the SPEF itself, to fail a view whose block already loads a driver past its limit,
+# because asking the timer for it here changes the output arcs that write_timing_model gives afterwards.
+set block [ord::get_db_block]
+set scene [sta::find_scene default]
+set drivers $work/${mode}_$corner.drivers
+set writer [open $drivers w]
+foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+  set net [get_nets [[[$block findBTerm $port] getNet] getName]]
+  set sources [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $sources] != 1} {
+    puts "FAIL $port is driven by [llength $sources] pins inside the block"
+    exit 1
+  }
+  set internal 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set internal [expr {$internal + [[$load liberty_port] capacitance $scene max]}]
+  }
+  puts $writer [join [list $port [get_full_name $net] [get_full_name $sources] \
+    [get_property [get_cells -of_objects $sources] ref_name] [get_property $sources lib_pin_name] \
+    [format %.6f [expr {$internal * 1e12}]]] \t]
+}
+close $writer
+
 # TIMING MODEL
 set nominal $work/${mode}_$corner.lib
 write_timing_model -library_name srr_rx_${mode}_$corner -cell_name srr_rx $nominal
@@ -93,16 +118,37 @@ foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
 }
 close $measured
 
+set checked $work/${mode}_$corner.checked.lib
 exec python3 $::env(HANDOFF_SCRIPTS)/views_liberty_checks.py $nominal $work/${mode}_$corner.checks \
-  $::env(HANDOFF_LIBERTY) >@ stdout 2>@ stderr
+  $checked >@ stdout 2>@ stderr
+
+# SUPPLIES, AREA AND OUTPUT LIMITS
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  switch [$bterm getSigType] {
+    POWER  { set power [$bterm getName] }
+    GROUND { set ground [$bterm getName] }
+  }
+}
+exec python3 $::env(HANDOFF_SCRIPTS)/views_liberty_cell.py --liberty $checked --output $::env(HANDOFF_LIBERTY) \
+  --kit-liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib --drivers $drivers --spef $::env(HANDOFF_SPEF) \
+  --corner $corner --die [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  --power $power --ground $ground >@ stdout 2>@ stderr
 
 # ABSTRACT AND CDL
 # Written once, from the session that names them. The CDL refers to the kit's cell and SRAM subcircuits,
 # which stay in the kit.
 if {[info exists ::env(HANDOFF_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+  # The writer bloats each occupied layer only to the extent of the block's shapes, which stops short of
+  # the die in the core margins. The obstructions are redrawn over the whole die, with every pin shape
+  # left open on its own layer.
+  set abstract $work/srr_rx.abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  exec python3 $::env(HANDOFF_SCRIPTS)/views_lef_obstructions.py $abstract $::env(HANDOFF_LEF) >@ stdout 2>@ stderr
 }
+# The decap cells hold transistors, so the SoC's LVS needs them, and the fill cells come along with them.
 if {[info exists ::env(HANDOFF_CDL)]} {
-  write_cdl -masters [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+  write_cdl -include_fillers -masters [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
     $sram_dir/cdl/$sram.cdl] $::env(HANDOFF_CDL)
 }

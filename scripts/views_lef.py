@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--edge-layer", nargs="+", required=True, help="EDGE=LAYER, for example S=Metal4")
     parser.add_argument("--free-layer", default="TopMetal2")
     parser.add_argument("--supply-layer", default="TopMetal1")
+    parser.add_argument("--routing-layers", nargs="+",
+                        default=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"])
     parser.add_argument("--top", default="srr_rx")
     arguments = parser.parse_args()
 
@@ -232,6 +234,38 @@ def main():
     result(not lef_free and gds_free == 0, arguments.free_layer,
            f"LEF geometry {lef_free if lef_free else 'none'}, GDS shapes {gds_free}; "
            f"obstructions on {', '.join(sorted(macro['obstructions']))}")
+
+    # OBSTRUCTIONS
+    # Every routing layer with a shape anywhere in the GDS, the SRAMs included, must be closed over the
+    # whole die by obstructions and pins together.
+    die = db.Region(db.DBox(0, 0, width, height).to_itype(dbu))
+    used = []
+    for name in arguments.routing_layers:
+        if name == arguments.free_layer:
+            continue
+        if name not in drawing:
+            result(False, "obstructions", f"the layer map has no drawing purpose for {name}")
+            continue
+        indices = [layout.find_layer(*key) for key in drawing[name] | {pin_layers.get(name)} if key is not None]
+        if any(not top.begin_shapes_rec(index).at_end() for index in indices if index is not None):
+            used.append(name)
+    uncovered = []
+    for name in used:
+        closed = db.Region()
+        for x1, y1, x2, y2 in macro["obstructions"].get(name, []):
+            closed.insert(db.DBox(x1, y1, x2, y2).to_itype(dbu))
+        for pin in macro["pins"].values():
+            for layer, (x1, y1, x2, y2) in pin["rects"]:
+                if layer == name:
+                    closed.insert(db.DBox(x1, y1, x2, y2).to_itype(dbu))
+        gap = die - closed
+        if not gap.is_empty():
+            box = gap.bbox().to_dtype(dbu)
+            uncovered.append(f"{name} uncovered over {gap.area() * dbu * dbu:.2f} um2 within "
+                             f"({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f})")
+    result(bool(used) and not uncovered, "obstructions",
+           "; ".join(uncovered) if uncovered else
+           f"{', '.join(used) if used else 'no layer'} used in the GDS and closed over the die by obstructions and pins")
 
     print(f"LEF CHECK {'FAIL' if failures else 'PASS'}: {arguments.lef} against {arguments.gds} and {arguments.pins}")
     return 1 if failures else 0
