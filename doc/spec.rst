@@ -210,17 +210,19 @@ Floorplan
 
 The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization of cells and SRAMs. Before RTL freeze it is sized from the estimate: standard cells 0.50 mm2 and six SRAMs of 416.64 x 118.78 um (0.297 mm2), so the core is 0.797 / 0.52 = 1.533 mm2, about 1,566 x 979 um. At RTL freeze the outline is derived again from the frozen netlist's placed cell area.
 
-- The SRAMs sit in two rows of three, flush with the core's north and east edges, unrotated, with their pins (bottom edge, Metal2) facing south. The north row holds RAW0, RAW1 and RAW2 from west to east, the south row RAW3, COH and ENG, so COH and ENG lie above the fold and check. A 50 um row of standard cells between the rows holds the north row's pin registers. Channels between macros are at least 40 um and carry soft placement blockages.
+- The SRAMs sit in two rows of three, flush with the core's north and east edges, unrotated, with their pins (bottom edge, Metal2) facing south. The north row holds RAW0, RAW1 and RAW2 from west to east, the south row RAW3, COH and ENG, so COH and ENG lie above the fold and check. A 50 um row of standard cells between the rows holds the north row's read registers. Channels between macros are at least 40 um and carry soft placement blockages.
+- Each SRAM's read data registers, its read gate and read_q are set into the rows below its pins before global placement (flow/place_guide.tcl) and held fixed through it, so every read data register lies within 50 um of its A_DOUT pin. The registers that launch into an SRAM stay with the placer, because most of them serve several SRAMs and, held at the pins, the COH write data registers cost the fold 0.32 ns of setup (run route-guide).
 - The lanes form one strip below the SRAMs, lane LANES-1 at the west end and lane 0 at the east end, with the delay line along the strip. Input conditioning sits at the south-west next to the sample pins.
 - The template expander and sequencer sit at the middle of the strip above the keystream pins. The template and its controls reach each group of four lanes through one register stage per group.
 - Drain, fold and check lie east of centre between the strip and COH/ENG, and the result register near res_data.
 - The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
 - Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1: TopMetal1 straps, 2.2 um every 50.4 um, are the block's VDD and VSS pins and feed the Metal1 rails directly, and Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid and climb to TopMetal1. Over the standard cells Metal5 would run parallel to the rails and only take signal tracks, so it carries no core straps there. TopMetal2 is left to the SoC. Static IR drop must stay within 3% on each rail; the strap pitch sets it, since the drop is mostly along the rails between straps.
+- Decap cells (sg13g2_decap_8 and sg13g2_decap_4) go into the whitespace after the last repair and before detailed routing (flow/decap.tcl): every gap beside a clock driver, between lane cells or around an SRAM, and every other gap up to 40 um elsewhere, each keeping eight sites for an ECO buffer. In run route-read that is 13,125 cells, 20.5% of the whitespace, about 430 pF at the typical corner by our own simulation of the cells (the kit states no capacitance for them). Fill cells take the rest.
 
 Clock tree
 ----------
 
-The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output, and ring_clk gets its own tree.
+The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer beside its pin, which keeps the port's own net short, because the hand-off timing views see that net only as a load.
 
 The tree builder balances these branches coarsely, so four corrections follow it:
 
@@ -231,7 +233,7 @@ The tree builder balances these branches coarsely, so four corrections follow it
 
 Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree arrives about 0.1 ns before the core's at the fast corner. The delay cell gives those paths their hold, and it costs nothing against the crossing's one-period bound in func. Scan chain 4 enters and leaves the ring's registers through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
 
-Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold, 65% of slew and 50% of capacitance in hand, because extraction reads those nets worse than the global-route estimate (runs route-slew and route-outline). The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-cap the mean insertion delay at the core_clk registers is 1.77 ns at the slow corner and 0.81 ns at the fast one (sign-off and the flow's routed report). The registers' arrivals spread over 0.29 ns at slow and 0.15 ns at fast, and the SRAM clocks arrive 0.42 to 0.50 ns ahead of their read data registers, as intended.
+Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have their own buffer and the read registers sit at the SRAM outputs, which were the nets that needed them. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
 
 RTL freeze
 ----------
