@@ -1,17 +1,17 @@
 srr_rx integration notes
 ========================
 
-srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, signed off at 137.0 MHz in run release. These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
+srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, signed off at 137.0 MHz in run route-read (commit 21c8d71). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
 
-Figures are from the whole sign-off run of route-cap unless a line names another source. Run release rebuilt the block from a clean checkout, and sign-off's record check found its recorded figures equal to route-cap's.
+Every figure names its run. Most come from the whole sign-off run of route-read, which gave SIGNOFF PASS, and from the hand-off views that ``make handoff HANDOFF_RUN=route-read`` wrote from its database. Run release, the rebuild from a clean checkout, was made of the earlier route-cap database and has not been repeated for route-read.
 
 Placement and pins
 ------------------
 
 - The macro is a 1.6:1 rectangle. Every wide interface is on the south edge, in the digital spine's order from west to east: smp_data, smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n.
 - The ring and scan pins are on the west edge, from south to north: ring_clk, ring_rst_n, ring_si, ring_shift, ring_capture, ring_update, ring_so, scan_en, test_mode, scan_in[7:0], scan_out[7:0]. The pin order file is flow/srr_rx.pins.
-- South pins are on Metal4 and west pins on Metal3. Signals are routed on Metal2 to Metal5 above the cells' own Metal1, and the supply pins are on TopMetal1.
-- The abstract obstructs Metal1 to TopMetal1 over the block. TopMetal2 carries no shape of the block and is free for the SoC.
+- The 151 south pins are on Metal4 and the 25 west pins on Metal3 (LEF check, route-read). Signals are routed on Metal2 to Metal5 above the cells' own Metal1, and the supply pins are on TopMetal1.
+- The abstract obstructs Metal1 to TopMetal1 over the whole die. TopMetal2 carries no shape of the block and is free for the SoC.
 - The six SRAMs stand in two rows of three along the north edge, flush with the core's north and east edges.
 
 Clocks
@@ -19,58 +19,62 @@ Clocks
 
 core_clk runs at 137.0 MHz (7.299 ns) and ring_clk at 20 MHz. The two are asynchronous in functional mode. In scan shift both clock pins take the same 20 MHz tester clock, in phase.
 
-The SoC's tree should see the block's clock pins with these insertion delays, from the pin to the clock pins of the registers and SRAMs.
+Each clock pin drives one sg13g2_buf_16 root buffer inside the block. clock_root stands just inside the core above the core_clk pin. flow/cts.tcl places ring_clock_root beside the ring_clk pin as well, but in route-read's database it stands at (487.68, 189.00) um, about 480 um east of the pin at (0, 109.52) um. The ring_clk pin therefore presents 100.5 fF at the slow corner, against 18.1 fF on core_clk (Liberty views, route-read).
 
-=========== ================= ============ ========= ============
-Clock       Corner            Minimum (ns) Mean (ns) Maximum (ns)
-=========== ================= ============ ========= ============
-core_clk    slow_1p08V_125C   1.241        1.772     1.972
-core_clk    typ_1p20V_25C     0.814        1.147     1.272
-core_clk    fast_1p32V_m40C   0.576        0.795     0.885
-ring_clk    slow_1p08V_125C   1.020        1.481     1.688
-ring_clk    typ_1p20V_25C     0.648        0.944     1.059
-ring_clk    fast_1p32V_m40C   0.433        0.640     0.720
-=========== ================= ============ ========= ============
+The SoC's tree should see the block's clock pins with these insertion delays of route-read, in ns, from the pin to the rising edge at the clock pins of the registers and SRAMs.
 
-The table is sign-off's, over the 3,727 core_clk and 282 ring_clk sinks, except the core_clk minimum. That one is at the RAW3 SRAM's clock pin, which the tree feeds ahead of the SRAM's read data registers on purpose. It is read from the clock-tree arcs of the Liberty views that ``make handoff`` wrote from route-cap's database, at a time when the views still kept the clock driver described below. The core_clk registers alone start at 1.660 ns at the slow corner and 0.746 ns at the fast one.
+======== =============== ========= ===== ===== ===== =========
+Clock    Corner          Views min Min   Mean  Max   Views max
+======== =============== ========= ===== ===== ===== =========
+core_clk slow_1p08V_125C 1.176     1.610 1.754 1.963 1.941
+core_clk typ_1p20V_25C   0.754     1.037 1.133 1.288 1.273
+core_clk fast_1p32V_m40C 0.525     0.717 0.784 0.903 0.893
+ring_clk slow_1p08V_125C 0.986     1.096 1.513 1.657 1.547
+ring_clk typ_1p20V_25C   0.639     0.698 0.964 1.050 0.990
+ring_clk fast_1p32V_m40C 0.436     0.467 0.654 0.720 0.689
+======== =============== ========= ===== ===== ===== =========
 
+- Min, Mean and Max are sign-off's, over the 3,727 core_clk and 282 ring_clk register clock pins. The mean is sign-off's recorded clock arrival, and the minimum and maximum are read from its list of clock sinks in the run's timing reports. That list leaves out the SRAM clock pins. Sign-off drives each clock pin through an sg13g2_buf_4, as the constraints drive every input.
+- Views min and Views max are the min_clock_tree_path and max_clock_tree_path arcs of route-read's Liberty views. They start at the block's pin with no driver and cover the SRAMs' clock pins too. The core_clk minimum is at the RAW3 SRAM's clock pin, since the tree clocks the six SRAMs ahead of the registers. The ring_clk minimum is at a ring register.
+- The views leave the clock driver out, because the SoC drives the pins with its own. Their arcs therefore read lower than sign-off's by the driver's delay into the pin's net. At the maximum this is 22 ps (slow) and 10 ps (fast) on core_clk, and 110 ps and 31 ps on ring_clk, whose pin net is long. The SoC's own driver sets the real figure.
+- Each arc is one value, taken at the input transition that srr_rx_input_transitions.tsv gives the pin (53 ps on core_clk and 174 ps on ring_clk at the slow corner). A driver with another edge rate moves it.
 - The figures are without OCV derates. Sign-off adds 5% early and late on top.
-- They include an sg13g2_buf_4 driving each clock pin, as the constraints drive every input. The hand-off Liberty views leave that driver out, because the SoC drives the pin with its own. Their clock-tree arcs therefore read lower by that driver's delay into the pin's net, and the SoC's driver sets the real figure.
 
 Port timing
 -----------
 
-Sign-off counts every port budget from the mean clock arrival at the port registers, with a maximum delay as below and a minimum of 0 ns. An SoC tree that delivers the block's clock pin earlier than its own launching registers by the mean insertion delay therefore meets the block's hold as sign-off checked it.
+Sign-off counts every port budget from the clock arrival at a reference register, the one whose arrival lies nearest the mean over its clock's registers. Each port has a maximum delay as below and a minimum of 0 ns. An SoC tree that delivers the block's clock pin earlier than its own launching registers by the mean insertion delay therefore meets the block's hold as sign-off checked it.
 
 The Liberty views state the hold that each input asks at the block's clock pin instead. An SoC that balances its tree to the block's clock pin must cover that hold on its side, with delay on the path or an earlier launch.
 
 ============== ======== ================ ================ ================
 Ports          Clock    Budget (ns)      Pin hold, fast   Hold slack, fast
 ============== ======== ================ ================ ================
-smp_data       core_clk 2.6 in           0.353 to 0.430   +0.217
-smp_valid      core_clk 2.6 in           0.503            +0.125
-ks_data        core_clk 3.6 in           0.390 to 0.414   +0.235
-ks_valid       core_clk 3.6 in           0.446            +0.194
-ks_ready       core_clk 3.6 out                           +0.234
-res_data       core_clk 3.3 out                           +0.139
-res_valid      core_clk 3.3 out                           +0.200
-res_ready      core_clk 3.3 in           0.279            +0.383
-ring_si        ring_clk 20 in            0.294            +0.171
-ring_shift     ring_clk 20 in            0.343            +0.127
-ring_capture   ring_clk 20 in            0.314            +0.151
-ring_update    ring_clk 20 in            0.438            +0.052
-ring_so        ring_clk 20 out                            +0.421
-scan_in        core_clk 20 in (shift)    0.376 to 0.591   +0.051
-scan_out       core_clk 20 out (shift)                    +0.187
+smp_data       core_clk 2.6 in           0.399 to 0.646   +0.041
+smp_valid      core_clk 2.6 in           0.511            +0.175
+ks_data        core_clk 3.6 in           0.425 to 0.457   +0.230
+ks_valid       core_clk 3.6 in           0.448            +0.239
+ks_ready       core_clk 3.6 out                           +0.243
+res_data       core_clk 3.3 out                           +0.172
+res_valid      core_clk 3.3 out                           +0.224
+res_ready      core_clk 3.3 in           0.349            +0.337
+ring_si        ring_clk 20 in            0.312            +0.229
+ring_shift     ring_clk 20 in            0.377            +0.165
+ring_capture   ring_clk 20 in            0.448            +0.094
+ring_update    ring_clk 20 in            0.401            +0.140
+ring_so        ring_clk 20 out                            +0.409
+scan_in        core_clk 20 in (shift)    0.406 to 0.660   +0.027
+scan_out       core_clk 20 out (shift)                    +0.152
 ============== ======== ================ ================ ================
 
-- Pin hold is the time after the rising edge at the block's clock pin for which the input must stay stable. It is read from the fast functional Liberty view of route-cap's database, which still kept the clock driver, so views without it ask less. The scan_in figure is from that functional view, and the shift views give the shift mode's own figure.
-- Hold slack is sign-off's at the fast corner with the 0 ns minimum delay, worst over both modes.
+- Pin hold (ns) is the time after the rising edge at the block's clock pin for which the input must stay stable. It is the larger of the rise and fall values in route-read's fast functional and fast shift Liberty views, which give the same figure for every input. It includes the 5% OCV but not the 50 ps hold uncertainty, which the SoC applies to its own clock.
+- The slow views ask more, up to 1.356 ns on smp_data and 1.362 ns on scan_in, because the block's tree is slower there.
+- Hold slack is sign-off's at the fast corner in route-read, with the 0 ns minimum delay, worst over both modes. It is read from sign-off's list of endpoint slacks.
 - Outside shift the scan pins carry the tightest functional budgets, 2.6 ns in and 3.3 ns out.
 - core_rst_n and ring_rst_n are asynchronous. The constraints bound them at 7.299 ns from the pin and ask no hold.
 - test_mode and scan_en must be held at 0 in functional mode, where sign-off takes them as constants.
 
-The worst setup slack is +0.489 ns in func and +4.253 ns in shift, both at the slow corner. The worst hold slack is +0.043 ns at the fast corner in both modes.
+The worst setup slack of route-read is +0.596 ns in func and +4.472 ns in shift, both at the slow corner. The worst hold slack is +0.027 ns at the fast corner in both modes, on scan_in[0], and +0.222 ns at the slow corner.
 
 Supplies and IR drop
 --------------------
@@ -78,15 +82,41 @@ Supplies and IR drop
 - The block has one supply pair, VDD and VSS, at 1.20 V nominal. The SRAMs' periphery and array supplies are joined to VDD inside the block.
 - The supply pins are vertical TopMetal1 straps, 2.2 um wide, that span the core's height. There are 32 VDD and 33 VSS straps, each net every 50.4 um, with VDD and VSS 25.2 um apart. Four short VSS pieces lie in the channels between the SRAMs.
 - The SoC joins them from TopMetal2. Its TopMetal2 straps run across the block, and TopVia2 connects them wherever they cross a strap of the same net.
-- The 3% static IR-drop limit is shared between the block and the SoC, since their drops add. The block's own drop is 0.86 mV (0.072%) on VDD and 0.80 mV (0.066%) on VSS at 1.20 V with the workload's 27.1 mW. The SoC's grid must keep its part, down to the feed points, within what remains.
+- The 3% static IR-drop limit is shared between the block and the SoC, since their drops add. The SoC's grid must keep its part, down to the feed points, within what the block leaves.
 - Sign-off feeds the block where SoC TopMetal2 rows every 150 um, the first 75 um above the core's lower edge, would cross the straps. That gives 224 VDD and 235 VSS feed points in signoff/srr_rx.power.toml, written by ``make power-sources``. An SoC grid with sparser rows raises the block's share. The feed points should then be written again at the SoC's pitch (POWER_ROW_PITCH_UM) and the IR check run again.
-- Power on the workload is 27.1 mW at the typical corner, of which 11.8 mW is in the clock network. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+The block's own static drop in route-read, at 1.20 V with the workload's power:
+
+===== ============= ========= ====================================================
+Rail  Drop (mV)     Drop (%)  Worst point
+===== ============= ========= ====================================================
+VDD   0.831         0.069     clkbuf_3_0_0_clock_tree at (429.36, 252.75) um
+VSS   0.929         0.077     clkbuf_0_clock_tree_regs at (973.68, 460.77) um
+===== ============= ========= ====================================================
+
+Power
+-----
+
+Power on the workload is 27.2 mW at the typical corner (route-read, sign-off). The activity comes from a simulation without cell delays, so glitch power is left out.
+
+==================== ==========
+Group                Power (mW)
+==================== ==========
+Clock network        11.86
+Sequential           10.33
+Combinational        4.28
+SRAMs                0.74
+Total                27.21
+Leakage, included    0.018
+==================== ==========
 
 Fill
 ----
 
-- The rows are filled with sg13g2_fill_1 and sg13g2_fill_2 cells. The released database has no decap cells, and no density fill is drawn on any layer.
-- Sign-off's DRC ran without the density rules. The kit's main rules gave 0 markers (route-cap), and its extra rules gave 0 errors in one run of their own on the released GDS (run release).
+- Route-read carries 13,125 decap cells, 11,087 sg13g2_decap_8 and 2,038 sg13g2_decap_4. flow/decap.tcl places them before detailed routing, beside the clock drivers, between lane cells, around the SRAMs and in alternate gaps up to 40 um wide elsewhere.
+- The kit states no capacitance for these cells. We simulated each with ngspice and the kit's device models (``make decap-capacitance``), which gave 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at the typical corner. The block thus carries about 430 pF of decap at the typical corner (409 pF slow, 447 pF fast). This is an estimate from our own simulation, not a kit figure.
+- Fill cells take the rest of the rows, 161,381 sg13g2_fill_2 and 9,031 sg13g2_fill_1 (route-read). No density fill is drawn on any layer, and no density check was run.
+- Sign-off's DRC on route-read's GDS ran the kit's main rules and gave 0 markers. The kit's extra rules were run once, on the older release GDS, where they gave 0 errors. They were not run on route-read's GDS.
 - The SoC's fill must therefore cover the block's area before the SoC's density check, which is the first density check that the block sees.
 - The SRAM layouts are the kit's. DRC and LVS checked them only at their edges.
 
@@ -122,43 +152,67 @@ Chain     Flops  Clocks
 
 The lockup latches are scan_lockup_0 and scan_lockup_1 (sg13g2_dllrq_1). The flow writes the chain order as scan_chains.txt in its work folder.
 
-To shift, hold test_mode and scan_en high, hold both reset pins high, and drive core_clk and ring_clk from one 20 MHz clock in phase. scan_en opens every clock gate through its test pin. Each rising edge shifts every chain one place, so a bit at scan_in[i] leaves at scan_out[i] after as many edges as the chain has flops. The scan shift simulation (``make check-scan``) changed scan_in at the falling edge and shifted 64 bits through every chain of the final netlist (run release).
+To shift, hold test_mode and scan_en high, hold both reset pins high, and drive core_clk and ring_clk from one 20 MHz clock in phase. scan_en opens every clock gate through its test pin. Each rising edge shifts every chain one place, so a bit at scan_in[i] leaves at scan_out[i] after as many edges as the chain has flops. The scan shift simulation (``make check-scan``) changed scan_in at the falling edge and shifted 64 bits through every chain of route-read's final netlist.
 
 Shift is signed off at 20 MHz with 20 ns budgets on the scan pins. Capture, with test_mode high and scan_en low, is not a sign-off mode, so its timing was not checked. The SRAMs are not on the chains, and their BIST ports are tied inactive inside the block.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these views from the signed-off database into build/handoff.
+``make -j4 handoff HANDOFF_RUN=name`` writes these views from the signed-off database into build/handoff, one openroad session per view, and then checks them. The views of route-read were written with HANDOFF_RUN=route-read.
 
 ======================= ===============================================================================
 View                    Contents
 ======================= ===============================================================================
-GDS                     the block with the kit's SRAM layouts merged in
-LEF                     abstract of the die's size, every port as a pin on its layer and edge, obstructions on Metal1 to TopMetal1
+GDS                     the signed-off GDS, with the kit's SRAM layouts merged in
+LEF                     abstract of the die's size, every signal port as a pin on its layer and edge, VDD and VSS on TopMetal1, obstructions over the whole die on Metal1 to TopMetal1
 Liberty, func           slow, typical and fast corners, each written in a session of its own
 Liberty, shift          slow and fast corners, with the scan pins' shift budgets
+Input transitions       srr_rx_input_transitions.tsv, each input's transition per corner under the constraints' sg13g2_buf_4
 Verilog netlist         the final netlist
-CDL netlist             for the SoC's LVS, referring to the kit's cell and SRAM subcircuits, which stay in the kit
-SPEF                    slow (maximum RC), typical and fast (minimum RC), from sign-off's extraction
+CDL netlist             for the SoC's LVS, with the 13,125 decap and 170,412 fill cells, referring to the kit's cell and SRAM subcircuits, which stay in the kit
+SPEF                    sign-off's own extraction, slow (maximum RC), typical and fast (minimum RC)
 SDC                     one per mode, self-contained, with the port budgets resolved to numbers
 Pin order               flow/srr_rx.pins
 Enable and broadcast    the enable and template broadcast paths in their own groups, with no exception
 Reference model         model/srr_model.py, bit-exact, Python 3 with its standard library only
 Feed points             the IR-drop feed points of signoff/srr_rx.power.toml
-Manifest                every file with its sha256, the commit and the run that made it
+Manifest                every file with its sha256, the commit, the run and the source files, and the kit files that the views name
 ======================= ===============================================================================
 
-The Liberty views leave the clock ports' driving cell out, since the SoC drives those pins itself. In run route-cap the enable and broadcast report gave +3.097 ns (enable) and +5.196 ns (broadcast) of setup at the slow corner, and +0.217 ns and +0.286 ns of hold at the fast corner.
+The Liberty views are built for the SoC's timing and power tools as follows.
+
+- Each view has the pg_pins VDD (primary power) and VSS (primary ground), a voltage_map at the corner's supply (1.08, 1.20 or 1.32 V), and the die's area.
+- The views carry no clock driver, and every input's arcs and checks are taken at the transition that the TSV gives it.
+- Input setup and hold checks carry the 5% OCV, because a check at an input needs late data against an early clock, or the reverse, which no derate on the model can give. The SoC derates the instance like any other cell.
+- An output's max_capacitance is the kit's limit for the cell that drives the port inside the block (0.3 pF for sg13g2_buf_1, 0.6 pF for the sg13g2_buf_2 on scan_out). The pin's own capacitance is the port net inside the block, from sign-off's SPEF, and counts against that limit together with the SoC's load.
+- The SPEF files are sign-off's own extraction with the kit's rules. The kit's rules are nominal, so sign-off scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+
+The checks of route-read's views all passed.
+
+======================== =========================================================================================
+Check                    Result (route-read)
+======================== =========================================================================================
+Liberty against flat     39 port groups in 5 views, largest difference 17 ps (ring_in, func, slow), tolerance 20 ps
+LEF against GDS and pins 176 signal pins in the order of the pin file, 151 south on Metal4 and 25 west on Metal3, no TopMetal2 shape, obstructions closed over the die
+Netlist against RTL      176 ports against the RTL, 33,800 cells of 49 kinds linked to Liberty, both SDC files read with every name found, CDL cells all defined in the kit
+======================== =========================================================================================
+
+In route-read the enable and broadcast report gave +2.554 ns (enable), +5.404 ns (broadcast) and +2.354 ns (lanes) of setup at the slow corner, and +0.156, +0.281 and +0.238 ns of hold at the fast corner.
 
 Known limits
 ------------
 
 - No sign-off target is pending, and signoff/pending is empty.
-- Two mutants survive in the sign-off run. Both are argued to change no output, but sign-off's proof did not finish within its time limit, so they stay listed as survivors (verification note, results).
+- Two mutants survive in route-read's sign-off run. Both are argued to change no output, but sign-off's proof did not finish within its time limit, so they stay listed as survivors (verification note, results).
 - Scan capture is neither timed nor simulated, because shift is the only test mode of the sign-off.
 - The handshake's clock ratio was run at the functional ratio only. A slower core_clk is outside the specification (verification note, not covered).
 - A ring capture during a core reset, or after one shorter than three ring_clk cycles, may read the old last_status and fold_max. The status pair is cleared asynchronously and is status only (interface specification, requests that meet).
-- Density was not checked, because sign-off's DRC runs without the density rules. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
-- IR drop is static, as sign-off computes it. Dynamic drop was not analysed.
+- Density was not checked, because sign-off's DRC runs without the density rules. The kit's extra DRC rules were not run on route-read's GDS. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
+- IR drop is static, as sign-off computes it. Dynamic drop was not analysed. The decap capacitance above rests on our own simulation.
+- The SDC views take each clock's reference register for the port budgets from one session with all three corners, so that one register suits every corner. Sign-off chooses its reference per corner and can pick another register. In route-read the two choices arrive within 1 ps of each other on core_clk and within 4 ps on ring_clk.
+- The ring ports' Liberty views differ from flat timing by up to 17 ps, inside the 20 ps tolerance of the check. The view is optimistic by 13 ps for ring_so's hold and by 15 ps for the ring inputs' setup, and pessimistic in the other two cases.
+- ring_clock_root is not beside the ring_clk pin in route-read, as noted under clocks, so the SoC's ring_clk driver sees about 100 fF.
+- ring_so's sg13g2_buf_1 stands at (1,072.80, 226.80) um, over 1,000 um from its pin. The port net inside the block is 175 fF at the slow corner, which leaves the SoC 125 fF of the 0.3 pF limit.
+- The manifest of route-read's views records commit 629cdb8 with uncommitted changes in the tree. The views should be written again from a clean checkout before they are released.
 - The SoC top has not yet read the views or placed the macro.
