@@ -19,7 +19,7 @@ Clocks
 
 core_clk runs at 137.0 MHz (7.299 ns) and ring_clk at 20 MHz. The two are asynchronous in functional mode. In scan shift both clock pins take the same 20 MHz tester clock, in phase.
 
-Each clock pin drives one sg13g2_buf_16 root buffer inside the block. clock_root stands just inside the core above the core_clk pin. flow/cts.tcl places ring_clock_root beside the ring_clk pin as well, but in route-read's database it stands at (487.68, 189.00) um, about 480 um east of the pin at (0, 109.52) um. The ring_clk pin therefore presents 100.5 fF at the slow corner, against 18.1 fF on core_clk (Liberty views, route-read).
+Each clock pin drives one sg13g2_buf_16 root buffer inside the block. clock_root stands just inside the core above the core_clk pin. flow/cts.tcl places ring_clock_root beside the ring_clk pin as well, but in route-read's database it stands at (487.68, 189.00) um, about 480 um east of the pin at (0, 109.52) um. It moved within the clock-tree stage, most likely by the tree builder, because the flow does not hold it fixed. The ring_clk pin therefore presents 100.5 fF at the slow corner, against 18.1 fF on core_clk (Liberty views, route-read).
 
 The SoC's tree should see the block's clock pins with these insertion delays of route-read, in ns, from the pin to the rising edge at the clock pins of the registers and SRAMs.
 

@@ -222,7 +222,7 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 Clock tree
 ----------
 
-The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. In run route-read a later step had moved that buffer about 480 um east, and the port's net carries 100.5 fF.
+The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. In run route-read the buffer ended about 480 um east, moved within the clock-tree stage, and the port's net carries 100.5 fF.
 
 The tree builder balances these branches coarsely, so four corrections follow it:
 

@@ -7,7 +7,7 @@ The whole flow from synthesis to GDS (``make gds``, 8 threads, 30 min), then the
 - flow/route.tcl no longer sets a slew margin (65%) or a capacitance margin (50%) at global-route repair. The hold margin of 0.06 ns stays.
 - flow/post_cts.tcl still buffers every SRAM input that logic drives (258 buffers), now with route-guide's evidence in its comment.
 - flow/decap.tcl places the kit's decap cells after the last repair and before detailed routing.
-- flow/cts.tcl puts a root buffer for ring_clk beside its pin, so that the port's own net is short for the timing views (the Liberty views had differed from flat timing by up to 28 ps on the ring ports). A later step of the flow moved it: in the routed database it stands at (487.68, 189.00) um, about 480 um east of the pin, and the port's net carries 100.5 fF at the slow corner. The step that moved it was not found (no detailed placement reports a displacement over 64 um), and the buffer is not held fixed. The ring ports' views now differ from flat timing by up to 17 ps, inside the check's 20 ps.
+- flow/cts.tcl puts a root buffer for ring_clk beside its pin, so that the port's own net is short for the timing views (the Liberty views had differed from flat timing by up to 28 ps on the ring ports). A later step of the flow moved it: in the routed database it stands at (487.68, 189.00) um, about 480 um east of the pin, and the port's net carries 100.5 fF at the slow corner. It already stands there in the clock-tree stage's database, while no detailed placement of that stage moves a cell more than 64 um, so the tree builder, which was given the buffer's output net as a root, is the likely cause. The buffer is not held fixed, and holding it fixed through the tree stage is the next change. The ring ports' views now differ from flat timing by up to 17 ps, inside the check's 20 ps.
 
 Run route-guide went first and held the launching registers at the pins too. It passed sign-off but lost 0.32 ns of setup and 0.027 ns of hold, and that database was not kept. Its record is route_guide.rst.
 
