@@ -3,7 +3,7 @@ srr_rx integration notes
 
 srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, signed off at 137.0 MHz in run route-read (commit 21c8d71). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
 
-Every figure names its run. Most come from the whole sign-off run of route-read, which gave SIGNOFF PASS, and from the hand-off views that ``make handoff HANDOFF_RUN=route-read`` wrote from its database. Run release, the rebuild from a clean checkout, was made of the earlier route-cap database and has not been repeated for route-read.
+Every figure names its run. Most come from the whole sign-off run of route-read, which gave SIGNOFF PASS, and from the hand-off views that ``make handoff HANDOFF_RUN=route-read`` wrote from its database. Run release-1.0 rebuilt the block from a clean checkout of commit 548418b, gave the same sign-off figures, and wrote the released views with ``make handoff HANDOFF_RUN=release-1.0``. Their checks gave the same results as route-read's.
 
 Placement and pins
 ------------------
@@ -116,7 +116,7 @@ Fill
 - Route-read carries 13,125 decap cells, 11,087 sg13g2_decap_8 and 2,038 sg13g2_decap_4. flow/decap.tcl places them before detailed routing, beside the clock drivers, between lane cells, around the SRAMs and in alternate gaps up to 40 um wide elsewhere.
 - The kit states no capacitance for these cells. We simulated each with ngspice and the kit's device models (``make decap-capacitance``), which gave 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at the typical corner. The block thus carries about 430 pF of decap at the typical corner (409 pF slow, 447 pF fast). This is an estimate from our own simulation, not a kit figure.
 - Fill cells take the rest of the rows, 161,381 sg13g2_fill_2 and 9,031 sg13g2_fill_1 (route-read). No density fill is drawn on any layer, and no density check was run.
-- Sign-off's DRC on route-read's GDS ran the kit's main rules and gave 0 markers. The kit's extra rules were run once, on the older release GDS, where they gave 0 errors. They were not run on route-read's GDS.
+- Sign-off's DRC on route-read's GDS ran the kit's main rules and gave 0 markers. A run of its own with the extra rules as well (862 rules) gave 0 markers on the same GDS.
 - The SoC's fill must therefore cover the block's area before the SoC's density check, which is the first density check that the block sees.
 - The SRAM layouts are the kit's. DRC and LVS checked them only at their edges.
 
@@ -208,11 +208,10 @@ Known limits
 - Scan capture is neither timed nor simulated, because shift is the only test mode of the sign-off.
 - The handshake's clock ratio was run at the functional ratio only. A slower core_clk is outside the specification (verification note, not covered).
 - A ring capture during a core reset, or after one shorter than three ring_clk cycles, may read the old last_status and fold_max. The status pair is cleared asynchronously and is status only (interface specification, requests that meet).
-- Density was not checked, because sign-off's DRC runs without the density rules. The kit's extra DRC rules were not run on route-read's GDS. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
+- Density was not checked, because sign-off's DRC runs without the density rules. The kit's extra DRC rules are outside the release bars and ran in a run of their own. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
 - IR drop is static, as sign-off computes it. Dynamic drop was not analysed. The decap capacitance above rests on our own simulation.
 - The SDC views take each clock's reference register for the port budgets from one session with all three corners, so that one register suits every corner. Sign-off chooses its reference per corner and can pick another register. In route-read the two choices arrive within 1 ps of each other on core_clk and within 4 ps on ring_clk.
 - The ring ports' Liberty views differ from flat timing by up to 17 ps, inside the 20 ps tolerance of the check. The view is optimistic by 13 ps for ring_so's hold and by 15 ps for the ring inputs' setup, and pessimistic in the other two cases.
 - ring_clock_root is not beside the ring_clk pin in route-read, as noted under clocks, so the SoC's ring_clk driver sees about 100 fF.
 - ring_so's sg13g2_buf_1 stands at (1,072.80, 226.80) um, over 1,000 um from its pin. The port net inside the block is 175 fF at the slow corner, which leaves the SoC 125 fF of the 0.3 pF limit.
-- The manifest of route-read's views records commit 629cdb8 with uncommitted changes in the tree. The views should be written again from a clean checkout before they are released.
 - The SoC top has not yet read the views or placed the macro.

@@ -144,4 +144,4 @@ No endpoint lies within 5% of the period, so in the terms of the reference paper
 Not checked
 -----------
 
-The kit's extra DRC rules were not run on this database (decks.extra_rules stays false over 10,000 cells), and no density check was run. The decap capacitance is our simulation, not a kit figure. The SRAMs are black boxes to DRC and LVS.
+The kit's extra DRC rules are left out of the whole run (decks.extra_rules stays false over 10,000 cells, as at a release). A run of their own on this GDS afterwards (a scratch configuration with decks.extra_rules = true, ``--only drc``, 49 min) ran 862 rules and found 0 markers. No density check was run. The decap capacitance is our simulation, not a kit figure. The SRAMs are black boxes to DRC and LVS.

@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: signed off.** The whole sign-off run of run route-read (commit 21c8d71) gave SIGNOFF PASS, its figures are recorded in runs/signoff.csv, and the project's own scripts (floorplan targets, scan shift, four-state reset, gating share, enable and broadcast report) pass on it. The RTL is frozen at commit 35cc7f6.
+**Status: signed off, released as 1.0.** The whole sign-off run of run route-read (commit 21c8d71) gave SIGNOFF PASS, its figures are recorded in runs/signoff.csv, and the project's own scripts (floorplan targets, scan shift, four-state reset, gating share, enable and broadcast report) pass on it. Run release-1.0 rebuilt it from a clean checkout of commit 548418b with the same figures. The RTL is frozen at commit 35cc7f6.
 
 | Placement by unit | Routed |
 |---|---|
@@ -23,15 +23,25 @@ Run route-read: the six SRAMs in two rows at the north-east with their read regi
 | Flops behind clock gates | at least 85% | 97.5% (3,906 of 4,007) on the synthesized and on the final netlist | make check-gating and check-gating-final, route-read |
 | Static IR drop | at most 3% per rail | 0.077% (0.93 mV), fed at rows every 150 um | route-read, sign-off |
 | Slew, capacitance, fanout | within limits | met; worst SRAM output 11.5 fF of 64, worst SRAM input slew 0.103 ns of 0.595 | route-read, sign-off and make sram-report |
-| DRC and LVS | clean | 0 markers with the kit's main rules, LVS clean; the extra rules and density were not run on this database | route-read, sign-off |
+| DRC and LVS | clean | 0 markers with the kit's main rules, LVS clean; 0 markers with the main and extra rules together (862 rules) in a run of their own; density not checked | route-read, sign-off |
 | Die area (outline at RTL freeze) | at most 1,705,000 um2 | 1,704,712 um2 (1,645.92 x 1,035.72 um) | route-read, sign-off |
 | Placed cells | about 31,000 | 33,820 (27,541 logic cells without buffers and ties), and 13,125 decap cells | route-read, sign-off |
 | Utilization | 52% sets the outline | 52.2% of a 1,630.56 x 1,020.60 um core | route-read, sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.7% branches; 29 of 30, 19 of 20 (both survivors argued, not proved, to change no output) | route-read, sign-off |
 | Scan | 8 chains, every flop | 8 chains of 500 or 501 flops, shifted through | make check-scan on route-read's netlist |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs/signoff.csv) | route-read |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs/signoff.csv), and the release bars | route-read, repeated by release-1.0 |
 
 Power on the workload is 27.2 mW at the typical corner (route-read, sign-off), without glitch power, since the activity comes from a simulation without cell delays. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs. The SRAMs are black boxes to DRC and LVS, which check only their edges.
+
+## Release 1.0
+
+Release 1.0 is commit 548418b. A clean clone of it with an empty build folder was built and judged in run release-1.0 (runs/release_1_0.rst): ``make signoff`` gave SIGNOFF PASS with the record check equal to route-read's figures, ``make handoff`` wrote the views and their checks passed, ``signoff run --release`` passed on the same database, and ``.ci/run`` passed. Every figure in the targets table above is route-read's, and release-1.0 repeated each one; later commits change only documents.
+
+- Closed: every target in the table, at the requirements' values, with the die inside the outline set at RTL freeze.
+- Open: nothing in signoff/pending. What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules run only outside the release bars (0 markers on route-read's GDS in a run of their own), no density check, static IR drop only, capture mode not timed, the two surviving mutants argued rather than proved, the ring_clk root buffer moved away from its pin in the clock-tree stage, and the decap capacitance resting on our own simulation.
+- Assumptions: the SoC feeds the supplies from TopMetal2 rows every 150 um, draws the density fill over the block, drives core_clk at least three times faster than ring_clk, and restarts the keystream at a measurement boundary after a core reset.
+- Hand-off views: ``make -j4 handoff HANDOFF_RUN=release-1.0`` on the signed-off database writes into build/handoff/views the GDS, the abstract LEF, Liberty in func at the slow, typical and fast corners and in shift at the slow and fast corners, the Verilog and CDL netlists, SPEF at three corners, the SDC of each mode, the pin order, the enable and broadcast report, the reference model, the IR-drop feed points and a manifest with every file's sha256, the commit and the run. It then checks the Liberty views against flat timing, the LEF against the GDS and the pin order, and the netlist against the RTL. The integration notes describe the views.
+- Tools: the project needs the `signoff` command and the machine's tools listed under Using it.
 
 ## Using it
 
