@@ -45,9 +45,9 @@ Every beat is compared with the model's. In every cycle the bench also checks th
 Results
 -------
 
-- All eleven runs pass in 2.7 s of RTL simulation in the whole sign-off run of route-cap. The longest is random with seed 1 at 69,918 cycles, and core_reset runs 26,877. The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles.
-- Coverage (signoff, the whole runs of route-cap and release): 100% of lines and 97.7% of branches. The run's coverage/uncovered.txt lists the seven uncovered branches: three in srr_check.sv, two in srr_fold.sv, one in srr_divider.sv, and the test_mode arm of srr_reset_sync.sv, which the bench holds low.
-- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, the whole runs of route-cap and release, with the same draw as route-margin's). A further control mutant, 105 (tail_left_q of srr_sequencer.sv never reset), was proved equivalent by signoff and replaced. Both survivors are argued below to change no output. Neither argument is a proof, and signoff's own proof of each did not finish within its 20 s CPU limit, so they stay listed as survivors:
+- All eleven runs pass in 3.2 s of RTL simulation in the whole sign-off run of route-read. The longest is random with seed 1 at 69,918 cycles, and core_reset runs 26,877. The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles.
+- Coverage (signoff, the whole runs of route-read and release-1.0, as in route-cap's and release's): 100% of lines and 97.7% of branches. The run's coverage/uncovered.txt lists the seven uncovered branches: three in srr_check.sv, two in srr_fold.sv, one in srr_divider.sv, and the test_mode arm of srr_reset_sync.sv, which the bench holds low.
+- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, the whole runs of route-read and release-1.0, with the same draw as route-margin's). A further control mutant, 105 (tail_left_q of srr_sequencer.sv never reset), was proved equivalent by signoff and replaced. Both survivors are argued below to change no output. Neither argument is a proof, and signoff's own proof of each did not finish within its 20 s CPU limit, so they stay listed as survivors:
 
   - Mutant 100 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, and the back end masks that address with the check's raw_enable. raw_enable is set only in the cycle after a ``WINDOW`` cycle, and that ``WINDOW`` cycle loads raw_row with the same value in both designs, so no SRAM pin differs. This rests on reading the RTL, and no proof of our own was run on it.
   - Mutant 4, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses. In a comparison outside the committed runs, port traces of four runs with the mutant active were identical to those without it, cycle by cycle. signoff's own analysis of unused reads did not finish on this design.
@@ -57,15 +57,15 @@ Results
 Project checks
 --------------
 
-The project's own scripts cover what the signoff command does not measure. Each has a -bad target that passes only when the check rejects its bad input, and CI runs those. On the release database (run release) all of them passed:
+The project's own scripts cover what the signoff command does not measure. Each has a -bad target that passes only when the check rejects its bad input, and CI runs those. On the release database (run release-1.0) all of them passed:
 
 ===================== ============================== ============================================================
-Check                 Target                         Result (run release)
+Check                 Target                         Result (run release-1.0)
 ===================== ============================== ============================================================
 Scan shift simulation ``make check-scan``            64 bits through each of the 8 chains, 4,007 flops on chains
 Four-state reset      ``make check-xprop``           ks_ready, res_valid, ring_so and scan_out known in all 428 core cycles, on the RTL and on the final netlist
-Gating share          ``make check-gating``          3,906 of 4,007 flops behind a clock gate (97.5%) in the synthesized netlist
-Enable and broadcast  ``make check-enable-report``   setup +3.097 and +5.196 ns at slow, hold +0.217 and +0.286 ns at fast, no exception
+Gating share          ``make check-gating``          3,906 of 4,007 flops behind a clock gate (97.5%) in the synthesized netlist, and the same in the final netlist (``make check-gating-final``)
+Enable and broadcast  ``make check-enable-report``   setup +2.554, +5.404 and +2.354 ns (enable, broadcast, lanes) at slow, hold +0.156, +0.281 and +0.238 ns at fast, no exception
 Floorplan targets     ``make check-floorplan``       passed
 ===================== ============================== ============================================================
 

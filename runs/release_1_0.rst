@@ -12,7 +12,7 @@ Sign-off
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS srr_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every figure of sign-off's report equals route-read's except the RTL simulation time (3.21 s against route-read's 3.33 s). The final netlist is the same file (sha256 64ae4796...). The GDS files have the same size and differ in 816 bytes, which lie in the time stamps of the structure headers as far as we looked. The release bars on the same database::
+Every figure of sign-off's report equals route-read's except the RTL simulation time (3.33 s against route-read's 3.21 s). The final netlist is the same file (sha256 64ae4796...). The GDS files have the same size and differ in 816 bytes, which lie in the time stamps of the structure headers as far as we looked. The release bars on the same database::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  electrical   19 of 19 items passed, 169 s
