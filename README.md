@@ -35,7 +35,7 @@ Power on the workload is 27.2 mW at the typical corner (route-read, sign-off), w
 
 ## Release 1.0
 
-Release 1.0 is commit 548418b. A clean clone of it with an empty build folder was built and judged in run release-1.0 (runs/release_1_0.rst): ``make signoff`` gave SIGNOFF PASS with the record check equal to route-read's figures, ``make handoff`` wrote the views and their checks passed, ``signoff run --release`` passed on the same database, and ``.ci/run`` passed. Every figure in the targets table above is route-read's, and release-1.0 repeated each one; later commits change only documents.
+Release 1.0 is commit 548418b. A clean clone of it with an empty build folder was built and judged in run release-1.0 (runs/release_1_0.rst): ``make signoff`` gave SIGNOFF PASS with the record check equal to route-read's figures, ``make handoff`` wrote the views and their checks passed, ``signoff run --release`` passed on the same database, and ``.ci/run`` passed. Every figure in the targets table above is route-read's, and release-1.0 repeated each one. Later commits change documents, and move the two reports' shared session setup into flow/report_session.tcl with identical reports.
 
 - Closed: every target in the table, at the requirements' values, with the die inside the outline set at RTL freeze.
 - Open: nothing in signoff/pending. What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules run only outside the release bars (0 markers on route-read's GDS in a run of their own), no density check, static IR drop only, capture mode not timed, the two surviving mutants argued rather than proved, the ring_clk root buffer moved away from its pin in the clock-tree stage, and the decap capacitance resting on our own simulation.
