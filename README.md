@@ -53,6 +53,7 @@ make place             # synthesis, floorplan and placement into build/flow
 make gds               # clock tree, routing, final database and GDS
 make signoff           # the block to GDS, the whole sign-off run, the own scripts and the reports
 make -j4 handoff HANDOFF_RUN=name   # hand-off views, their manifest and their checks into build/handoff
+make -j4 handoff-bad   # each check of the views fed its bad input, after make handoff
 make paths-report      # worst paths and the setup-slack histogram on sign-off's parasitics
 make sram-report       # loads, slews, slacks, buffers and register distances at each SRAM's pins
 make check-scan        # scan shift simulation on the final netlist
