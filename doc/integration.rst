@@ -159,13 +159,13 @@ Shift is signed off at 20 MHz with 20 ns budgets on the scan pins. Capture, with
 Hand-off views
 --------------
 
-``make -j4 handoff HANDOFF_RUN=name`` writes these views from the signed-off database into build/handoff, one openroad session per view, and then checks them. The views of route-read were written with HANDOFF_RUN=route-read.
+``make -j4 handoff HANDOFF_RUN=name`` writes these views from the signed-off database into build/handoff, one openroad session per view, checks them, and writes the manifest last. The views of route-read were written with HANDOFF_RUN=route-read.
 
 ======================= ===============================================================================
 View                    Contents
 ======================= ===============================================================================
 GDS                     the signed-off GDS, with the kit's SRAM layouts merged in
-LEF                     abstract of the die's size, every signal port as a pin on its layer and edge, VDD and VSS on TopMetal1, obstructions over the whole die on Metal1 to TopMetal1
+LEF                     abstract of the die's size, every signal port as a pin on its layer and edge, core_clk and ring_clk with USE CLOCK, VDD and VSS on TopMetal1, obstructions over the whole die on Metal1 to TopMetal1
 Liberty, func           slow, typical and fast corners, each written in a session of its own
 Liberty, shift          slow and fast corners, with the scan pins' shift budgets
 Input transitions       srr_rx_input_transitions.tsv, each input's transition per corner under the constraints' sg13g2_buf_4
@@ -177,7 +177,7 @@ Pin order               flow/srr_rx.pins
 Enable and broadcast    the enable and template broadcast paths in their own groups, with no exception
 Reference model         model/srr_model.py, bit-exact, Python 3 with its standard library only
 Feed points             the IR-drop feed points of signoff/srr_rx.power.toml
-Manifest                every file with its sha256, the commit, the run and the source files, and the kit files that the views name
+Manifest                every file with its sha256, the commit, the run and the source files, the kit files that the views name, and each check's output with its verdict
 ======================= ===============================================================================
 
 The Liberty views are built for the SoC's timing and power tools as follows.
@@ -186,17 +186,51 @@ The Liberty views are built for the SoC's timing and power tools as follows.
 - The views carry no clock driver, and every input's arcs and checks are taken at the transition that the TSV gives it.
 - Input setup and hold checks carry the 5% OCV, because a check at an input needs late data against an early clock, or the reverse, which no derate on the model can give. The SoC derates the instance like any other cell.
 - An output's max_capacitance is the kit's limit for the cell that drives the port inside the block (0.3 pF for sg13g2_buf_1, 0.6 pF for the sg13g2_buf_2 on scan_out). The pin's own capacitance is the port net inside the block, from sign-off's SPEF, and counts against that limit together with the SoC's load.
+- Every input carries max_transition, set by the rule below.
 - The SPEF files are sign-off's own extraction with the kit's rules. The kit's rules are nominal, so sign-off scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
 
-The checks of route-read's views all passed.
+The clock pins are found from the constraints. The slow functional session, which writes the LEF, marks every clock source of the functional constraints USE CLOCK. The LEF check reads the clocks of both SDC views and fails on a clock pin with USE SIGNAL or no USE, and on any other pin with USE CLOCK. In shift, core_clk and ring_clk take the tester clock, so the same two pins are clocks in both modes.
+
+Input transition limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We give every input the kit's max_transition of the cell pin that the port drives inside the block, from the standard-cell Liberty of the view's corner. Where that pin states no limit, the library's default_max_transition applies, and where a port drove several cells the lowest limit would apply. In route-read's database every input drives exactly one cell, and each of those pins states its own limit of 2.5074 ns at all three corners, the same as the library's default.
+
+============================================================== =========================================== ===================
+Ports                                                          Cell driven inside the block                max_transition (ns)
+============================================================== =========================================== ===================
+core_clk, ring_clk                                             sg13g2_buf_16, the clock root buffer        2.5074
+smp_data                                                       sg13g2_dlygate4sd3_1 (47), sg13g2_buf_1 (1) 2.5074
+ks_data                                                        sg13g2_dlygate4sd3_1                        2.5074
+scan_in                                                        sg13g2_buf_2 (5), sg13g2_dlygate4sd3_1 (3)  2.5074
+scan_en                                                        sg13g2_buf_8                                2.5074
+smp_valid, ks_valid, res_ready, ring inputs, resets, test_mode sg13g2_buf_1                                2.5074
+============================================================== =========================================== ===================
+
+The figure is the same at the slow, typical and fast corners.
+
+We chose the kit's limit over a budget of our own for these reasons.
+
+- It is the same rule as the outputs' max_capacitance, which is the limit of the cell at the boundary, so one rule covers every pin and corner.
+- It is the limit that sign-off's slew check holds that cell pin to inside the block. A tighter budget would rest on the SoC's drivers and wires, which we do not know.
+
+The limit says what the boundary cell tolerates, not where the views are exact. Their arcs and input checks are single values, taken at the transitions of srr_rx_input_transitions.tsv (32 to 174 ps at the slow corner in route-read, the highest on ring_clk). An SoC edge that is slower but within the limit still moves them, as noted under clocks.
+
+Checks
+~~~~~~
+
+The first three checks passed on route-read's views, before the LEF check covered the clock pins. Run views-dev wrote the views again from route-read's database with the clock pins and the input limits, and passed all four checks with the figures below.
 
 ======================== =========================================================================================
-Check                    Result (route-read)
+Check                    Result
 ======================== =========================================================================================
 Liberty against flat     39 port groups in 5 views, largest difference 17 ps (ring_in, func, slow), tolerance 20 ps
-LEF against GDS and pins 176 signal pins in the order of the pin file, 151 south on Metal4 and 25 west on Metal3, no TopMetal2 shape, obstructions closed over the die
+LEF against GDS and pins 176 signal pins in the order of the pin file, 151 south on Metal4 and 25 west on Metal3, no TopMetal2 shape, obstructions closed over the die, core_clk and ring_clk USE CLOCK and no other pin
 Netlist against RTL      176 ports against the RTL, 33,800 cells of 49 kinds linked to Liberty, both SDC files read with every name found, CDL cells all defined in the kit
+Liberty pin limits       in all 5 views, 101 inputs with max_transition (2.5074 ns) and 75 outputs with max_capacitance (lowest 0.3 pF)
 ======================== =========================================================================================
+
+``make -j4 handoff-bad`` feeds each check a bad input and passes only when the check fails on it. In views-dev these included a LEF with ring_clk marked USE SIGNAL, a view without max_transition on smp_data[0] and a view without max_capacitance on ring_so, and each was rejected.
 
 In route-read the enable and broadcast report gave +2.554 ns (enable), +5.404 ns (broadcast) and +2.354 ns (lanes) of setup at the slow corner, and +0.156, +0.281 and +0.238 ns of hold at the fast corner.
 

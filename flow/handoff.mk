@@ -33,20 +33,21 @@ HANDOFF_FILES = srr_rx.gds srr_rx.lef srr_rx.v srr_rx.cdl srr_rx_func.sdc srr_rx
   srr_model.py srr_rx.power.toml
 
 .PHONY: handoff handoff-views handoff-checks handoff-check-timing handoff-check-lef handoff-check-netlist
-.PHONY: handoff-bad handoff-check-timing-bad handoff-check-lef-bad handoff-check-lef-obstruction-bad
-.PHONY: handoff-check-netlist-bad
+.PHONY: handoff-check-liberty handoff-bad handoff-check-timing-bad handoff-check-lef-bad
+.PHONY: handoff-check-lef-obstruction-bad handoff-check-lef-clock-bad handoff-check-netlist-bad
+.PHONY: handoff-check-liberty-transition-bad handoff-check-liberty-capacitance-bad
 
-handoff: handoff-views handoff-checks
+handoff: $(HANDOFF_VIEWS)/srr_rx_manifest.txt
 
-ifneq ($(filter handoff handoff-views,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(strip $(HANDOFF_RUN)),)
 $(error HANDOFF_RUN must name the run for the manifest, for example make handoff HANDOFF_RUN=release-1.0)
 endif
 endif
 
-handoff-views: $(HANDOFF_VIEWS)/srr_rx_manifest.txt
+handoff-views: $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_FILES))
 
-handoff-checks: handoff-check-lef handoff-check-netlist handoff-check-timing
+handoff-checks: handoff-check-lef handoff-check-netlist handoff-check-timing handoff-check-liberty
 
 # CONSTRAINTS
 # Each mode's constraints resolved in a session with all three corners, so that the budgets' reference
@@ -83,7 +84,8 @@ $(HANDOFF_VIEWS)/srr_rx_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_VIEWS)/srr_rx_$(1
 	  $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_LOGS)/liberty_$(1)_$(2).log 2>&1 \
 	  || { grep -v ODB-0284 $(HANDOFF_LOGS)/liberty_$(1)_$(2).log | tail; exit 1; }
 	grep -A2 'input checks timed with OCV' $(HANDOFF_LOGS)/liberty_$(1)_$(2).log
-	grep -e 'outputs with max_capacitance' -e 'below its max_capacitance' -e 'obstructions over the die' $(HANDOFF_LOGS)/liberty_$(1)_$(2).log
+	grep -e 'outputs with max_capacitance' -e 'inputs with max_transition' -e 'below its max_capacitance' \
+	  -e 'USE CLOCK on' -e 'obstructions over the die' $(HANDOFF_LOGS)/liberty_$(1)_$(2).log
 endef
 $(foreach view,$(HANDOFF_LIBERTY),$(eval $(call handoff_liberty,$(firstword $(subst _, ,$(view))),$(patsubst func_%,%,$(patsubst shift_%,%,$(view))))))
 
@@ -122,14 +124,17 @@ $(HANDOFF_VIEWS)/srr_rx.power.toml: signoff/srr_rx.power.toml
 	cp $< $@
 
 # MANIFEST
-# Every view with its sha256, the commit and the run, the sources, and the kit files that the views name.
-# Rewritten on every run, since the run's name and the tree's state are not files. When HANDOFF_SIGNOFF
-# names sign-off's report, the database must be the one that it judged, or the SPEF may not belong to it.
-.PHONY: handoff-manifest-force
+# Every view with its sha256, the commit and the run, the sources, the kit files that the views name, and
+# each check's output with its verdict. Written after the checks, so on every run, which also suits the
+# run's name and the tree's state, since they are not files. When HANDOFF_SIGNOFF names sign-off's report,
+# the database must be the one that it judged, or the SPEF may not belong to it.
+HANDOFF_CHECK_OUTPUTS = lef=$(HANDOFF_CHECKS)/lef.txt netlist=$(HANDOFF_CHECKS)/netlist.txt \
+  timing=$(HANDOFF_CHECKS)/timing.txt liberty_limits=$(HANDOFF_CHECKS)/liberty_limits.txt
+
 $(HANDOFF_VIEWS)/srr_rx_manifest.txt: $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_FILES)) scripts/views_manifest.py \
-    handoff-manifest-force
+    handoff-checks
 	python3 scripts/views_manifest.py --views $(HANDOFF_VIEWS) --run "$(HANDOFF_RUN)" --output $@ \
-	  --signoff-report "$(HANDOFF_SIGNOFF)" \
+	  --signoff-report "$(HANDOFF_SIGNOFF)" --check $(HANDOFF_CHECK_OUTPUTS) \
 	  --source database=$(HANDOFF_DB) gds=$(HANDOFF_GDS) netlist=$(HANDOFF_NETLIST) \
 	  $(foreach corner,$(HANDOFF_CORNERS),spef_$(corner)=$(HANDOFF_SPEF_DIR)/$(corner).spef) \
 	  enable_report=$(HANDOFF_ENABLE_REPORT) \
@@ -163,14 +168,25 @@ handoff-check-timing: $(foreach view,$(HANDOFF_LIBERTY),$(HANDOFF_CHECKS)/model_
 	  --reason "$(HANDOFF_TOLERANCE_REASON)" $(HANDOFF_LIBERTY) > $(HANDOFF_CHECKS)/timing.txt; \
 	  status=$$?; cat $(HANDOFF_CHECKS)/timing.txt; exit $$status
 
-# LEF AGAINST GDS AND PIN ORDER
-# South pins on Metal4 and west pins on Metal3, as flow/pins.tcl places them
+# LEF AGAINST GDS, PIN ORDER AND CLOCKS
+# South pins on Metal4 and west pins on Metal3, as flow/pins.tcl places them. The clock pins are those
+# of the views' own constraints.
+HANDOFF_SDC_VIEWS = $(HANDOFF_VIEWS)/srr_rx_func.sdc $(HANDOFF_VIEWS)/srr_rx_shift.sdc
 HANDOFF_CHECK_LEF = $(PYTHON_EXE) scripts/views_lef.py --gds $(HANDOFF_VIEWS)/srr_rx.gds \
-  --pins $(HANDOFF_VIEWS)/srr_rx.pins --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --edge-layer S=Metal4 W=Metal3
+  --pins $(HANDOFF_VIEWS)/srr_rx.pins --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --edge-layer S=Metal4 W=Metal3 \
+  --sdc $(HANDOFF_SDC_VIEWS)
 
-handoff-check-lef: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins
+handoff-check-lef: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins $(HANDOFF_SDC_VIEWS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(HANDOFF_CHECK_LEF) --lef $< > $(HANDOFF_CHECKS)/lef.txt; status=$$?; cat $(HANDOFF_CHECKS)/lef.txt; exit $$status
+
+# LIBERTY PIN LIMITS
+HANDOFF_LIBERTY_FILES = $(foreach view,$(HANDOFF_LIBERTY),$(HANDOFF_VIEWS)/srr_rx_$(view).lib)
+
+handoff-check-liberty: $(HANDOFF_LIBERTY_FILES) scripts/views_liberty_limits.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/views_liberty_limits.py $(HANDOFF_LIBERTY_FILES) > $(HANDOFF_CHECKS)/liberty_limits.txt; \
+	  status=$$?; cat $(HANDOFF_CHECKS)/liberty_limits.txt; exit $$status
 
 # NETLIST AGAINST THE RTL AND THE CDL
 HANDOFF_CHECK_NETLIST = python3 scripts/views_netlist.py --cdl $(HANDOFF_VIEWS)/srr_rx.cdl --kit-cdl $(HANDOFF_KIT_CDL) \
@@ -189,7 +205,9 @@ define handoff_expect_failure
 @$(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -eq 1 && grep -q '$(3)' $(2)
 endef
 
-handoff-bad: handoff-check-timing-bad handoff-check-lef-bad handoff-check-lef-obstruction-bad handoff-check-netlist-bad
+handoff-bad: handoff-check-timing-bad handoff-check-lef-bad handoff-check-lef-obstruction-bad \
+  handoff-check-lef-clock-bad handoff-check-liberty-transition-bad handoff-check-liberty-capacitance-bad \
+  handoff-check-netlist-bad
 
 # A slow functional view written with the clock ports' driving cell, so that every arc carries its delay.
 # The expected failure is on ks_ready, whose view matches flat timing within 1 ps when written correctly.
@@ -215,15 +233,33 @@ handoff-check-timing-bad: $(HANDOFF_BAD)/model_func_slow_1p08V_125C.tsv
 	$(call handoff_expect_failure,python3 scripts/views_compare.py --checks $(HANDOFF_BAD) \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) func_slow_1p08V_125C,$(HANDOFF_BAD)/timing.log,^FAIL func slow_1p08V_125C ks_ready setup slack differs by)
 
-handoff-check-lef-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins
+handoff-check-lef-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins $(HANDOFF_SDC_VIEWS)
 	@mkdir -p $(HANDOFF_BAD)
 	sed -f tests/cases/views_lef_topmetal2/lef.sed $< > $(HANDOFF_BAD)/srr_rx.lef
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_BAD)/srr_rx.lef,$(HANDOFF_BAD)/lef.log,^FAIL TopMetal2: LEF geometry \[.ks_valid.\])
 
-handoff-check-lef-obstruction-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins
+handoff-check-lef-obstruction-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins \
+    $(HANDOFF_SDC_VIEWS)
 	@mkdir -p $(HANDOFF_BAD)
 	sed -f tests/cases/views_lef_short_obstruction/lef.sed $< > $(HANDOFF_BAD)/srr_rx_short.lef
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_BAD)/srr_rx_short.lef,$(HANDOFF_BAD)/lef_short.log,^FAIL obstructions: Metal5 uncovered)
+
+handoff-check-lef-clock-bad: $(HANDOFF_VIEWS)/srr_rx.lef $(HANDOFF_VIEWS)/srr_rx.gds $(HANDOFF_VIEWS)/srr_rx.pins \
+    $(HANDOFF_SDC_VIEWS)
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/views_lef_clock_signal/lef.sed $< > $(HANDOFF_BAD)/srr_rx_clock_signal.lef
+	$(call handoff_expect_failure,$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_BAD)/srr_rx_clock_signal.lef,$(HANDOFF_BAD)/lef_clock.log,^FAIL clock pins: .*ring_clk is USE SIGNAL)
+
+# One view each, with one pin's limit taken out
+handoff-check-liberty-transition-bad: $(HANDOFF_VIEWS)/srr_rx_func_typ_1p20V_25C.lib scripts/views_liberty_limits.py
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/views_liberty_no_max_transition/liberty.sed $< > $(HANDOFF_BAD)/srr_rx_no_max_transition.lib
+	$(call handoff_expect_failure,python3 scripts/views_liberty_limits.py $(HANDOFF_BAD)/srr_rx_no_max_transition.lib,$(HANDOFF_BAD)/liberty_transition.log,^FAIL srr_rx_no_max_transition.lib: input smp_data\[0\] without max_transition)
+
+handoff-check-liberty-capacitance-bad: $(HANDOFF_VIEWS)/srr_rx_shift_fast_1p32V_m40C.lib scripts/views_liberty_limits.py
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/views_liberty_no_max_capacitance/liberty.sed $< > $(HANDOFF_BAD)/srr_rx_no_max_capacitance.lib
+	$(call handoff_expect_failure,python3 scripts/views_liberty_limits.py $(HANDOFF_BAD)/srr_rx_no_max_capacitance.lib,$(HANDOFF_BAD)/liberty_capacitance.log,^FAIL srr_rx_no_max_capacitance.lib: output ring_so without max_capacitance)
 
 handoff-check-netlist-bad: $(HANDOFF_VIEWS)/srr_rx.cdl $(HANDOFF_VIEWS)/srr_rx_func.sdc $(HANDOFF_VIEWS)/srr_rx_shift.sdc
 	$(call handoff_expect_failure,$(HANDOFF_CHECK_NETLIST) --netlist tests/cases/views_netlist_bad/srr_rx.v \

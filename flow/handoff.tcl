@@ -73,6 +73,19 @@ foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
 }
 close $writer
 
+# INPUT RECEIVERS
+# Each input's max_transition is the kit's limit at the cell pins that the port drives inside the block.
+set receivers $work/${mode}_$corner.receivers
+set writer [open $receivers w]
+foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+  set net [get_nets [[[$block findBTerm $port] getNet] getName]]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    puts $writer [join [list $port [get_full_name $load] [get_property [get_cells -of_objects $load] ref_name] \
+      [get_property $load lib_pin_name]] \t]
+  }
+}
+close $writer
+
 # TIMING MODEL
 set nominal $work/${mode}_$corner.lib
 write_timing_model -library_name srr_rx_${mode}_$corner -cell_name srr_rx $nominal
@@ -122,7 +135,7 @@ set checked $work/${mode}_$corner.checked.lib
 exec python3 $::env(HANDOFF_SCRIPTS)/views_liberty_checks.py $nominal $work/${mode}_$corner.checks \
   $checked >@ stdout 2>@ stderr
 
-# SUPPLIES, AREA AND OUTPUT LIMITS
+# SUPPLIES, AREA AND PIN LIMITS
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
@@ -132,7 +145,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 exec python3 $::env(HANDOFF_SCRIPTS)/views_liberty_cell.py --liberty $checked --output $::env(HANDOFF_LIBERTY) \
-  --kit-liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib --drivers $drivers --spef $::env(HANDOFF_SPEF) \
+  --kit-liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib --drivers $drivers --receivers $receivers \
+  --spef $::env(HANDOFF_SPEF) \
   --corner $corner --die [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
   --power $power --ground $ground >@ stdout 2>@ stderr
 
@@ -140,6 +154,18 @@ exec python3 $::env(HANDOFF_SCRIPTS)/views_liberty_cell.py --liberty $checked --
 # Written once, from the session that names them. The CDL refers to the kit's cell and SRAM subcircuits,
 # which stay in the kit.
 if {[info exists ::env(HANDOFF_LEF)]} {
+  # The writer takes each pin's USE from the port's signal type, which the database holds as SIGNAL on the
+  # clock ports too. The constraints' clock sources are marked CLOCK first.
+  foreach port [lsort -unique $clock_ports] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      puts "FAIL clock source $port is not a port of the block"
+      exit 1
+    }
+    $bterm setSigType CLOCK
+  }
+  puts "USE CLOCK on [join [lsort -unique $clock_ports] {, }]"
+
   # The writer bloats each occupied layer only to the extent of the block's shapes, which stops short of
   # the die in the core margins. The obstructions are redrawn over the whole die, with every pin shape
   # left open on its own layer.

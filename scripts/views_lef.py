@@ -25,7 +25,7 @@ def read_lef(path, top):
             if words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "ports": 0, "rects": []}
+                pin = {"name": words[1], "use": None, "ports": 0, "rects": []}
                 if words[1] in macro["pins"]:
                     macro["pins"][words[1]]["duplicate"] = True
                 else:
@@ -69,6 +69,22 @@ def read_order(path):
     return order
 
 
+def read_clocks(paths):
+    ports = set()
+    for path in paths:
+        with open(path) as lines:
+            for number, line in enumerate(lines, 1):
+                if not line.startswith("create_clock"):
+                    continue
+                match = re.search(r"\[get_ports \{?([^\]\}]+)\}?\]", line)
+                if not match:
+                    raise ValueError(f"{path}:{number}: a clock without a port source")
+                ports.update(match.group(1).split())
+    if not ports:
+        raise ValueError(f"{', '.join(paths)}: no create_clock")
+    return ports
+
+
 def read_layer_map(path):
     drawing = {}
     pins = {}
@@ -95,6 +111,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--pins", required=True, help="pin order file")
     parser.add_argument("--layer-map", required=True, help="the platform's GDS layer map")
+    parser.add_argument("--sdc", nargs="+", required=True, help="the views' constraints, whose clock ports are USE CLOCK")
     parser.add_argument("--edge-layer", nargs="+", required=True, help="EDGE=LAYER, for example S=Metal4")
     parser.add_argument("--free-layer", default="TopMetal2")
     parser.add_argument("--supply-layer", default="TopMetal1")
@@ -107,6 +124,7 @@ def main():
         import klayout.db as db
         macro = read_lef(arguments.lef, arguments.top)
         order = read_order(arguments.pins)
+        clocks = read_clocks(arguments.sdc)
         drawing, pin_layers, label_layers = read_layer_map(arguments.layer_map)
         edge_layer = dict(item.split("=", 1) for item in arguments.edge_layer)
         layout = db.Layout()
@@ -179,6 +197,16 @@ def main():
         print(f"  {item}")
     result(not out_of_order, "order", "south and north west to east, west and east south to north, as listed"
            + (f"; {len(out_of_order)} out of order" if out_of_order else ""))
+
+    # CLOCK PINS
+    # A clock port must say USE CLOCK, and no other signal pin may. A pin without USE is a signal to LEF.
+    wrong_use = [f"{name} is USE {signal[name]['use']}" if signal[name]["use"] else f"{name} has no USE"
+                 for name in sorted(clocks) if name in signal and signal[name]["use"] != "CLOCK"]
+    wrong_use += [f"{name} is not a pin of the LEF" for name in sorted(clocks - set(signal))]
+    wrong_use += [f"{name} is USE {pin['use']} but no clock's source" for name, pin in sorted(signal.items())
+                  if name not in clocks and pin["use"] not in (None, "SIGNAL")]
+    result(not wrong_use, "clock pins", f"{', '.join(sorted(clocks))} from the constraints' clocks"
+           + (f"; {'; '.join(wrong_use)}" if wrong_use else ", each USE CLOCK, and no other pin USE CLOCK"))
 
     # SUPPLY PINS
     wrong_supply = sorted(name for name, pin in supply.items()

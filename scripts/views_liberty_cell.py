@@ -9,10 +9,12 @@ GROUP = re.compile(r'\s*(pin|bus|pg_pin)\("([^"]+)"\) \{')
 
 
 def read_kit(path, cells):
-    limits = {}
-    default = None
+    limits = {"max_capacitance": {}, "max_transition": {}}
+    defaults = {}
+    found = set()
     voltage = None
     unit = None
+    time_unit = None
     cell = pin = None
     cell_depth = pin_depth = None
     depth = 0
@@ -23,6 +25,7 @@ def read_kit(path, cells):
             if match:
                 cell = match.group(1)
                 cell_depth = depth
+                found.add(cell)
             match = re.match(r'pin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', stripped)
             if match and cell in cells:
                 pin = match.group(1)
@@ -30,15 +33,18 @@ def read_kit(path, cells):
             match = re.match(r"(\w+)\s*:\s*([-\d.eE+]+)\s*;", stripped)
             if match:
                 name, value = match.group(1), float(match.group(2))
-                if name == "max_capacitance" and pin is not None:
-                    limits[(cell, pin)] = value
-                elif name == "default_max_capacitance" and cell is None:
-                    default = value
+                if name in limits and pin is not None:
+                    limits[name][(cell, pin)] = value
+                elif name.startswith("default_") and name[len("default_"):] in limits and cell is None:
+                    defaults[name[len("default_"):]] = value
                 elif name == "nom_voltage" and cell is None:
                     voltage = value
             match = re.match(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", stripped)
             if match:
                 unit = (float(match.group(1)), match.group(2).lower())
+            match = re.match(r'time_unit\s*:\s*"?(\w+)"?\s*;', stripped)
+            if match and cell is None:
+                time_unit = match.group(1).lower()
             depth += line.count("{") - line.count("}")
             if pin is not None and depth <= pin_depth:
                 pin = None
@@ -46,9 +52,14 @@ def read_kit(path, cells):
                 cell = None
     if unit != (1.0, "pf"):
         raise ValueError(f"{path}: capacitive_load_unit is {unit}, expected 1 pf")
+    if time_unit != "1ns":
+        raise ValueError(f"{path}: time_unit is {time_unit}, expected 1ns")
     if voltage is None:
         raise ValueError(f"{path}: no nom_voltage")
-    return limits, default, voltage
+    missing = sorted(cells - found)
+    if missing:
+        raise ValueError(f"{path}: no cell {', '.join(missing)}")
+    return limits, defaults, voltage
 
 
 def read_drivers(path):
@@ -63,6 +74,20 @@ def read_drivers(path):
     if not drivers:
         raise ValueError(f"{path}: no output")
     return drivers
+
+
+def read_receivers(path):
+    receivers = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: expected port, load pin, cell and pin")
+            port, load, cell, pin = fields
+            receivers.setdefault(port, []).append((load, cell, pin))
+    if not receivers:
+        raise ValueError(f"{path}: no input drives a cell")
+    return receivers
 
 
 def read_spef(path, nets):
@@ -96,12 +121,13 @@ def read_spef(path, nets):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Supply pins, die area and output load limits for a write_timing_model view.")
+        description="Supply pins, die area, output load and input transition limits for a write_timing_model view.")
     parser.add_argument("--liberty", required=True, help="the view with its input checks timed")
     parser.add_argument("--output", required=True)
     parser.add_argument("--kit-liberty", required=True, help="the kit's standard-cell Liberty of the corner")
     parser.add_argument("--drivers", required=True,
                         help="port, net, driving pin, cell, cell pin and internal pin capacitance in pF")
+    parser.add_argument("--receivers", required=True, help="input port, load pin, cell and cell pin, a line a load")
     parser.add_argument("--spef", required=True, help="sign-off's SPEF of the corner")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
@@ -111,8 +137,11 @@ def main():
 
     try:
         drivers = read_drivers(arguments.drivers)
+        receivers = read_receivers(arguments.receivers)
         wires = read_spef(arguments.spef, {net for net, _, _, _, _ in drivers.values()})
-        limits, default, voltage = read_kit(arguments.kit_liberty, {cell for _, _, cell, _, _ in drivers.values()})
+        limits, defaults, voltage = read_kit(arguments.kit_liberty,
+                                             {cell for _, _, cell, _, _ in drivers.values()}
+                                             | {cell for loads in receivers.values() for _, cell, _ in loads})
         with open(arguments.liberty) as source:
             lines = source.read().split("\n")
     except (OSError, ValueError, IndexError) as error:
@@ -131,7 +160,7 @@ def main():
     loads = {}
     for port, (net, driver, cell, pin, internal) in sorted(drivers.items()):
         wire = wires[net]
-        limit = limits.get((cell, pin), default)
+        limit = limits["max_capacitance"].get((cell, pin), defaults.get("max_capacitance"))
         if limit is None:
             failures.append(f"{port}: {kit} gives no max_capacitance for {cell} pin {pin}")
             continue
@@ -142,6 +171,26 @@ def main():
             continue
         loads[port] = (load, driver, cell, limit, wire + internal)
 
+    # INPUT TRANSITION LIMITS
+    # The kit's limit at the cell pin that the port drives, the tightest where it drives several, or the
+    # library's default_max_transition where the pin states none. Floored like the load limits.
+    transitions = {}
+    for port, receiving in sorted(receivers.items()):
+        candidates = []
+        for load, cell, pin in receiving:
+            limit = limits["max_transition"].get((cell, pin))
+            source = "pin"
+            if limit is None:
+                limit = defaults.get("max_transition")
+                source = "default_max_transition"
+            if limit is None:
+                failures.append(f"{port}: {kit} gives no max_transition for {cell} pin {pin} and no default")
+                continue
+            candidates.append((limit, load, cell, pin, source))
+        if len(candidates) == len(receiving):
+            limit, load, cell, pin, source = min(candidates)
+            transitions[port] = (math.floor(limit * 1e4 + 1e-6) / 1e4, load, cell, pin, source)
+
     # REWRITE
     output = []
     skip_depth = None
@@ -149,6 +198,7 @@ def main():
     group = None
     seen_supplies = set()
     seen_outputs = set()
+    seen_inputs = set()
     nominal = None
     own = {}
     for line in lines:
@@ -171,13 +221,15 @@ def main():
         indent = line[:len(line) - len(line.lstrip())]
 
         if stripped.startswith("comment :"):
-            line = line.replace('";', ', supply pins, die area and output max_capacitance by '
-                                      'scripts/views_liberty_cell.py";')
+            line = line.replace('";', ', supply pins, die area, output max_capacitance and input '
+                                      'max_transition by scripts/views_liberty_cell.py";')
             output.append(line)
             output.append(f"{indent}/* max_capacitance of an output is that of the kit cell pin that drives the port "
                           f"inside the block ({kit}). The pin's capacitance is the port net's inside the block, "
                           f"extracted in sign-off's {arguments.corner} SPEF, and counts against that limit together "
-                          f"with the SoC's load. */")
+                          f"with the SoC's load. max_transition of an input is that of the kit cell pin that the "
+                          f"port drives inside the block, or the library's default_max_transition where the pin "
+                          f"states none. */")
             continue
         match = re.match(r"nom_voltage\s*:\s*([\d.]+)\s*;", stripped)
         if match:
@@ -205,6 +257,12 @@ def main():
                 seen_outputs.add(group[1])
                 if group[1] in loads:
                     output.append(f"{indent}max_capacitance : {loads[group[1]][0]:.4f};")
+            elif match.group(1) == "input":
+                seen_inputs.add(group[1])
+                if group[1] in transitions:
+                    output.append(f"{indent}max_transition : {transitions[group[1]][0]:.4f};")
+            else:
+                failures.append(f"{group[1]}: direction {match.group(1)} is not handled")
 
     # CONSISTENCY
     if nominal is None or abs(nominal - voltage) > 1e-6:
@@ -213,6 +271,8 @@ def main():
         failures.append(f"supply {name} is not a pin of the view")
     for port in sorted(seen_outputs ^ set(drivers)):
         failures.append(f"{port}: output {'without a driver' if port in seen_outputs else 'not in the view'}")
+    for port in sorted(seen_inputs ^ set(receivers)):
+        failures.append(f"{port}: input {'that drives no cell' if port in seen_inputs else 'not in the view'}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -225,6 +285,10 @@ def main():
     print(f"{arguments.output}: {voltage:.2f} V supply on {arguments.power} and {arguments.ground}, area "
           f"{arguments.die[0]:.2f} x {arguments.die[1]:.2f} um, {len(loads)} outputs with max_capacitance, "
           f"lowest {load:.4f} pF ({port}: {cell}, {block:.4f} pF of it in the block)")
+    port, (limit, load, cell, pin, source) = min(transitions.items(), key=lambda item: item[1][0])
+    stated = sum(1 for *_, source in transitions.values() if source == "pin")
+    print(f"  {len(transitions)} inputs with max_transition, lowest {limit:.4f} ns ({port}: {cell} pin {pin}), "
+          f"{stated} from the cell pin's own limit and {len(transitions) - stated} from default_max_transition")
 
     # A timer adds an output's own pin capacitance to the SoC's load, and write_timing_model puts the port
     # net's capacitance there. An output whose pin capacitance reaches its limit is listed, since no load meets it.

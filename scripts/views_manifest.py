@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--kit", nargs="+", required=True, help="kit files that the views refer to")
     parser.add_argument("--signoff-report", default="",
                         help="sign-off's report.json, whose inputs must hold the database that the SPEF came from")
+    parser.add_argument("--check", nargs="+", default=[], help="NAME=PATH of each check's output on these views")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -66,6 +67,17 @@ def main():
                 if root and path.startswith(root.rstrip("/") + "/"):
                     shown = f"${variable}{path[len(root.rstrip('/')):]}"
             lines.append(f"#   {shown} sha256 {sha256(path)}")
+        # Each check's output ends in its verdict, which must be a pass.
+        if arguments.check:
+            lines.append("# checks on these views, with each output's verdict line")
+        for item in arguments.check:
+            name, path = item.split("=", 1)
+            with open(path) as source:
+                verdict = source.read().rstrip("\n").split("\n")[-1]
+            if " CHECK PASS" not in verdict:
+                print(f"FAIL check {name}: {path} does not end in a pass, its last line is '{verdict}'")
+                return 1
+            lines.append(f"#   {name} {path} sha256 {sha256(path)}: {verdict}")
         lines.append("# views, sha256 and name, as sha256sum prints them")
         lines += [f"{sha256(os.path.join(arguments.views, name))}  {name}" for name in files]
     except (OSError, ValueError, KeyError, subprocess.CalledProcessError) as error:
@@ -74,7 +86,8 @@ def main():
 
     with open(arguments.output, "w") as target:
         target.write("\n".join(lines) + "\n")
-    print(f"{arguments.output}: {len(files)} views, run {arguments.run}, commit {commit[:12]}{' dirty' if dirty else ''}")
+    print(f"{arguments.output}: {len(files)} views and {len(arguments.check)} checks, run {arguments.run}, "
+          f"commit {commit[:12]}{' dirty' if dirty else ''}")
     return 0
 
 
