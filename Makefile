@@ -31,7 +31,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The routed block first, then the sign-off run, the project's own scripts and the timing and SRAM pin
+# The routed block first, then the sign-off run, the project's own scripts, and the timing, SRAM pin and port
 # reports on sign-off's parasitics. Every step runs, and the target fails if any of them does.
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
@@ -44,7 +44,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-enable-report ENABLE_DB=$(FLOW_RESULTS)/6_final.odb \
 	  ENABLE_SPEF_SLOW=build/signoff/srr_rx/parasitics/slow_1p08V_125C.spef ENABLE_SPEF_FAST=build/signoff/srr_rx/parasitics/fast_1p32V_m40C.spef \
 	  ENABLE_REPORT=build/reports/enable_broadcast_final.rpt || status=1; \
-	$(MAKE) --no-print-directory paths-report sram-report || status=1; \
+	$(MAKE) --no-print-directory paths-report sram-report ports-report || status=1; \
 	exit $$status
 
 test:

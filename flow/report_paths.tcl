@@ -151,6 +151,27 @@ if {[string match slow* $corner]} {
     $near_limit $period $near]
   puts $report ""
 
+  # CROSSINGS
+  # The longest path each way between the asynchronous clocks, against the one-period bound of the
+  # constraints. The bound ignores clock latency, so the arrival starts at the launching clock pin.
+  if {$mode eq "func"} {
+    puts $report "Longest crossing paths (max delay, clock latency excluded)"
+    puts $report [format "  %-22s  %10s  %10s  %-50s  %s" Direction "Delay (ns)" "Slack (ns)" Startpoint Endpoint]
+    foreach {from to} {ring_clk core_clk core_clk ring_clk} {
+      set paths [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        error "no crossing path found from $from to $to"
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set delay [expr {1e9 * [$path data_arrival_time]}]
+      puts $report [format "  %-22s  %10.3f  %10.3f  %-50s  %s" "$from to $to" $delay $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    puts $report ""
+  }
+
   # WORST SETUP PATH
   lassign [lindex $setup_paths 0] slack group start_name end_name start end
   puts $report "Worst setup path"

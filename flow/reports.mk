@@ -41,3 +41,29 @@ sram-report:
 	cat $(SRAM_PARTS:%=$(REPORT_OUT)/sram_%.rpt) > $(REPORT_OUT)/sram.rpt
 	@cat $(REPORT_OUT)/sram.rpt
 	@echo "report written to $(REPORT_OUT)/sram.rpt"
+
+# PORT BOUNDARY
+# Boundary cells, pin distances and port net capacitance at the slow corner in func.
+.PHONY: ports-report ports-report-bad
+
+ports-report:
+	@mkdir -p $(REPORT_OUT)
+	rm -f $(REPORT_OUT)/ports.rpt $(REPORT_OUT)/ports_*.rpt
+	$(call report_session,report_ports.tcl,slow_1p08V_125C,func,ports)
+	cp $(REPORT_OUT)/ports_slow_1p08V_125C_func.rpt $(REPORT_OUT)/ports.rpt
+	@cat $(REPORT_OUT)/ports.rpt
+	@echo "report written to $(REPORT_OUT)/ports.rpt"
+
+# The slow SPEF cut after its first net leaves every port net without parasitics. The target passes only
+# when the report exits with 1 and names ring_so's net.
+PORTS_BAD = $(REPORT_OUT)/ports_bad
+
+ports-report-bad:
+	@mkdir -p $(PORTS_BAD)
+	awk '/^\*D_NET/ && ++nets == 2 {exit} {print}' $(REPORT_SPEF_DIR)/slow_1p08V_125C.spef \
+	  > $(PORTS_BAD)/slow_1p08V_125C.spef
+	@REPORT_CORNER=slow_1p08V_125C REPORT_MODE=func REPORT_DB=$(REPORT_DB) \
+	  REPORT_SPEF=$(PORTS_BAD)/slow_1p08V_125C.spef REPORT_SDC=flow/srr_rx.sdc REPORT_FILE=$(PORTS_BAD)/ports.rpt \
+	  openroad -no_init -no_splash -threads 2 -exit flow/report_ports.tcl > $(PORTS_BAD)/ports.log 2>&1; \
+	  status=$$?; grep -m 3 '^FAIL' $(PORTS_BAD)/ports.log; tail -1 $(PORTS_BAD)/ports.log; \
+	  test $$status -eq 1 && grep -q '^FAIL ring_so: no parasitics' $(PORTS_BAD)/ports.log
