@@ -83,13 +83,24 @@ foreach net [list $clock_net $trunk_net $tree_net] {
 }
 
 # RING CLOCK ROOT
-# The ring registers sit up to 900 um from the ring_clk pin on the west edge. A root buffer just inside
-# the core beside the pin keeps the port's own net short, because a timing view sees that net only as a
-# load. Without it the ring ports' view and flat timing differed by up to 28 ps.
+# The ring's registers sit in a block at the west edge, and a root buffer just inside the core beside the
+# ring_clk pin keeps the port's own net short, because a timing view sees that net only as a load. The tree
+# builder moves the driver of each net in its list to the root of the tree that it builds: in run route-read
+# this buffer went from the pin to 480 um east, and the pin's net grew to 100.5 fF. Held FIRM, it stays.
 set ring_clock_net [[$block findBTerm ring_clk] getNet]
 set ring_root [odb::dbInst_create $block $root_master ring_clock_root]
-$ring_root setLocation [$core xMin] [[[$block findBTerm ring_clk] getBBox] yMin]
-$ring_root setPlacementStatus PLACED
+set ring_pin_y [[[$block findBTerm ring_clk] getBBox] yMin]
+set nearest {}
+foreach row [$block getRows] {
+  set distance [expr {abs([[$row getBBox] yMin] - $ring_pin_y)}]
+  if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $row]
+  }
+}
+set ring_row [lindex $nearest 1]
+$ring_root setOrient [$ring_row getOrient]
+$ring_root setLocation [$core xMin] [[$ring_row getBBox] yMin]
+$ring_root setPlacementStatus FIRM
 set ring_tree_net [odb::dbNet_create $block ring_clock_tree]
 foreach term [$ring_clock_net getITerms] {
   $term connect $ring_tree_net

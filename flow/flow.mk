@@ -10,8 +10,8 @@ FLOW_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL_FILES) flow/config.mk flow/srr_rx.sdc flow/synth_keep.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/macros.tcl \
   flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/place_guide.tcl flow/place_release.tcl flow/place.tcl
-FLOW_CTS_INPUTS = flow/config.mk flow/srr_rx.sdc flow/scan_stitch.tcl flow/cts.tcl flow/post_cts.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/clock_domain.tcl flow/place_guide.tcl flow/place_release.tcl flow/place.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/srr_rx.sdc flow/clock_domain.tcl flow/scan_stitch.tcl flow/cts.tcl flow/post_cts.tcl
 FLOW_ROUTE_INPUTS = flow/config.mk flow/route.tcl flow/decap.tcl
 
 .PHONY: synth floorplan place flow-report flow-ci check-floorplan check-floorplan-bad flow-force

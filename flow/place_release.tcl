@@ -5,3 +5,35 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# PORT BUFFERS AT THEIR PINS
+# Each port's own buffer is moved beside its pin, just inside the core, and legalized with the rest. The
+# placer left them beside their loads: in run route-read the sample bus's upper bits had their first cell
+# up to 119 um from the pin, and the scan enable's buffer stood 379 um east of its pin with 55 fF on the
+# port net. A port net of a few micrometres keeps the timing views close to flat timing and the pin's load
+# small for the SoC. The clock ports' root buffers are placed at their pins by the clock-tree script.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$port getBBox]
+  set width [[$inst getMaster] getWidth]
+  if {[$pin xMin] <= [$core xMin]} {
+    set x [$core xMin]
+    set y [expr {max([$core yMin], ([$pin yMin] + [$pin yMax]) / 2 - [[$inst getMaster] getHeight] / 2)}]
+  } else {
+    set x [expr {max([$core xMin], ([$pin xMin] + [$pin xMax]) / 2 - $width / 2)}]
+    set y [$core yMin]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "$moved port buffers moved beside their pins"

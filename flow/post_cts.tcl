@@ -208,18 +208,60 @@ dict for {gate lag} [gate_lags] {
       $climbed [$net getName]]
   }
 }
+
+# RING TREE DELAY
+# In shift both clocks come from the tester in phase. The ring's registers sit beside the ring_clk pin, so
+# their tree arrives well ahead of core_clk's, and in run ring-west the update register's paths into the
+# shadow missed hold in shift by up to 0.252 ns at the slow corner, crossing delay cells included. Delay
+# buffers go between the ring's root buffer and its tree until the ring's registers reach the mean arrival
+# of the core_clk registers at the slow corner.
+proc mean_latencies {} {
+  set means {}
+  foreach {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [dict get $corners slow]
+    }
+    dict set means $clock [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $means
+}
+
+estimate_parasitics -placement
+set ring_tree [[[$block findInst ring_clock_root] findITerm X] getNet]
+for {set step 0} {$step < 24} {incr step} {
+  set means [mean_latencies]
+  set lag [expr {[dict get $means core_clk] - [dict get $means ring_clk]}]
+  puts [format "ring_clk registers %.3f ns ahead of the core_clk registers" $lag]
+  if {$lag < 0.06} {
+    break
+  }
+  set loads {}
+  foreach term [$ring_tree getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name ring_clock_delay_$step \
+    -net_name ring_clock_delay
+  estimate_parasitics -placement
+}
 detailed_placement
 
 # The port budgets are set again from the balanced tree's mean arrival.
 estimate_parasitics -placement
 source $::env(SRR_SDC)
 
-# SRAM INPUT BUFFERS
+# SRAM INPUT DELAY CELLS
 # The SRAM inputs allow 0.595 ns of slew. The RAW write data reaches all four RAW SRAMs on one net, and the
 # wires to the north row cross the south row. Extracted, up to 8 of those pins missed the limit by up to
 # 0.18 ns, even with a slew margin of 65% at global route (run route-slew). Where only nets longer than
 # 50 um were buffered, the address and enable gates beside the pins drove them at up to 0.577 ns (run
-# route-guide). Each SRAM input that logic drives therefore gets a buffer of its own below its pin.
+# route-guide). Each SRAM input that logic drives therefore gets a cell of its own below its pin. That cell
+# is a delay cell, because the SRAM asks 0.35 ns of hold at the fast corner and its write data registers
+# can sit beside it: in run ring-west COH's A_DIN[9] missed hold by 0.054 ns there and by 0.124 ns at the
+# slow corner, while repair had seen 0.06 ns to spare. The write paths had at least 4 ns of setup slack
+# in run route-read, so the cell's 0.6 ns at the slow corner costs nothing.
 set buffered 0
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} {
@@ -236,14 +278,14 @@ foreach sram [$block getInsts] {
     }
     lassign [$term getAvgXY] found x y
     set pin [get_pins "[$sram getName]/[[$term getMTerm] getName]"]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu) - 10.0}]] -buffer_name sram_input_$buffered -net_name sram_input
     incr buffered
   }
 }
 detailed_placement
 estimate_parasitics -placement
-puts "buffers at $buffered SRAM inputs"
+puts "delay cells at $buffered SRAM inputs"
 
 # REPAIR
 repair_timing_helper

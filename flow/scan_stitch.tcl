@@ -1,26 +1,7 @@
 # SCAN FLOPS AND THEIR CLOCKS
 # Every scan flop is traced from its clock pin through clock gates back to its clock port.
 set block [ord::get_db_block]
-
-proc clock_port_of {net} {
-  for {set level 0} {$level < 8} {incr level} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_domain.tcl]
 
 set flops {}
 foreach inst [$block getInsts] {

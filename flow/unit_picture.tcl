@@ -17,7 +17,8 @@ set units {
   fold      {{fold}                               #8c5a3c {^u_back\.u_fold\.}}
   check     {{check}                              #df78c0 {^u_back\.u_check\.}}
   result    {{result}                             #8e5fc0 {^u_back\.u_result\.}}
-  ring      {{ring and shadow}                    #2bbcc8 {^u_(ring|shadow)\.}}
+  ring      {{configuration ring}                 #2bbcc8 {^u_ring\.}}
+  shadow    {{shadow}                             #16676e {^u_shadow\.}}
   neutral   {{clock tree, repair, ties and fill}  #c9c9c9 {}}
 }
 set group_shade #9cc2ea
