@@ -215,6 +215,8 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 - The lanes form one strip below the SRAMs, lane LANES-1 at the west end and lane 0 at the east end, with the delay line along the strip. Input conditioning sits at the south-west next to the sample pins.
 - The template expander and sequencer sit at the middle of the strip above the keystream pins. The template and its controls reach each group of four lanes through one register stage per group.
 - Drain, fold and check lie east of centre between the strip and COH/ENG, and the result register near res_data.
+- The ring_clk registers and clock gates (the shift register, its pin registers, capture and update control, the update register and the ring's synchronizers) are set into a block at the west edge beside the ring pins before global placement (flow/place_guide.tcl), found by tracing each clock pin back to ring_clk, and held fixed through it. Each cell is followed by a gap of its own width for the ring's logic. The shadow stays with the placer, so each crossing's length lies between the update register and the shadow, inside the crossing's one-period bound.
+- Every port's own buffer is moved beside its pin after global placement (flow/place_release.tcl). The flow holds each data port's first cell within 50 um of its pin with at most 15 fF on the port net inside the block, and each clock port's root buffer within 25 um with at most 25 fF, most of it the buf_16's own input. A port net of a few micrometres keeps the timing views close to flat timing and the pin's load small for the SoC. make ports-report checks the bound on the routed block.
 - The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
 - Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1: TopMetal1 straps, 2.2 um every 50.4 um, are the block's VDD and VSS pins and feed the Metal1 rails directly, and Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid and climb to TopMetal1. Over the standard cells Metal5 would run parallel to the rails and only take signal tracks, so it carries no core straps there. TopMetal2 is left to the SoC. Static IR drop must stay within 3% on each rail; the strap pitch sets it, since the drop is mostly along the rails between straps.
 - Decap cells (sg13g2_decap_8 and sg13g2_decap_4) go into the whitespace after the last repair and before detailed routing (flow/decap.tcl): every gap beside a clock driver, between lane cells or around an SRAM, and every other gap up to 40 um elsewhere, each keeping eight sites for an ECO buffer. In run route-read that is 13,125 cells, 20.5% of the whitespace, about 430 pF at the typical corner by our own simulation of the cells (the kit states no capacitance for them). Fill cells take the rest.
@@ -222,7 +224,7 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 Clock tree
 ----------
 
-The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. In run route-read the buffer ended about 480 um east, moved within the clock-tree stage, and the port's net carries 100.5 fF.
+The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. The tree builder moves the driver of each net in its list to the root of the tree that it builds, so the buffer is held FIRM (in run route-read, before that, it ended about 480 um east with 100.5 fF on the port's net).
 
 The tree builder balances these branches coarsely, so four corrections follow it:
 
@@ -230,10 +232,11 @@ The tree builder balances these branches coarsely, so four corrections follow it
 - The free-running registers (those without a gate, among them the smp_valid and ks_valid pin registers) get a tree about 0.4 ns earlier than the gated ones. Delay buffers go ahead of that tree's root until its registers reach the mean slow-corner arrival within 0.06 ns.
 - Gates whose registers are spread widely (the shadow, the ring copies, the fold) get deep branches. Each is moved one level up its own branch for every 0.12 ns by which its registers trail the mean, where that net has room under the fanout limit.
 - A clock net left with more than 8 loads is split west to east into groups of 8, and a leaf net over 400 um long into two halves, each group behind a buffer at its centre.
+- In shift both clocks come from the tester in phase, and the ring's registers beside their pin would be clocked about 0.6 ns ahead of the core_clk registers, which the ring-to-shadow paths cannot absorb as hold. Buffers go between the ring's root buffer and its tree until the ring's registers reach the core_clk registers' mean arrival at the slow corner.
 
 Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree arrives about 0.1 ns before the core's at the fast corner. The delay cell gives those paths their hold, and it costs nothing against the crossing's one-period bound in func. Scan chain 4 enters and leaves the ring's registers through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
 
-Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have their own buffer and the read registers sit at the SRAM outputs, which were the nets that needed them. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
+Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
 
 RTL freeze
 ----------

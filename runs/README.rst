@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide and route-read were judged by the whole run, and release and release-1.0 are ``make signoff`` on a clean checkout. route-guide's scripts were never committed, and its record describes them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read and the three ring runs were judged by the whole run, and release and release-1.0 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west and ring-ports were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -20,6 +20,9 @@ release       f354a20  24    clean run  +0.489   0.000    +0.043    0         0 
 route-guide   none     24    whole run  +0.169   0.000    +0.016    0         0       52.4% 33,826 route_guide.rst
 route-read    21c8d71  24    whole run  +0.596   0.000    +0.027    0         0       52.2% 33,820 route_read.rst
 release-1.0   548418b  24    clean run  +0.596   0.000    +0.027    0         0       52.2% 33,820 release_1_0.rst
+ring-west     none     24    whole run  +0.189   0.000    -0.252    0         0       52.1% 33,802 ring_lift.rst
+ring-ports    none     24    whole run  +0.347   0.000    -0.146    0         0       52.1% 33,734 ring_lift.rst
+ring-lift     5603184  24    whole run  +0.166   0.000    +0.011    0         0       52.1% 33,697 ring_lift.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing
