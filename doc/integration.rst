@@ -1,43 +1,48 @@
 srr_rx integration notes
 ========================
 
-srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, signed off at 137.0 MHz in run route-read (commit 21c8d71). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
+srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, closed at 137.0 MHz in run ring-lift (commit 5603184). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
 
-Every figure names its run. Most come from the whole sign-off run of route-read, which gave SIGNOFF PASS, and from the hand-off views that ``make handoff HANDOFF_RUN=route-read`` wrote from its database. Run release-1.0 rebuilt the block from a clean checkout of commit 548418b, gave the same sign-off figures, and wrote the released views with ``make handoff HANDOFF_RUN=release-1.0``. Their checks gave the same results as route-read's.
+Every figure names its run. Most come from the whole sign-off run of ring-lift and from the hand-off views that ``make handoff HANDOFF_RUN=ring-lift`` wrote from its database. That run passed every check but the record, which still holds route-read's figures and is written again at release. Ring-lift has not yet been repeated from a clean checkout. Release 1.0 (run release-1.0, commit 548418b) holds route-read's design, before ring-lift moved the ring and the port buffers to their pins, so its views differ from the ones described here.
 
 Placement and pins
 ------------------
 
 - The macro is a 1.6:1 rectangle. Every wide interface is on the south edge, in the digital spine's order from west to east: smp_data, smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n.
 - The ring and scan pins are on the west edge, from south to north: ring_clk, ring_rst_n, ring_si, ring_shift, ring_capture, ring_update, ring_so, scan_en, test_mode, scan_in[7:0], scan_out[7:0]. The pin order file is flow/srr_rx.pins.
-- The 151 south pins are on Metal4 and the 25 west pins on Metal3 (LEF check, route-read). Signals are routed on Metal2 to Metal5 above the cells' own Metal1, and the supply pins are on TopMetal1.
+- The 151 south pins are on Metal4 and the 25 west pins on Metal3 (LEF check, ring-lift). Signals are routed on Metal2 to Metal5 above the cells' own Metal1, and the supply pins are on TopMetal1.
 - The abstract obstructs Metal1 to TopMetal1 over the whole die. TopMetal2 carries no shape of the block and is free for the SoC.
 - The six SRAMs stand in two rows of three along the north edge, flush with the core's north and east edges.
+- The ring_clk registers and clock gates sit in a block at the west edge beside the ring pins.
+- Every port's first cell lies within 50 um of its pin, with at most 15 fF on the port net inside the block, and each clock root buffer within 25 um and 25 fF. ``make ports-report`` checks this bound on the routed block. In ring-lift the largest figures are 39.4 um (ks_data[9]) and 7.7 fF (ks_data[1]) on the data ports, and 20.1 um (ring_clk) and 18.4 fF (core_clk) on the clocks.
 
 Clocks
 ------
 
 core_clk runs at 137.0 MHz (7.299 ns) and ring_clk at 20 MHz. The two are asynchronous in functional mode. In scan shift both clock pins take the same 20 MHz tester clock, in phase.
 
-Each clock pin drives one sg13g2_buf_16 root buffer inside the block. clock_root stands just inside the core above the core_clk pin. flow/cts.tcl places ring_clock_root beside the ring_clk pin as well, but in route-read's database it stands at (487.68, 189.00) um, about 480 um east of the pin at (0, 109.52) um. It moved within the clock-tree stage, most likely by the tree builder, because the flow does not hold it fixed. The ring_clk pin therefore presents 100.5 fF at the slow corner, against 18.1 fF on core_clk (Liberty views, route-read).
+Each clock pin drives one sg13g2_buf_16 root buffer inside the block. clock_root stands just inside the core, 19.6 um from the core_clk pin, and ring_clock_root at (7.68, 109.62) um, 20.1 um from the ring_clk pin. The tree builder moves the driver of each net that it is given to the root of its tree, so flow/cts.tcl holds ring_clock_root FIRM through it. The ring_clk pin presents 18.1 fF at the slow corner and the core_clk pin 18.4 fF, most of it the buffer's own input (Liberty views, ring-lift).
 
-The SoC's tree should see the block's clock pins with these insertion delays of route-read, in ns, from the pin to the rising edge at the clock pins of the registers and SRAMs.
+A chain of sg13g2_buf_16 after ring_clock_root (ring_clock_delay_0 onward) brings the ring's registers to the core_clk registers' mean arrival, because the ring-to-shadow paths need it for hold when both pins take the tester clock. ring_clk's insertion delay is therefore close to core_clk's, although the ring sits beside its pin.
+
+The SoC's tree should see the block's clock pins with these insertion delays of ring-lift, in ns, from the pin to the rising edge at the clock pins of the registers and SRAMs.
 
 ======== =============== ========= ===== ===== ===== =========
 Clock    Corner          Views min Min   Mean  Max   Views max
 ======== =============== ========= ===== ===== ===== =========
-core_clk slow_1p08V_125C 1.176     1.610 1.754 1.963 1.941
-core_clk typ_1p20V_25C   0.754     1.037 1.133 1.288 1.273
-core_clk fast_1p32V_m40C 0.525     0.717 0.784 0.903 0.893
-ring_clk slow_1p08V_125C 0.986     1.096 1.513 1.657 1.547
-ring_clk typ_1p20V_25C   0.639     0.698 0.964 1.050 0.990
-ring_clk fast_1p32V_m40C 0.436     0.467 0.654 0.720 0.689
+core_clk slow_1p08V_125C 1.145     1.499 1.663 1.856 1.834
+core_clk typ_1p20V_25C   0.737     0.971 1.071 1.198 1.183
+core_clk fast_1p32V_m40C 0.514     0.675 0.739 0.843 0.833
+ring_clk slow_1p08V_125C 1.508     1.530 1.763 1.926 1.776
+ring_clk typ_1p20V_25C   0.965     0.979 1.127 1.250 1.135
+ring_clk fast_1p32V_m40C 0.667     0.678 0.776 0.854 0.797
 ======== =============== ========= ===== ===== ===== =========
 
 - Min, Mean and Max are sign-off's, over the 3,727 core_clk and 282 ring_clk register clock pins. The mean is sign-off's recorded clock arrival, and the minimum and maximum are read from its list of clock sinks in the run's timing reports. That list leaves out the SRAM clock pins. Sign-off drives each clock pin through an sg13g2_buf_4, as the constraints drive every input.
-- Views min and Views max are the min_clock_tree_path and max_clock_tree_path arcs of route-read's Liberty views. They start at the block's pin with no driver and cover the SRAMs' clock pins too. The core_clk minimum is at the RAW3 SRAM's clock pin, since the tree clocks the six SRAMs ahead of the registers. The ring_clk minimum is at a ring register.
-- The views leave the clock driver out, because the SoC drives the pins with its own. Their arcs therefore read lower than sign-off's by the driver's delay into the pin's net. At the maximum this is 22 ps (slow) and 10 ps (fast) on core_clk, and 110 ps and 31 ps on ring_clk, whose pin net is long. The SoC's own driver sets the real figure.
-- Each arc is one value, taken at the input transition that srr_rx_input_transitions.tsv gives the pin (53 ps on core_clk and 174 ps on ring_clk at the slow corner). A driver with another edge rate moves it.
+- The sink list takes a latch at the edge that opens it. The ring_clk maximum is the lockup latch scan_lockup_1, which opens on the falling edge, and the ring's chain of buffers delays that edge about 0.13 ns more than the rising one. The latest ring_clk flop is clocked at 1.798 ns (slow) and 0.807 ns (fast).
+- Views min and Views max are the min_clock_tree_path and max_clock_tree_path arcs of ring-lift's Liberty views. They start at the block's pin with no driver and cover the SRAMs' clock pins too. The core_clk minimum is at the COH SRAM's clock pin, since the tree clocks the six SRAMs ahead of the registers. The ring_clk minimum is at a ring register.
+- The views leave the clock driver out, because the SoC drives the pins with its own. Their arcs therefore read lower than sign-off's by the driver's delay into the pin's net. Against the latest flop this is 22 ps (slow) and 10 ps (fast) on both clocks. The SoC's own driver sets the real figure.
+- Each arc is one value, taken at the input transition that srr_rx_input_transitions.tsv gives the pin (54 ps on core_clk and 53 ps on ring_clk at the slow corner). A driver with another edge rate moves it.
 - The figures are without OCV derates. Sign-off adds 5% early and late on top.
 
 Port timing
@@ -50,31 +55,31 @@ The Liberty views state the hold that each input asks at the block's clock pin i
 ============== ======== ================ ================ ================
 Ports          Clock    Budget (ns)      Pin hold, fast   Hold slack, fast
 ============== ======== ================ ================ ================
-smp_data       core_clk 2.6 in           0.399 to 0.646   +0.041
-smp_valid      core_clk 2.6 in           0.511            +0.175
-ks_data        core_clk 3.6 in           0.425 to 0.457   +0.230
-ks_valid       core_clk 3.6 in           0.448            +0.239
-ks_ready       core_clk 3.6 out                           +0.243
-res_data       core_clk 3.3 out                           +0.172
-res_valid      core_clk 3.3 out                           +0.224
-res_ready      core_clk 3.3 in           0.349            +0.337
-ring_si        ring_clk 20 in            0.312            +0.229
-ring_shift     ring_clk 20 in            0.377            +0.165
-ring_capture   ring_clk 20 in            0.448            +0.094
-ring_update    ring_clk 20 in            0.401            +0.140
-ring_so        ring_clk 20 out                            +0.409
-scan_in        core_clk 20 in (shift)    0.406 to 0.660   +0.027
-scan_out       core_clk 20 out (shift)                    +0.152
+smp_data       core_clk 2.6 in           0.406 to 0.443   +0.200
+smp_valid      core_clk 2.6 in           0.579            +0.064
+ks_data        core_clk 3.6 in           0.375 to 0.410   +0.233
+ks_valid       core_clk 3.6 in           0.410            +0.233
+ks_ready       core_clk 3.6 out                           +0.253
+res_data       core_clk 3.3 out                           +0.121
+res_valid      core_clk 3.3 out                           +0.194
+res_ready      core_clk 3.3 in           0.232            +0.412
+ring_si        ring_clk 20 in            0.416            +0.262
+ring_shift     ring_clk 20 in            0.437            +0.241
+ring_capture   ring_clk 20 in            0.439            +0.239
+ring_update    ring_clk 20 in            0.449            +0.229
+ring_so        ring_clk 20 out                            +0.204
+scan_in        core_clk 20 in (shift)    0.371 to 0.632   +0.011
+scan_out       core_clk 20 out (shift)                    +0.171
 ============== ======== ================ ================ ================
 
-- Pin hold (ns) is the time after the rising edge at the block's clock pin for which the input must stay stable. It is the larger of the rise and fall values in route-read's fast functional and fast shift Liberty views, which give the same figure for every input. It includes the 5% OCV but not the 50 ps hold uncertainty, which the SoC applies to its own clock.
-- The slow views ask more, up to 1.356 ns on smp_data and 1.362 ns on scan_in, because the block's tree is slower there.
-- Hold slack is sign-off's at the fast corner in route-read, with the 0 ns minimum delay, worst over both modes. It is read from sign-off's list of endpoint slacks.
+- Pin hold (ns) is the time after the rising edge at the block's clock pin for which the input must stay stable. It is the larger of the rise and fall values in ring-lift's fast functional and fast shift Liberty views, which give the same figure for every input. It includes the 5% OCV but not the 50 ps hold uncertainty, which the SoC applies to its own clock.
+- The slow views ask more, up to 1.342 ns on scan_in and 1.190 ns on smp_valid, because the block's tree is slower there.
+- Hold slack is sign-off's at the fast corner in ring-lift, with the 0 ns minimum delay, worst over both modes. It is read from sign-off's list of endpoint slacks.
 - Outside shift the scan pins carry the tightest functional budgets, 2.6 ns in and 3.3 ns out.
 - core_rst_n and ring_rst_n are asynchronous. The constraints bound them at 7.299 ns from the pin and ask no hold.
 - test_mode and scan_en must be held at 0 in functional mode, where sign-off takes them as constants.
 
-The worst setup slack of route-read is +0.596 ns in func and +4.472 ns in shift, both at the slow corner. The worst hold slack is +0.027 ns at the fast corner in both modes, on scan_in[0], and +0.222 ns at the slow corner.
+The worst setup slack of ring-lift is +0.166 ns in func and +3.682 ns in shift, both at the slow corner. The worst hold slack is +0.011 ns at the fast corner in both modes, on scan_in[5], and +0.157 ns at the slow corner.
 
 Supplies and IR drop
 --------------------
@@ -85,38 +90,38 @@ Supplies and IR drop
 - The 3% static IR-drop limit is shared between the block and the SoC, since their drops add. The SoC's grid must keep its part, down to the feed points, within what the block leaves.
 - Sign-off feeds the block where SoC TopMetal2 rows every 150 um, the first 75 um above the core's lower edge, would cross the straps. That gives 224 VDD and 235 VSS feed points in signoff/srr_rx.power.toml, written by ``make power-sources``. An SoC grid with sparser rows raises the block's share. The feed points should then be written again at the SoC's pitch (POWER_ROW_PITCH_UM) and the IR check run again.
 
-The block's own static drop in route-read, at 1.20 V with the workload's power:
+The block's own static drop in ring-lift, at 1.20 V with the workload's power:
 
 ===== ============= ========= ====================================================
 Rail  Drop (mV)     Drop (%)  Worst point
 ===== ============= ========= ====================================================
-VDD   0.831         0.069     clkbuf_3_0_0_clock_tree at (429.36, 252.75) um
-VSS   0.929         0.077     clkbuf_0_clock_tree_regs at (973.68, 460.77) um
+VDD   0.895         0.075     clkbuf_3_4_0_clock_tree at (993.84, 314.25) um
+VSS   0.793         0.066     clkbuf_2_0_0_clock_tree at (533.52, 333.03) um
 ===== ============= ========= ====================================================
 
 Power
 -----
 
-Power on the workload is 27.2 mW at the typical corner (route-read, sign-off). The activity comes from a simulation without cell delays, so glitch power is left out.
+Power on the workload is 27.0 mW at the typical corner (ring-lift, sign-off). The activity comes from a simulation without cell delays, so glitch power is left out.
 
 ==================== ==========
 Group                Power (mW)
 ==================== ==========
-Clock network        11.86
-Sequential           10.33
-Combinational        4.28
+Clock network        11.59
+Sequential           10.38
+Combinational        4.30
 SRAMs                0.74
-Total                27.21
+Total                27.02
 Leakage, included    0.018
 ==================== ==========
 
 Fill
 ----
 
-- Route-read carries 13,125 decap cells, 11,087 sg13g2_decap_8 and 2,038 sg13g2_decap_4. flow/decap.tcl places them before detailed routing, beside the clock drivers, between lane cells, around the SRAMs and in alternate gaps up to 40 um wide elsewhere.
-- The kit states no capacitance for these cells. We simulated each with ngspice and the kit's device models (``make decap-capacitance``), which gave 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at the typical corner. The block thus carries about 430 pF of decap at the typical corner (409 pF slow, 447 pF fast). This is an estimate from our own simulation, not a kit figure.
-- Fill cells take the rest of the rows, 161,381 sg13g2_fill_2 and 9,031 sg13g2_fill_1 (route-read). No density fill is drawn on any layer, and no density check was run.
-- Sign-off's DRC on route-read's GDS ran the kit's main rules and gave 0 markers. A run of its own with the extra rules as well (862 rules) gave 0 markers on the same GDS.
+- Ring-lift carries 13,299 decap cells, 11,377 sg13g2_decap_8 and 1,922 sg13g2_decap_4. flow/decap.tcl places them before detailed routing, beside the clock drivers, between lane cells, around the SRAMs and in alternate gaps up to 40 um wide elsewhere.
+- The kit states no capacitance for these cells. We simulated each with ngspice and the kit's device models (``make decap-capacitance``), which gave 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at the typical corner. The block thus carries about 438 pF of decap at the typical corner (417 pF slow, 455 pF fast). This is an estimate from our own simulation, not a kit figure.
+- Fill cells take the rest of the rows, 161,151 sg13g2_fill_2 and 8,901 sg13g2_fill_1 (ring-lift). No density fill is drawn on any layer, and no density check was run.
+- Sign-off's DRC on ring-lift's GDS ran the kit's main rules and gave 0 markers. A run of its own with the extra rules as well (862 rules) gave 0 markers on route-read's GDS, and it was not repeated on ring-lift's.
 - The SoC's fill must therefore cover the block's area before the SoC's density check, which is the first density check that the block sees.
 - The SRAM layouts are the kit's. DRC and LVS checked them only at their edges.
 
@@ -145,21 +150,21 @@ Full scan runs in 8 chains over all 4,007 flops. Chain i runs from scan_in[i] to
 Chain     Flops  Clocks
 ========= ====== ==========================================================================
 0         500    core_clk
-1 to 3    501    core_clk
-4         501    110 core_clk, then 281 ring_clk, then 110 core_clk, with a lockup latch at each change
-5 to 7    501    core_clk
+1 to 5    501    core_clk
+6         501    110 core_clk, then 281 ring_clk, then 110 core_clk, with a lockup latch at each change
+7         501    core_clk
 ========= ====== ==========================================================================
 
-The lockup latches are scan_lockup_0 and scan_lockup_1 (sg13g2_dllrq_1). The flow writes the chain order as scan_chains.txt in its work folder.
+The lockup latches are scan_lockup_0 and scan_lockup_1 (sg13g2_dllrq_1). The flow writes the chain order as scan_chains.txt in its work folder. It numbers the chains from north to south, so the chain through the ring follows the ring's place (chain 4 in route-read, chain 6 in ring-lift).
 
-To shift, hold test_mode and scan_en high, hold both reset pins high, and drive core_clk and ring_clk from one 20 MHz clock in phase. scan_en opens every clock gate through its test pin. Each rising edge shifts every chain one place, so a bit at scan_in[i] leaves at scan_out[i] after as many edges as the chain has flops. The scan shift simulation (``make check-scan``) changed scan_in at the falling edge and shifted 64 bits through every chain of route-read's final netlist.
+To shift, hold test_mode and scan_en high, hold both reset pins high, and drive core_clk and ring_clk from one 20 MHz clock in phase. scan_en opens every clock gate through its test pin. Each rising edge shifts every chain one place, so a bit at scan_in[i] leaves at scan_out[i] after as many edges as the chain has flops. The scan shift simulation (``make check-scan``) changed scan_in at the falling edge and shifted 64 bits through every chain of ring-lift's final netlist.
 
 Shift is signed off at 20 MHz with 20 ns budgets on the scan pins. Capture, with test_mode high and scan_en low, is not a sign-off mode, so its timing was not checked. The SRAMs are not on the chains, and their BIST ports are tied inactive inside the block.
 
 Hand-off views
 --------------
 
-``make -j4 handoff HANDOFF_RUN=name`` writes these views from the signed-off database into build/handoff, one openroad session per view, checks them, and writes the manifest last. The views of route-read were written with HANDOFF_RUN=route-read.
+``make -j4 handoff HANDOFF_RUN=name`` writes these views from the routed database that sign-off judged into build/handoff, one openroad session per view, checks them, and writes the manifest last. The views of ring-lift were written with HANDOFF_RUN=ring-lift.
 
 ======================= ===============================================================================
 View                    Contents
@@ -170,7 +175,7 @@ Liberty, func           slow, typical and fast corners, each written in a sessio
 Liberty, shift          slow and fast corners, with the scan pins' shift budgets
 Input transitions       srr_rx_input_transitions.tsv, each input's transition per corner under the constraints' sg13g2_buf_4
 Verilog netlist         the final netlist
-CDL netlist             for the SoC's LVS, with the 13,125 decap and 170,412 fill cells, referring to the kit's cell and SRAM subcircuits, which stay in the kit
+CDL netlist             for the SoC's LVS, with the 13,299 decap and 170,052 fill cells, referring to the kit's cell and SRAM subcircuits, which stay in the kit
 SPEF                    sign-off's own extraction, slow (maximum RC), typical and fast (minimum RC)
 SDC                     one per mode, self-contained, with the port budgets resolved to numbers
 Pin order               flow/srr_rx.pins
@@ -194,18 +199,16 @@ The clock pins are found from the constraints. The slow functional session, whic
 Input transition limits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We give every input the kit's max_transition of the cell pin that the port drives inside the block, from the standard-cell Liberty of the view's corner. Where that pin states no limit, the library's default_max_transition applies, and where a port drove several cells the lowest limit would apply. In route-read's database every input drives exactly one cell, and each of those pins states its own limit of 2.5074 ns at all three corners, the same as the library's default.
+We give every input the kit's max_transition of the cell pin that the port drives inside the block, from the standard-cell Liberty of the view's corner. Where that pin states no limit, the library's default_max_transition applies, and where a port drove several cells the lowest limit would apply. In ring-lift's database every input drives exactly one cell, and each of those pins states its own limit of 2.5074 ns at all three corners, the same as the library's default.
 
-============================================================== =========================================== ===================
-Ports                                                          Cell driven inside the block                max_transition (ns)
-============================================================== =========================================== ===================
-core_clk, ring_clk                                             sg13g2_buf_16, the clock root buffer        2.5074
-smp_data                                                       sg13g2_dlygate4sd3_1 (47), sg13g2_buf_1 (1) 2.5074
-ks_data                                                        sg13g2_dlygate4sd3_1                        2.5074
-scan_in                                                        sg13g2_buf_2 (5), sg13g2_dlygate4sd3_1 (3)  2.5074
-scan_en                                                        sg13g2_buf_8                                2.5074
-smp_valid, ks_valid, res_ready, ring inputs, resets, test_mode sg13g2_buf_1                                2.5074
-============================================================== =========================================== ===================
+================================================================= =========================================== ===================
+Ports                                                             Cell driven inside the block                max_transition (ns)
+================================================================= =========================================== ===================
+core_clk, ring_clk                                                sg13g2_buf_16, the clock root buffer        2.5074
+smp_data, ks_data, ring_si, ring_shift, ring_capture, ring_update sg13g2_dlygate4sd3_1                        2.5074
+scan_in                                                           sg13g2_buf_2 (4), sg13g2_dlygate4sd3_1 (4)  2.5074
+smp_valid, ks_valid, res_ready, resets, test_mode, scan_en        sg13g2_buf_1                                2.5074
+================================================================= =========================================== ===================
 
 The figure is the same at the slow, typical and fast corners.
 
@@ -214,38 +217,37 @@ We chose the kit's limit over a budget of our own for these reasons.
 - It is the same rule as the outputs' max_capacitance, which is the limit of the cell at the boundary, so one rule covers every pin and corner.
 - It is the limit that sign-off's slew check holds that cell pin to inside the block. A tighter budget would rest on the SoC's drivers and wires, which we do not know.
 
-The limit says what the boundary cell tolerates, not where the views are exact. Their arcs and input checks are single values, taken at the transitions of srr_rx_input_transitions.tsv (32 to 174 ps at the slow corner in route-read, the highest on ring_clk). An SoC edge that is slower but within the limit still moves them, as noted under clocks.
+The limit says what the boundary cell tolerates, not where the views are exact. Their arcs and input checks are single values, taken at the transitions of srr_rx_input_transitions.tsv (32 to 54 ps at the slow corner in ring-lift, the highest on core_clk). An SoC edge that is slower but within the limit still moves them, as noted under clocks.
 
 Checks
 ~~~~~~
 
-The first three checks passed on route-read's views, before the LEF check covered the clock pins. Run views-dev wrote the views again from route-read's database with the clock pins and the input limits, and passed all four checks with the figures below.
+The four checks passed on the views written from ring-lift's database, with the figures below.
 
 ======================== =========================================================================================
 Check                    Result
 ======================== =========================================================================================
-Liberty against flat     39 port groups in 5 views, largest difference 17 ps (ring_in, func, slow), tolerance 20 ps
+Liberty against flat     39 port groups in 5 views, largest difference 1 ps (res_ready, func, slow), tolerance 20 ps
 LEF against GDS and pins 176 signal pins in the order of the pin file, 151 south on Metal4 and 25 west on Metal3, no TopMetal2 shape, obstructions closed over the die, core_clk and ring_clk USE CLOCK and no other pin
-Netlist against RTL      176 ports against the RTL, 33,800 cells of 49 kinds linked to Liberty, both SDC files read with every name found, CDL cells all defined in the kit
+Netlist against RTL      176 ports against the RTL, 33,629 cells of 48 kinds linked to Liberty, both SDC files read with every name found, CDL cells all defined in the kit
 Liberty pin limits       in all 5 views, 101 inputs with max_transition (2.5074 ns) and 75 outputs with max_capacitance (lowest 0.3 pF)
 ======================== =========================================================================================
 
-``make -j4 handoff-bad`` feeds each check a bad input and passes only when the check fails on it. In views-dev these included a LEF with ring_clk marked USE SIGNAL, a view without max_transition on smp_data[0] and a view without max_capacitance on ring_so, and each was rejected.
+``make -j4 handoff-bad`` feeds each check a bad input and passes only when the check fails on it. In run views-dev, on route-read's database, these included a LEF with ring_clk marked USE SIGNAL, a view without max_transition on smp_data[0] and a view without max_capacitance on ring_so, and each was rejected. ``make handoff-bad`` was not run again on ring-lift's views.
 
-In route-read the enable and broadcast report gave +2.554 ns (enable), +5.404 ns (broadcast) and +2.354 ns (lanes) of setup at the slow corner, and +0.156, +0.281 and +0.238 ns of hold at the fast corner.
+In ring-lift the enable and broadcast report gave +2.933 ns (enable), +5.398 ns (broadcast) and +1.994 ns (lanes) of setup at the slow corner, and +0.130, +0.311 and +0.261 ns of hold at the fast corner.
 
 Known limits
 ------------
 
 - No sign-off target is pending, and signoff/pending is empty.
-- Two mutants survive in route-read's sign-off run. Both are argued to change no output, but sign-off's proof did not finish within its time limit, so they stay listed as survivors (verification note, results).
+- Two mutants survive in ring-lift's sign-off run, the same two as in route-read's. Both are argued to change no output, but sign-off's proof did not finish within its time limit, so they stay listed as survivors (verification note, results).
 - Scan capture is neither timed nor simulated, because shift is the only test mode of the sign-off.
 - The handshake's clock ratio was run at the functional ratio only. A slower core_clk is outside the specification (verification note, not covered).
 - A ring capture during a core reset, or after one shorter than three ring_clk cycles, may read the old last_status and fold_max. The status pair is cleared asynchronously and is status only (interface specification, requests that meet).
 - Density was not checked, because sign-off's DRC runs without the density rules. The kit's extra DRC rules are outside the release bars and ran in a run of their own. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
 - IR drop is static, as sign-off computes it. Dynamic drop was not analysed. The decap capacitance above rests on our own simulation.
-- The SDC views take each clock's reference register for the port budgets from one session with all three corners, so that one register suits every corner. Sign-off chooses its reference per corner and can pick another register. In route-read the two choices arrive within 1 ps of each other on core_clk and within 4 ps on ring_clk.
-- The ring ports' Liberty views differ from flat timing by up to 17 ps, inside the 20 ps tolerance of the check. The view is optimistic by 13 ps for ring_so's hold and by 15 ps for the ring inputs' setup, and pessimistic in the other two cases.
-- ring_clock_root is not beside the ring_clk pin in route-read, as noted under clocks, so the SoC's ring_clk driver sees about 100 fF.
-- ring_so's sg13g2_buf_1 stands at (1,072.80, 226.80) um, over 1,000 um from its pin. The port net inside the block is 175 fF at the slow corner, which leaves the SoC 125 fF of the 0.3 pF limit.
+- The SDC views take each clock's reference register for the port budgets from one session with all three corners, so that one register suits every corner. Sign-off chooses its reference per corner and can pick another register. In ring-lift the two choices arrive within 1.2 ps of each other on core_clk and within 1.0 ps on ring_clk.
+- Setup fell from +0.596 ns in route-read to +0.166 ns in ring-lift, because the ring's block at the west edge displaced input conditioning from the sample corner. The worst path runs from the sequencer's state_q[0] into the NCO's nco_q[15] (run record of ring-lift, setup cost).
+- The ring's tree carries seven sg13g2_buf_16 of delay after its root, so that its registers match the core_clk registers' mean arrival in shift. The flow balances the two trees on its placement estimate, and sign-off's extraction puts the ring's mean 0.100 ns after core_clk's at the slow corner and 0.037 ns after it at the fast one.
 - The SoC top has not yet read the views or placed the macro.

@@ -234,7 +234,7 @@ The tree builder balances these branches coarsely, so four corrections follow it
 - A clock net left with more than 8 loads is split west to east into groups of 8, and a leaf net over 400 um long into two halves, each group behind a buffer at its centre.
 - In shift both clocks come from the tester in phase, and the ring's registers beside their pin would be clocked about 0.6 ns ahead of the core_clk registers, which the ring-to-shadow paths cannot absorb as hold. Buffers go between the ring's root buffer and its tree until the ring's registers reach the core_clk registers' mean arrival at the slow corner.
 
-Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree arrives about 0.1 ns before the core's at the fast corner. The delay cell gives those paths their hold, and it costs nothing against the crossing's one-period bound in func. Scan chain 4 enters and leaves the ring's registers through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
+Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree is delayed to the core's mean arrival (clock tree, above). The delay cell gives those paths their hold against the spread of the core's branches, and it costs nothing against the crossing's one-period bound in func. The scan chain through the ring's registers enters and leaves them through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
 
 Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
 

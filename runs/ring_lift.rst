@@ -25,7 +25,7 @@ Changes
 - flow/place_guide.tcl finds every cell whose clock pin traces back to ring_clk (284 registers and clock gates) and sets them into a block 240 um wide from 20 um inside the west edge, centred on the ring pins, each cell followed by a gap of its own width. A register and the register that its output loads directly (a shift register bit and its update bit) sit side by side. The block is held FIRM through global placement and released after it. 47 rows from 64.3 to 241.9 um, around the ring pins' middle at 167.0 um.
 - flow/cts.tcl holds ring_clock_root FIRM beside its pin.
 - flow/place_release.tcl moves each port's buffer beside its pin after global placement (158 buffers). The legalizer then puts each within 31 um of its pin.
-- flow/post_cts.tcl delays the ring's tree to the core_clk registers' mean arrival (8 buf_16 after the root in ring-lift), and puts a delay cell rather than a buffer at each SRAM input. Both came from ring-west's misses below.
+- flow/post_cts.tcl delays the ring's tree to the core_clk registers' mean arrival (7 buf_16 after the root in ring-lift), and puts a delay cell rather than a buffer at each SRAM input. Both came from ring-west's misses below.
 
 Runs
 ----
@@ -55,7 +55,7 @@ ring-west moved the ring and held its root. The whole run failed in three ways.
   fail hold/shift/slow_1p08V_125C: -0.2524 ns (at least 0), u_ring.upd_data[51]$_DFF_P_/Q to u_shadow.cfg[51]$_DFF_P_/D; 53 of 8397 endpoints miss
   fail port_skew/func/slow_1p08V_125C/core_clk: 0.54311 ns (at most 0.5), u_shadow.cfg[67]$_DFF_P_/CLK at 2.227, mean 1.684
 
-- Shift hold. In shift both clocks come from the tester in phase. With the ring beside its pin, its registers were clocked at 1.07 ns and the shadow at 2.46 ns at the slow corner, and the crossing's delay cell left the update register's paths 0.25 ns short. In route-read the ring's long root wire had put it within 0.24 ns of the core by chance. The ring's tree now gets buffers after its root until its registers reach the core_clk registers' mean (0.651 ns ahead, then -0.011 ns after eight buf_16 in ring-lift).
+- Shift hold. In shift both clocks come from the tester in phase. With the ring beside its pin, its registers were clocked at 1.07 ns and the shadow at 2.46 ns at the slow corner, and the crossing's delay cell left the update register's paths 0.25 ns short. In route-read the ring's long root wire had put it within 0.24 ns of the core by chance. The ring's tree now gets buffers after its root until its registers reach the core_clk registers' mean (0.651 ns ahead, then -0.011 ns after seven buf_16 in ring-lift). Extracted, the ring's mean trails core_clk's by 0.100 ns at the slow corner.
 - SRAM hold. COH's write data register sat beside the SRAM, and one buf_2 gave a data path of 0.19 ns against a hold time of 0.352 ns at the fast corner. Repair at global route had closed it with 0.06 ns to spare, but the extracted slack was -0.054 ns (-0.124 ns at the slow corner). The write paths had at least 4 ns of setup slack in route-read, so each SRAM input's buffer became a delay cell (sg13g2_dlygate4sd3_1). In ring-lift the SRAM inputs' worst hold is +0.083 ns at the fast corner (ENG A_DIN[2]), against +0.070 in route-read.
 - Port skew. Sign-off counted the shadow register cfg[67] among core_clk's port registers, and it was clocked 0.54 ns after their mean, on the shadow's deep branch. We did not trace which port it serves. It did not recur in ring-ports or ring-lift, where the port registers spread 0.14 and 0.12 ns.
 

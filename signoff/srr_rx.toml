@@ -69,4 +69,4 @@ reason = "flops become scan flops at the floorplan and are chained by location a
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where scan chain 4 enters and leaves the ring's registers; they feed only scan inputs"
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where the scan chain through the ring's registers enters and leaves them; they feed only scan inputs"
