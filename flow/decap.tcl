@@ -1,59 +1,20 @@
 # DECOUPLING
 # Decap cells go into the whitespace after the last repair and before detailed routing, where the kit's
-# Metal1 spacing stays clean (inserted after routing they broke M1.b). They take the gaps beside the clock
-# tree's drivers, between lane cells and around the SRAMs, where the supply current is drawn at the clock
-# edge, and every other gap up to 40 um wide elsewhere. Each gap keeps eight sites free for an ECO buffer,
-# and the rest of the whitespace, open areas away from the logic among it, is left to the fill cells.
+# Metal1 spacing stays clean (inserted after routing they broke M1.b). Every gap takes them, keeping eight
+# sites free for an ECO buffer, and the fill cells take what is left. Fill cells carry little Activ and
+# sign-off allows no Activ fill over a cell, so with decap only beside the clock drivers, the lanes, the
+# SRAMs and every other small gap, Activ reached 34.07% of the die against the kit's 35% (run ring-lift
+# with its density fill). An ECO removes a decap cell where it needs the room.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set keep_sites 8
-set clock_reach [expr {20 * $dbu}]
-set sram_reach [expr {30 * $dbu}]
-set open_gap [expr {40 * $dbu}]
 
 set decap_large [[ord::get_db] findMaster sg13g2_decap_8]
 set decap_small [[ord::get_db] findMaster sg13g2_decap_4]
 set large_width [$decap_large getWidth]
 set small_width [$decap_small getWidth]
-
-# Clock drivers and SRAM outlines
-set clock_drivers {}
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set box [$inst getBBox]
-    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    continue
-  }
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-      lassign [$inst getLocation] x y
-      lappend clock_drivers [list $x $y]
-      break
-    }
-  }
-}
-
-proc near_any {points x y reach} {
-  foreach point $points {
-    if {abs([lindex $point 0] - $x) <= $reach && abs([lindex $point 1] - $y) <= $reach} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc near_box {boxes x y reach} {
-  foreach box $boxes {
-    lassign $box left bottom right top
-    if {$x >= $left - $reach && $x <= $right + $reach && $y >= $bottom - $reach && $y <= $top + $reach} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Cells of each row, west to east
 set row_cells {}
@@ -62,24 +23,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
-}
-
-# Bucket the clock drivers by row height, so that each gap looks only at its neighbourhood
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set clock_buckets {}
-foreach point $clock_drivers {
-  dict lappend clock_buckets [expr {[lindex $point 1] / $row_height}] $point
-}
-proc clock_near {buckets row_height x y reach} {
-  set span [expr {$reach / $row_height + 1}]
-  set row [expr {$y / $row_height}]
-  for {set index [expr {$row - $span}]} {$index <= $row + $span} {incr index} {
-    if {[dict exists $buckets $index] && [near_any [dict get $buckets $index] $x $y $reach]} {
-      return 1
-    }
-  }
-  return 0
+  dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
 }
 
 set decaps 0
@@ -101,20 +45,15 @@ foreach row [$block getRows] {
   }
   set cells [lsort -integer -index 0 $cells]
   set previous_end [$box xMin]
-  set previous_name ""
-  lappend cells [list [$box xMax] [$box xMax] ""]
+  lappend cells [list [$box xMax] [$box xMax]]
   foreach cell $cells {
-    lassign $cell left right name
+    lassign $cell left right
     set gap [expr {$left - $previous_end}]
     if {$gap > 0} {
       incr whitespace $gap
       incr gaps
-      set centre [expr {$previous_end + $gap / 2}]
-      set lane_gap [expr {[string match u_front.g_group* $previous_name] && [string match u_front.g_group* $name]}]
-      set wanted [expr {$lane_gap || ($gaps % 2 == 0 && $gap <= $open_gap) || [near_box $sram_boxes $centre $y $sram_reach] \
-        || [clock_near $clock_buckets $row_height $centre $y $clock_reach]}]
       set usable [expr {$gap - $keep_sites * $site_width}]
-      if {$wanted && $usable >= $small_width} {
+      if {$usable >= $small_width} {
         incr chosen
         set x [expr {$previous_end + $keep_sites * $site_width / 2}]
         while {$usable >= $small_width} {
@@ -132,7 +71,6 @@ foreach row [$block getRows] {
       }
     }
     set previous_end [expr {max($previous_end, $right)}]
-    set previous_name $name
   }
 }
 global_connect

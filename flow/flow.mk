@@ -31,6 +31,7 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_stamp,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS)))
+include flow/fill.mk
 
 # SYNTHESIS
 # Each lane group must keep its own template broadcast register.
@@ -87,10 +88,16 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_BUILD)/route.odb
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_ORFS) elapsed
 
+# KLayout's merge, then the block's own density fill into 6_final.gds, which sign-off reads. The merge also
+# leaves a copy as 6_final.gds, which is removed so that only the filled GDS carries that name.
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds
+	rm -f $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_STAMPS)/fill.sha256
+	$(call fill_gds,$<,$@)
 
 # ROUTED TIMING AND PICTURE
 # Both modes on the extracted parasitics, and a small picture of the routed block.

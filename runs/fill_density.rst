@@ -1,0 +1,116 @@
+Density fill on route-read's GDS
+================================
+
+Run fill-read draws the block's own density fill into a copy of route-read's GDS (build/snap_read/6_final.gds) and judges it with the kit's density deck and with sign-off's DRC and LVS. The abstract obstructs Metal1 to TopMetal1 over the whole die, so no SoC fill reaches those layers inside the block, and the block must meet density there itself. TopMetal2 belongs to the SoC and carries no fill. The SRAMs stay as the kit draws them.
+
+The kit's filler
+----------------
+
+We ran the kit's filler from its installed path on the unfilled GDS, with PDK=ihp-sg13g2 and KLAYOUT_PATH at the kit's klayout folder::
+
+  klayout -n sg13g2 -zz -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=kit_plain.gds read.gds
+  Start filling ActGatP
+  Start filling Metal
+  Start filling TopMetal
+  Filling M1
+  ...
+  Filling M5
+  Exit status: 0
+
+It ran 8 min 57 s and wrote a GDS of exactly the input's size (48,591,736 bytes) with no fill shape on any layer. Its three macros (sg13g2_filler_ActGatP, _Metal and _TopMetal) fill only ``EdgeSeal.holes``, the inside of a seal ring on layer 39/0, and a block has none. Its only options are no_activ, no_metal and no_topmetal, so none of them gives it an area.
+
+To see whether its patterns would serve once given an area, we ran it again on a run-time copy with a temporary EdgeSeal frame 1 um inside the die edge, nofill markers over the cell outlines (Activ, GatPoly) and the SRAMs (NoMetFiller), and TopMetal2:nofill over the die. It took 9 min 28 s and drew fill, but every metal stayed under its 35% minimum and TopMetal1 under 25% (table below). Its fixed squares on one raster find little room between routed wires. We therefore fill with our own script, built on KLayout's fill_region.
+
+The block's fill
+----------------
+
+flow/fill.py reads KLayout's merge and writes the filled GDS. It computes the free area of each layer in 200 um tiles and lays rectangular patterns over the whole die on fixed rasters from the die corner, each again shifted by half a pitch, or by quarters across a bar. Every box is thus on the 5 nm grid and one fill space from its neighbours. The fill goes into the top cell as plain boxes on the kit's filler purposes (datatype 22).
+
+============ =============================== ====================================== ===========================
+Layer        Distance to drawn shapes (um)   Patterns, width x height / space (um)  Inside the die edge (um)
+============ =============================== ====================================== ===========================
+Activ        0.42 Activ, 1.1 GatPoly, Cont   4.9 x 4.9 down to 1.5 x 1.5 / 0.6      1.5, outside the cells
+GatPoly      1.1, and 0.8 to Activ fill      5.0 x 1.4, 1.4 x 1.4 / 0.8             1.5, outside the cells
+Metal1 to 3  0.42                            4.0 x 4.0 / 0.6, bars 1.0 x 4.9 / 0.6  0.5
+Metal4 and 5 0.42                            4.0 x 4.0 / 1.0, bars 1.0 x 4.9 / 0.6  0.5
+TopMetal1    3.0                             10 x 10, 5 x 10, 5 x 5 / 3.05          3.05
+============ =============================== ====================================== ===========================
+
+The distances are the kit filler's, and every layer also keeps that distance from the SRAM outlines. On route-read it takes 6 to 7 min on one thread and 0.7 GB. Two runs gave byte-identical GDS files (sha256 9782876c...). A run of the make recipe on a GDS without the srr_rx top cell stopped with ``RuntimeError: fill: ... has no top cell srr_rx`` and left no output.
+
+Our first version let KLayout choose an origin for each free polygon (fill_region_multi). Sign-off's DRC with the extra rules (53 min) then found fill closer than 0.42 um to other fill, 94 times on Metal2, 83 on Metal3, 19 on Metal4 and 8 on Metal5 (M2Fil.b to M5Fil.b). The boxes also lay off the 5 nm grid. KLayout keeps no fill space between boxes of different origins, which a small test region showed as well. The fixed rasters cured both.
+
+Density
+-------
+
+The kit's density deck (rule_decks/density.drc, deep mode, with the tech JSON of the kit) over the die's extent, 1,704,712 um2. Global densities in percent:
+
+========== ========== ==================== ========= ==============
+Layer      route-read Kit filler, framed   fill-read Limits
+========== ========== ==================== ========= ==============
+Activ      32.53      32.93                34.09     35 to 55
+GatPoly    20.68      20.92                20.68     15 minimum
+Metal1     29.00      29.49                38.11     35 to 60
+Metal2     11.85      22.97                38.45     35 to 60
+Metal3     14.70      22.75                40.08     35 to 60
+Metal4     10.92      24.45                46.24     35 to 60
+Metal5     6.57       20.84                41.52     35 to 60
+TopMetal1  8.64       21.87                32.22     25 to 70
+TopMetal2  0.00       0.00                 0.00      25 to 70
+========== ========== ==================== ========= ==============
+
+The deck ran 37 rules: AFil.g, g1, g2, g3, GFil.g, M1.j to M5.j and M1.k to M5.k, M1Fil.h to M5Fil.h and M1Fil.k to M5Fil.k (800 x 800 um windows, 25% to 75%), TM1.c, TM1.d, TM2.c, TM2.d, LBE.i and Slt.i on Metal1 to TopMetal2. On fill-read only two fail, each with one marker over the whole die::
+
+  fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (822.96, 517.86) in srr_rx
+  fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (822.96, 517.86) in srr_rx
+
+- TM2.c cannot be met by the block, since TopMetal2 belongs to the SoC, which must draw it over the block.
+- AFil.g misses by 0.91 points, 15,500 um2 of Activ. Inside the rows the kit's Activ fill distances leave no room at all: the free area is 48,706 um2 whether or not the cell outlines are taken out. That area is the die margin and the SRAM halos, 2.9% of the die. Reaching 35% would take 42,100 um2 of fill there, 86% of it, while the fill's width and space rules let 26,626 um2 fit. The Activ must come from the rows, for example decap cells in place of filler cells (sg13g2_decap_4 is 48.7% Activ within its outline, sg13g2_fill_2 29.5%), or the SoC must carry the shortfall in the chip's global Activ density. The local Activ rules (AFil.g2, AFil.g3) pass.
+- GatPoly gets no room, because Activ fill takes the free area first. The cells hold GatPoly at 20.68%, above its 15% minimum.
+
+Sign-off DRC and LVS
+--------------------
+
+A scratch configuration, build/fill_h2/density.toml, is signoff/srr_rx.toml with files.gds on the filled GDS, files.odb on route-read's database, and decks.density and decks.extra_rules true. ``signoff run build/fill_h2/density.toml -j 3 --only drc`` took 50 min::
+
+  pass gds/wires 0 shapes of the database are missing from the GDS
+  pass gds/cells 0 cells differ between the GDS and the database
+  pass deck ran 862 KLayout rules, density; markers in .../build/fill_h2/density_run/drc
+  fail rule/AFil.g ...
+  fail rule/TM2.c ...
+
+No KLayout rule of the main or extra decks fired, so the fill breaks no spacing, width or enclosure rule. LVS on the same GDS, ``signoff run build/fill_h2/lvs.toml -j 1 --only lvs``, passed in 6 min (10 of 10 items, no short and no open), so no fill touches a wire.
+
+Fill capacitance
+----------------
+
+The fill stands 0.42 um from drawn metal on Metal1 to Metal5 and more than 3.05 um from drawn TopMetal1. We measured no fill closer on any layer. On the signal wires of Metal2 to Metal5 (top-cell shapes narrower than 0.6 um), the share of wire edge with fill within a distance, and the share of wire area with fill directly above or below, was:
+
+========= ======= ======= ======= ========== ========== ================
+Layer     0.5 um  1.0 um  2.0 um  Fill above Fill below Added (fF/um)
+========= ======= ======= ======= ========== ========== ================
+Metal2    2.4%    25.0%   68.1%   10.8%      2.9%       0.0054
+Metal3    2.3%    20.6%   53.8%   34.3%      12.7%      0.0163
+Metal4    4.6%    40.3%   81.0%   33.4%      14.9%      0.0215
+Metal5    3.6%    33.5%   70.8%   28.5%      32.8%      0.0176
+========= ======= ======= ======= ========== ========== ================
+
+This is an estimate. The added capacitance per um of wire takes, from the platform's OpenRCX pattern rules (IHP_rcx_patterns.rules), the rise in a minimum-width wire's capacitance when a neighbour moves from 2.52 um to 0.42, 0.735 or 1.47 um on one side, and when a full plane appears above or below. Each is weighted by the measured share. The fill counts as grounded, so the figure is high for floating fill. Each net of route-read's DEF then gets its length on each layer times that figure, 21.7 pF in all against 261 pF of net capacitance in sign-off's slow SPEF. We spread each net's share over its ground capacitances in copies of sign-off's SPEF files and timed route-read's database with the project's report session (flow/report_session.tcl):
+
+==================== ===================== ================
+Check                route-read, sign-off  with fill, est.
+==================== ===================== ================
+Setup, slow, func    +0.596 ns             +0.457 ns
+Hold, fast, func     +0.027 ns             +0.033 ns
+Hold, fast, shift    +0.027 ns             +0.033 ns
+Hold, slow, func     +0.222 ns             +0.212 ns
+==================== ===================== ================
+
+The worst setup path (u_shadow.cfg[82] to u_back.u_check.state[0]) arrives 0.171 ns later and its capture clock 0.031 ns later. Its fanout chain of sg13g2_buf_1 drives long nets. The worst hold endpoint (u_back.u_drain.word[5] SCD) gains, since its data slows more than its clock. The fill could thus cost up to about 0.14 ns of setup slack and leaves hold no worse. Sign-off extracts from the database, which holds no fill, so its timing does not see the fill.
+
+Not checked
+-----------
+
+- The fill ran on a copy of route-read's GDS, not through ``make gds``. Sign-off's DRC and LVS judged that copy against route-read's database, not a whole run.
+- Timing with the fill rests on the estimate above. No extraction with the fill was run.
+- The SRAMs are black boxes to DRC and LVS, and the density deck reads their drawn layers as the kit ships them.
