@@ -1,9 +1,9 @@
 srr_rx integration notes
 ========================
 
-srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, closed at 137.0 MHz in run ring-lift (commit 5603184). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
+srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, signed off at 137.0 MHz in run fill-decap (commit d866c24) and released as 1.1 from a clean checkout of that commit (run release-1.1). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
 
-Every figure names its run. Most come from the whole sign-off run of ring-lift and from the hand-off views that ``make handoff HANDOFF_RUN=ring-lift`` wrote from its database. That run passed every check but the record, which still holds route-read's figures and is written again at release. Ring-lift has not yet been repeated from a clean checkout. Release 1.0 (run release-1.0, commit 548418b) holds route-read's design, before ring-lift moved the ring and the port buffers to their pins, so its views differ from the ones described here.
+Every figure names its run. The timing figures below come mostly from run ring-lift and the views that ``make handoff HANDOFF_RUN=ring-lift`` wrote from its database. fill-decap kept ring-lift's placement, tree and repair, then filled every gap of the rows with decap cells and routed again. Its sign-off differs from ring-lift's by +6 ps of setup (+0.172 against +0.166 ns) and -2.6 ps of hold (+0.009 against +0.011 ns), with the same worst paths, and the other figures of ring-lift were not measured again. The released views are written from fill-decap's database. Release 1.0 (run release-1.0, commit 548418b) holds route-read's design, before the ring and the port buffers moved to their pins, so its views differ from the ones described here.
 
 Placement and pins
 ------------------
@@ -118,11 +118,14 @@ Leakage, included    0.018
 Fill
 ----
 
-- Ring-lift carries 13,299 decap cells, 11,377 sg13g2_decap_8 and 1,922 sg13g2_decap_4. flow/decap.tcl places them before detailed routing, beside the clock drivers, between lane cells, around the SRAMs and in alternate gaps up to 40 um wide elsewhere.
-- The kit states no capacitance for these cells. We simulated each with ngspice and the kit's device models (``make decap-capacitance``), which gave 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at the typical corner. The block thus carries about 438 pF of decap at the typical corner (417 pF slow, 455 pF fast). This is an estimate from our own simulation, not a kit figure.
-- Fill cells take the rest of the rows, 161,151 sg13g2_fill_2 and 8,901 sg13g2_fill_1 (ring-lift). No density fill is drawn on any layer, and no density check was run.
-- Sign-off's DRC on ring-lift's GDS ran the kit's main rules and gave 0 markers. A run of its own with the extra rules as well (862 rules) gave 0 markers on route-read's GDS, and it was not repeated on ring-lift's.
-- The SoC's fill must therefore cover the block's area before the SoC's density check, which is the first density check that the block sees.
+- The block carries 48,208 decap cells in fill-decap, 45,894 sg13g2_decap_8 and 2,314 sg13g2_decap_4. flow/decap.tcl places them before detailed routing in every gap of the rows, keeping eight sites per gap free for an ECO buffer. Fill cells take the rest, 39,598 sg13g2_fill_2 and 8,820 sg13g2_fill_1.
+- The kit states no capacitance for the decap cells. We simulated each with ngspice and the kit's device models (``make decap-capacitance``), which gave 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at the typical corner. The block thus carries about 1.67 nF of decap at the typical corner. This is an estimate from our own simulation, not a kit figure.
+- The block also carries its own density fill below TopMetal2, drawn by make gds into the GDS's top cell as plain boxes on the kit's filler layers of Activ, GatPoly, Metal1 to Metal5 and TopMetal1. It keeps the kit filler's distances to drawn shapes (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1), stays 0.5 um (Metal1 to Metal5), 1.5 um (Activ) and 3.05 um (TopMetal1) inside the die edge, and never enters an SRAM outline. Activ and GatPoly fill stay outside every cell.
+- With the fill, the block's global densities in fill-decap are Activ 39.4%, GatPoly 25.0%, Metal1 40.8%, Metal2 38.8%, Metal3 40.4%, Metal4 45.3%, Metal5 40.1% and TopMetal1 32.2% of the die. TopMetal2 carries nothing of the block.
+- The SoC must draw TopMetal2 fill over the block, between its own straps, to meet the kit's 25% TopMetal2 minimum.
+- The SoC's fill must exclude the block's area on every layer below TopMetal2. The abstract's obstructions from Metal1 to TopMetal1 over the whole die enforce this for a LEF-driven fill. Since the block's fill stays inside the die edge by the distances above, the SoC's shapes may abut the block.
+- Sign-off's DRC (the kit's main rules) and LVS judged the filled GDS in fill-decap with 0 markers and no fault. The density rules and the kit's extra rules ran in a run of their own (runs/fill_density.rst).
+- Sign-off extracts from the database, which holds no fill, so its timing leaves the fill's capacitance out. runs/fill_density.rst estimates it.
 - The SRAM layouts are the kit's. DRC and LVS checked them only at their edges.
 
 Resets and clock ratio
@@ -175,7 +178,7 @@ Liberty, func           slow, typical and fast corners, each written in a sessio
 Liberty, shift          slow and fast corners, with the scan pins' shift budgets
 Input transitions       srr_rx_input_transitions.tsv, each input's transition per corner under the constraints' sg13g2_buf_4
 Verilog netlist         the final netlist
-CDL netlist             for the SoC's LVS, with the 13,299 decap and 170,052 fill cells, referring to the kit's cell and SRAM subcircuits, which stay in the kit
+CDL netlist             for the SoC's LVS, with the 48,208 decap and 48,418 fill cells (fill-decap), referring to the kit's cell and SRAM subcircuits, which stay in the kit
 SPEF                    sign-off's own extraction, slow (maximum RC), typical and fast (minimum RC)
 SDC                     one per mode, self-contained, with the port budgets resolved to numbers
 Pin order               flow/srr_rx.pins
@@ -235,7 +238,7 @@ Liberty pin limits       in all 5 views, 101 inputs with max_transition (2.5074 
 
 ``make -j4 handoff-bad`` feeds each check a bad input and passes only when the check fails on it. In run views-dev, on route-read's database, these included a LEF with ring_clk marked USE SIGNAL, a view without max_transition on smp_data[0] and a view without max_capacitance on ring_so, and each was rejected. ``make handoff-bad`` was not run again on ring-lift's views.
 
-In ring-lift the enable and broadcast report gave +2.933 ns (enable), +5.398 ns (broadcast) and +1.994 ns (lanes) of setup at the slow corner, and +0.130, +0.311 and +0.261 ns of hold at the fast corner.
+In fill-decap the enable and broadcast report gave +2.933 ns (enable), +5.393 ns (broadcast) and +1.994 ns (lanes) of setup at the slow corner, and +0.125, +0.310 and +0.260 ns of hold at the fast corner.
 
 Known limits
 ------------
@@ -245,7 +248,8 @@ Known limits
 - Scan capture is neither timed nor simulated, because shift is the only test mode of the sign-off.
 - The handshake's clock ratio was run at the functional ratio only. A slower core_clk is outside the specification (verification note, not covered).
 - A ring capture during a core reset, or after one shorter than three ring_clk cycles, may read the old last_status and fold_max. The status pair is cleared asynchronously and is status only (interface specification, requests that meet).
-- Density was not checked, because sign-off's DRC runs without the density rules. The kit's extra DRC rules are outside the release bars and ran in a run of their own. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
+- The density rules and the kit's extra DRC rules are outside the release bars and ran in a run of their own on fill-decap's GDS. TopMetal2's global minimum fails there by design, since TopMetal2 belongs to the SoC. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
+- Sign-off's timing does not see the density fill. Our estimate, with the fill counted as grounded, adds 22 pF and takes the worst setup path (state_q[0] into nco_q[15]) from +0.172 to about -0.05 ns at the slow corner, while every other endpoint keeps at least +0.3 ns and hold stays met (runs/fill_density.rst). No extraction with the fill was run. Buffering that net by ECO would remove the risk and was not run.
 - IR drop is static, as sign-off computes it. Dynamic drop was not analysed. The decap capacitance above rests on our own simulation.
 - The SDC views take each clock's reference register for the port budgets from one session with all three corners, so that one register suits every corner. Sign-off chooses its reference per corner and can pick another register. In ring-lift the two choices arrive within 1.2 ps of each other on core_clk and within 1.0 ps on ring_clk.
 - Setup fell from +0.596 ns in route-read to +0.166 ns in ring-lift, because the ring's block at the west edge displaced input conditioning from the sample corner. The worst path runs from the sequencer's state_q[0] into the NCO's nco_q[15] (run record of ring-lift, setup cost).

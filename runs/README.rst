@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read and the three ring runs were judged by the whole run, and release and release-1.0 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west and ring-ports were never committed as they ran, and their records describe them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill and fill-decap were judged by the whole run, fill-read and fill-decap's density by sign-off's DRC with the density and extra rules alone, and release and release-1.0 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -23,6 +23,9 @@ release-1.0   548418b  24    clean run  +0.596   0.000    +0.027    0         0 
 ring-west     none     24    whole run  +0.189   0.000    -0.252    0         0       52.1% 33,802 ring_lift.rst
 ring-ports    none     24    whole run  +0.347   0.000    -0.146    0         0       52.1% 33,734 ring_lift.rst
 ring-lift     5603184  24    whole run  +0.166   0.000    +0.011    0         0       52.1% 33,697 ring_lift.rst
+fill-read     none     24    density    n/a      n/a      n/a       n/a       2 rules 52.2% 33,820 fill_density.rst
+lift-fill     none     24    whole run  +0.166   0.000    +0.011    0         0       52.1% 33,697 fill_density.rst
+fill-decap    d866c24  24    whole run  +0.172   0.000    +0.009    0         0       52.1% 33,697 fill_density.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing
@@ -33,4 +36,4 @@ LANES was planned at 32 and may be set from 24 to 32 after the first synthesis, 
 Signoff history
 ---------------
 
-signoff.csv holds the figures of the whole run on route-read (``--record``), which gave SIGNOFF PASS. Before it, route-cap's whole run had recorded them, also with SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).
+signoff.csv holds the figures of the whole run on fill-decap (``--record``), which gave SIGNOFF PASS on the filled GDS. lift-fill had recorded ring-lift's figures with its fill the same way, also with SIGNOFF PASS, before the kit's density deck found its Activ short of the minimum. Before them route-read recorded its figures with SIGNOFF PASS. Before it, route-cap's whole run had recorded them, also with SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).

@@ -1,5 +1,5 @@
-Density fill on route-read's GDS
-================================
+Runs fill-read, lift-fill and fill-decap: the block's own density fill
+======================================================================
 
 Run fill-read draws the block's own density fill into a copy of route-read's GDS (build/snap_read/6_final.gds) and judges it with the kit's density deck and with sign-off's DRC and LVS. The abstract obstructs Metal1 to TopMetal1 over the whole die, so no SoC fill reaches those layers inside the block, and the block must meet density there itself. TopMetal2 belongs to the SoC and carries no fill. The SRAMs stay as the kit draws them.
 
@@ -68,8 +68,35 @@ The deck ran 37 rules: AFil.g, g1, g2, g3, GFil.g, M1.j to M5.j and M1.k to M5.k
 - AFil.g misses by 0.91 points, 15,500 um2 of Activ. Inside the rows the kit's Activ fill distances leave no room at all: the free area is 48,706 um2 whether or not the cell outlines are taken out. That area is the die margin and the SRAM halos, 2.9% of the die. Reaching 35% would take 42,100 um2 of fill there, 86% of it, while the fill's width and space rules let 26,626 um2 fit. The Activ must come from the rows, for example decap cells in place of filler cells (sg13g2_decap_4 is 48.7% Activ within its outline, sg13g2_fill_2 29.5%), or the SoC must carry the shortfall in the chip's global Activ density. The local Activ rules (AFil.g2, AFil.g3) pass.
 - GatPoly gets no room, because Activ fill takes the free area first. The cells hold GatPoly at 20.68%, above its 15% minimum.
 
-Sign-off DRC and LVS
---------------------
+Activ on the release design
+---------------------------
+
+make gds now draws the fill after KLayout's merge (flow/fill.mk). Run lift-fill did so on ring-lift's database and passed the whole sign-off run on the filled GDS, DRC (main rules) and LVS included. The kit's density deck on that GDS still found Activ short::
+
+  Activ      Density % = 34.07%  [Min = 35.00%,  Max = 55.00%]
+
+The cause is the one found in fill-read. The rows hold logic, 13,299 decap cells in selected gaps and about 170,000 fill cells, and sign-off allows no Activ fill over a cell. An sg13g2_decap_8 is 44% Activ within its outline (6.36 of 14.5 um2) and an sg13g2_fill_2 29%. flow/decap.tcl therefore now places decap cells in every gap of the rows, still keeping eight sites per gap for an ECO buffer. Run fill-decap rerouted ring-lift's database from global route with that rule: 48,208 decap cells (599,685 um2, 79.0% of the whitespace) where ring-lift had 13,299.
+
+========== ========= ========== ==============
+Layer      lift-fill fill-decap Limits
+========== ========= ========== ==============
+Activ      34.07     39.41      35 to 55
+GatPoly    20.71     24.99      15 minimum
+Metal1     38.14     40.81      35 to 60
+Metal2     38.77     38.77      35 to 60
+Metal3     40.37     40.37      35 to 60
+Metal4     45.27     45.27      35 to 60
+Metal5     40.13     40.13      35 to 60
+TopMetal1  32.22     32.22      25 to 70
+TopMetal2  0.00      0.00       25 to 70
+========== ========= ========== ==============
+
+These are global densities from the kit's density deck run alone on each GDS. fill-decap's whole sign-off run on its filled GDS gave SIGNOFF PASS (recorded), with 0 markers of the main rules and LVS clean. Setup moved from +0.166 to +0.172 ns and hold from +0.011 to +0.009 ns against ring-lift, since detailed routing ran again around the new cells. Leakage rose from 0.018 to 0.046 mW and the total from 27.02 to 27.05 mW.
+
+DENSITY_RUN
+
+Sign-off DRC and LVS on fill-read
+---------------------------------
 
 A scratch configuration, build/fill_h2/density.toml, is signoff/srr_rx.toml with files.gds on the filled GDS, files.odb on route-read's database, and decks.density and decks.extra_rules true. ``signoff run build/fill_h2/density.toml -j 3 --only drc`` took 50 min::
 
@@ -108,9 +135,35 @@ Hold, slow, func     +0.222 ns             +0.212 ns
 
 The worst setup path (u_shadow.cfg[82] to u_back.u_check.state[0]) arrives 0.171 ns later and its capture clock 0.031 ns later. Its fanout chain of sg13g2_buf_1 drives long nets. The worst hold endpoint (u_back.u_drain.word[5] SCD) gains, since its data slows more than its clock. The fill could thus cost up to about 0.14 ns of setup slack and leaves hold no worse. Sign-off extracts from the database, which holds no fill, so its timing does not see the fill.
 
+We repeated the estimate with the same scripts on fill-decap's database, its filled GDS and sign-off's SPEF of that database. The fill again stands 0.42 um from drawn metal on Metal1 to Metal5 and more than 3.05 um from drawn TopMetal1.
+
+========= ======= ======= ======= ========== ========== ================
+Layer     0.5 um  1.0 um  2.0 um  Fill above Fill below Added (fF/um)
+========= ======= ======= ======= ========== ========== ================
+Metal2    2.3%    24.4%   67.2%   10.3%      2.2%       0.0051
+Metal3    2.3%    20.0%   52.3%   31.5%      12.2%      0.0153
+Metal4    3.9%    35.5%   76.7%   29.8%      13.6%      0.0193
+Metal5    3.5%    31.3%   70.5%   29.4%      30.6%      0.0172
+========= ======= ======= ======= ========== ========== ================
+
+The estimate adds 22.1 pF to the 33,778 nets against 282.5 pF in sign-off's slow SPEF, 7.8%.
+
+==================== ===================== ================
+Check                fill-decap, sign-off  with fill, est.
+==================== ===================== ================
+Setup, slow, func    +0.172 ns             -0.052 ns
+Hold, fast, func     +0.009 ns             +0.014 ns
+Hold, fast, shift    +0.009 ns             +0.014 ns
+Hold, slow, func     +0.161 ns             +0.154 ns
+==================== ===================== ================
+
+The worst setup path is the same with and without fill, the sequencer's state_q[0] into the NCO's nco_q[15]. Its start flop, an sg13g2_sdfrbpq_1, drives a net of 756 um, 533 um of it on Metal5. With the fill its load rises from 158 to 171 fF and its output slew from 0.998 to 1.078 ns, and the data arrives 0.246 ns later. Only that endpoint would fail. The next, the check's path gate, keeps +0.317 ns (+0.460 ns without fill). With the corner's 1.12 and 0.88 capacitance factors applied to the added capacitance as sign-off applies them to its own, setup reads -0.079 ns.
+
+So on the released database the fill may cost the worst path more than its measured margin. The estimate counts the fill as grounded, which overstates floating fill, and it rests on pattern rules, not on an extraction with the fill, which no run made. The cause is one weak register driving a long net, and the fix would be to buffer or upsize it (an ECO on the routed database) or to keep the fill further from that net. Neither was run before the release, and the README and the integration notes list it as open.
+
 Not checked
 -----------
 
-- The fill ran on a copy of route-read's GDS, not through ``make gds``. Sign-off's DRC and LVS judged that copy against route-read's database, not a whole run.
-- Timing with the fill rests on the estimate above. No extraction with the fill was run.
+- fill-read ran on a copy of route-read's GDS, not through ``make gds``. lift-fill and fill-decap ran through make gds and a whole sign-off run.
+- Timing with the fill rests on the estimate above. No extraction with the fill was run. The estimate's scripts (wire edges and overlaps measured in KLayout, the pattern-rule lookup, the scaled SPEF copies and their timing sessions) were scratch scripts in the build folder and are not in the repository, so make cannot rebuild these two tables.
 - The SRAMs are black boxes to DRC and LVS, and the density deck reads their drawn layers as the kit ships them.
