@@ -93,7 +93,7 @@ TopMetal2  0.00      0.00       25 to 70
 
 These are global densities from the kit's density deck run alone on each GDS. fill-decap's whole sign-off run on its filled GDS gave SIGNOFF PASS (recorded), with 0 markers of the main rules and LVS clean. Setup moved from +0.166 to +0.172 ns and hold from +0.011 to +0.009 ns against ring-lift, since detailed routing ran again around the new cells. Leakage rose from 0.018 to 0.046 mW and the total from 27.02 to 27.05 mW.
 
-DENSITY_RUN
+The run of sign-off's DRC with the density and extra rules on fill-decap's GDS had not finished when this record was written.
 
 Sign-off DRC and LVS on fill-read
 ---------------------------------
