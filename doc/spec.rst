@@ -219,7 +219,8 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 - Every port's own buffer is moved beside its pin after global placement (flow/place_release.tcl). The flow holds each data port's first cell within 50 um of its pin with at most 15 fF on the port net inside the block, and each clock port's root buffer within 25 um with at most 25 fF, most of it the buf_16's own input. A port net of a few micrometres keeps the timing views close to flat timing and the pin's load small for the SoC. make ports-report checks the bound on the routed block.
 - The wide interfaces are on the south edge, in the SoC spine's order from west to east: smp_data (I0, Q0 to I3, Q3, LSB first), smp_valid, ks_data, ks_valid, ks_ready, res_data, res_valid, res_ready, core_clk, core_rst_n. The ring and scan pins are on the west edge. The pin order file is flow/srr_rx.pins.
 - Signals use Metal1 to Metal5. The grid is on Metal5 and TopMetal1: TopMetal1 straps, 2.2 um every 50.4 um, are the block's VDD and VSS pins and feed the Metal1 rails directly, and Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid and climb to TopMetal1. Over the standard cells Metal5 would run parallel to the rails and only take signal tracks, so it carries no core straps there. TopMetal2 is left to the SoC. Static IR drop must stay within 3% on each rail; the strap pitch sets it, since the drop is mostly along the rails between straps.
-- Decap cells (sg13g2_decap_8 and sg13g2_decap_4) go into the whitespace after the last repair and before detailed routing (flow/decap.tcl): every gap beside a clock driver, between lane cells or around an SRAM, and every other gap up to 40 um elsewhere, each keeping eight sites for an ECO buffer. In run route-read that is 13,125 cells, 20.5% of the whitespace, about 430 pF at the typical corner by our own simulation of the cells (the kit states no capacitance for them). Fill cells take the rest.
+- Decap cells (sg13g2_decap_8 and sg13g2_decap_4) go into every gap of the rows after the last repair and before detailed routing (flow/decap.tcl), each gap keeping eight sites for an ECO buffer, and fill cells take the rest. Decap cells carry Activ and fill cells little, and no Activ fill may lie over a cell, so the decap cells are what brings Activ to the kit's 35% minimum (39.4% in run fill-decap, 34.1% when only selected gaps took them). In fill-decap that is 48,208 cells, about 1.67 nF at the typical corner by our own simulation of the cells (the kit states no capacitance for them).
+- make gds draws the block's own density fill into the GDS after KLayout's merge (flow/fill.py), on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 at the kit filler's distances, outside the SRAMs. TopMetal2 is left to the SoC, which must fill it over the block.
 
 Clock tree
 ----------
