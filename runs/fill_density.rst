@@ -93,7 +93,14 @@ TopMetal2  0.00      0.00       25 to 70
 
 These are global densities from the kit's density deck run alone on each GDS. fill-decap's whole sign-off run on its filled GDS gave SIGNOFF PASS (recorded), with 0 markers of the main rules and LVS clean. Setup moved from +0.166 to +0.172 ns and hold from +0.011 to +0.009 ns against ring-lift, since detailed routing ran again around the new cells. Leakage rose from 0.018 to 0.046 mW and the total from 27.02 to 27.05 mW.
 
-The run of sign-off's DRC with the density and extra rules on fill-decap's GDS had not finished when this record was written.
+Sign-off's DRC with the density and the kit's extra rules ran on fill-decap's GDS in a run of its own (a scratch configuration like fill-read's, with files.gds and files.odb on fill-decap's, ``signoff run ... -j 3 --only drc``, 35 min)::
+
+  pass gds/wires 0 shapes of the database are missing from the GDS
+  pass gds/cells 0 cells differ between the GDS and the database
+  pass deck ran 862 KLayout rules, density; markers in .../density_decap/run/drc
+  fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (822.96, 517.86) in srr_rx
+
+Every rule of the main, extra and density decks passed except TopMetal2's global minimum, which the block cannot meet because TopMetal2 belongs to the SoC. The 37 density rules that ran are those listed under fill-read, among them the local window rules of every layer.
 
 Sign-off DRC and LVS on fill-read
 ---------------------------------

@@ -23,7 +23,7 @@ Run fill-decap: the six SRAMs in two rows at the north-east with their read regi
 | Flops behind clock gates | at least 85% | 97.5% (3,906 of 4,007) on the synthesized and on the final netlist | make check-gating and check-gating-final, release-1.1 |
 | Static IR drop | at most 3% per rail | 0.075% (0.89 mV), fed at rows every 150 um | fill-decap, sign-off |
 | Slew, capacitance, fanout | within limits | met; worst SRAM output 11.4 fF of 64, worst SRAM pin slew 0.186 ns of 0.595 (a clock pin) | fill-decap, sign-off |
-| DRC and LVS | clean | 0 markers with the kit's main rules on the filled GDS, LVS clean; density and extra rules in a run of their own on fill-decap's GDS (runs/fill_density.rst) | fill-decap, sign-off |
+| DRC and LVS | clean | 0 markers with the kit's main rules on the filled GDS, LVS clean; density and extra rules (862 rules) in a run of their own on fill-decap's GDS: every rule passes but TopMetal2's global minimum, which belongs to the SoC (Activ 39.4%, Metal1 to Metal5 38.8 to 45.3%, TopMetal1 32.2%) | fill-decap, sign-off |
 | Die area (outline at RTL freeze) | at most 1,705,000 um2 | 1,704,712 um2 (1,645.92 x 1,035.72 um) | fill-decap, sign-off |
 | Placed cells | about 31,000 | 33,697 (27,541 logic cells without buffers and ties), and 48,208 decap cells | fill-decap, sign-off |
 | Utilization | 52% sets the outline | 52.1% of a 1,630.56 x 1,020.60 um core | fill-decap, sign-off |
