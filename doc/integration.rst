@@ -243,7 +243,7 @@ In fill-decap the enable and broadcast report gave +2.933 ns (enable), +5.393 ns
 Known limits
 ------------
 
-- No sign-off target is pending, and signoff/pending is empty.
+- signoff/pending lists one of the project's own checks: in the four-state run of release 1.1's final netlist, scan_out[6] and scan_out[5] stay unknown after reset, because scan chains 6 and 5 end on shadow registers without a reset. In functional mode the SoC must not read scan_out before a scan load.
 - Two mutants survive in ring-lift's sign-off run, the same two as in route-read's. Both are argued to change no output, but sign-off's proof did not finish within its time limit, so they stay listed as survivors (verification note, results).
 - Scan capture is neither timed nor simulated, because shift is the only test mode of the sign-off.
 - The handshake's clock ratio was run at the functional ratio only. A slower core_clk is outside the specification (verification note, not covered).

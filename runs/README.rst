@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill and fill-decap were judged by the whole run, fill-read and fill-decap's density by sign-off's DRC with the density and extra rules alone, and release and release-1.0 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill and fill-decap were judged by the whole run, fill-read and fill-decap's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0 and release-1.1 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -26,6 +26,7 @@ ring-lift     5603184  24    whole run  +0.166   0.000    +0.011    0         0 
 fill-read     none     24    density    n/a      n/a      n/a       n/a       2 rules 52.2% 33,820 fill_density.rst
 lift-fill     none     24    whole run  +0.166   0.000    +0.011    0         0       52.1% 33,697 fill_density.rst
 fill-decap    d866c24  24    whole run  +0.172   0.000    +0.009    0         0       52.1% 33,697 fill_density.rst
+release-1.1   d866c24  24    clean run  +0.172   0.000    +0.009    0         0       52.1% 33,697 release_1_1.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing

@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: signed off, released as 1.1.** The whole sign-off run of run fill-decap (commit d866c24) gave SIGNOFF PASS on the filled GDS, its figures are recorded in runs/signoff.csv, and the project's own scripts (floorplan targets, scan shift, four-state reset, gating share, enable and broadcast report, port bound) pass on it. Run release-1.1 rebuilt it from a clean checkout of that commit. The RTL is frozen at commit 35cc7f6.
+**Status: released as 1.1, not signed off.** The whole sign-off run of run fill-decap (commit d866c24) gave SIGNOFF PASS on the filled GDS, with its figures recorded in runs/signoff.csv, and run release-1.1 repeated it from a clean checkout of that commit with the release bars. One of the project's own scripts fails there: in the four-state run of the final netlist scan_out[6] and scan_out[5] stay unknown after reset, because scan chains 6 and 5 end on shadow registers without a reset (signoff/pending, runs/release_1_1.rst). The other own scripts (floorplan targets, scan shift, four-state reset on the RTL, gating share, enable and broadcast report, port bound) pass. The RTL is frozen at commit 35cc7f6.
 
 | Placement by unit | Routed |
 |---|---|
@@ -29,7 +29,7 @@ Run fill-decap: the six SRAMs in two rows at the north-east with their read regi
 | Utilization | 52% sets the outline | 52.1% of a 1,630.56 x 1,020.60 um core | fill-decap, sign-off |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.7% branches; 29 of 30, 19 of 20 (both survivors argued, not proved, to change no output) | fill-decap, sign-off |
 | Scan | 8 chains, every flop | 8 chains, shifted through | make check-scan in release-1.1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs/signoff.csv), and the release bars | fill-decap, repeated by release-1.1 |
+| Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS (runs/signoff.csv) and the release bars; the own four-state run of the final netlist fails on scan_out[6:5] | fill-decap, repeated by release-1.1 |
 
 Power on the workload is 27.05 mW at the typical corner (fill-decap, sign-off), without glitch power, since the activity comes from a simulation without cell delays. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs. The SRAMs are black boxes to DRC and LVS, which check only their edges.
 
@@ -47,6 +47,7 @@ What changed against 1.0 (commit 548418b, route-read's design, which stays build
 
 Still open:
 
+- The four-state run of the final netlist fails: scan chains 6 and 5 end on the shadow's configuration registers, which have no reset, so scan_out[6] and scan_out[5] are unknown after reset. flow/scan_stitch.tcl must end each chain on a register with a reset, and the flow must run again from the clock tree. Listed in signoff/pending.
 - TopMetal2's global density minimum (TM2.c) cannot be met by the block, whose TopMetal2 belongs to the SoC; the SoC must draw it.
 - Sign-off's timing does not see the fill. Our estimate, which counts the fill as grounded, adds 22 pF and could take the worst setup path (the sequencer's state_q[0], an sg13g2_sdfrbpq_1 driving 756 um, into nco_q[15]) from +0.172 to about -0.05 ns; every other endpoint keeps at least +0.3 ns and hold stays met (runs/fill_density.rst). Buffering that net by ECO is the next step and was not run.
 - What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules and density rules run only outside the release bars, static IR drop only, capture mode not timed, the two surviving mutants argued rather than proved, and the decap capacitance resting on our own simulation.
