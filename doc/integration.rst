@@ -225,18 +225,18 @@ The limit says what the boundary cell tolerates, not where the views are exact. 
 Checks
 ~~~~~~
 
-The four checks passed on the views written from ring-lift's database, with the figures below.
+The four checks passed on the views of release 1.1 (run release-1.1, written from the released database), with the same figures as on ring-lift's views.
 
 ======================== =========================================================================================
 Check                    Result
 ======================== =========================================================================================
 Liberty against flat     39 port groups in 5 views, largest difference 1 ps (res_ready, func, slow), tolerance 20 ps
 LEF against GDS and pins 176 signal pins in the order of the pin file, 151 south on Metal4 and 25 west on Metal3, no TopMetal2 shape, obstructions closed over the die, core_clk and ring_clk USE CLOCK and no other pin
-Netlist against RTL      176 ports against the RTL, 33,629 cells of 48 kinds linked to Liberty, both SDC files read with every name found, CDL cells all defined in the kit
+Netlist against RTL      176 ports against the RTL, 33,629 cells of 48 kinds linked to Liberty, both SDC files read with every name found, CDL cells all defined in the kit (130,329 instances with decap and fill)
 Liberty pin limits       in all 5 views, 101 inputs with max_transition (2.5074 ns) and 75 outputs with max_capacitance (lowest 0.3 pF)
 ======================== =========================================================================================
 
-``make -j4 handoff-bad`` feeds each check a bad input and passes only when the check fails on it. In run views-dev, on route-read's database, these included a LEF with ring_clk marked USE SIGNAL, a view without max_transition on smp_data[0] and a view without max_capacitance on ring_so, and each was rejected. ``make handoff-bad`` was not run again on ring-lift's views.
+``make -j4 handoff-bad`` feeds each check a bad input and passes only when the check fails on it. In run views-dev, on route-read's database, these included a LEF with ring_clk marked USE SIGNAL, a view without max_transition on smp_data[0] and a view without max_capacitance on ring_so, and each was rejected. In release-1.1 ``make -j4 handoff-bad`` rejected every bad input again.
 
 In fill-decap the enable and broadcast report gave +2.933 ns (enable), +5.393 ns (broadcast) and +1.994 ns (lanes) of setup at the slow corner, and +0.125, +0.310 and +0.260 ns of hold at the fast corner.
 

@@ -41,7 +41,15 @@ The other own scripts passed: floorplan targets, scan shift through all 8 chains
 Hand-off views
 --------------
 
-make handoff was still running when this record was first written.
+``make -j4 handoff HANDOFF_RUN=release-1.1`` wrote 19 views and their manifest (commit d866c241fe9b, run release-1.1) in 2 min, and all four checks passed::
+
+  LIBERTY CHECK PASS: 39 port groups in 5 views        (largest difference 1 ps, func slow res_ready)
+  LEF CHECK PASS: ... srr_rx.lef against ... srr_rx.gds and ... srr_rx.pins
+  PASS clock pins: core_clk, ring_clk from the constraints' clocks, each USE CLOCK, and no other pin USE CLOCK
+  LIBERTY LIMITS CHECK PASS: 5 views                   (101 inputs with max_transition, 2.5074 ns)
+  NETLIST CHECK PASS: build/handoff/views/srr_rx.v
+
+``make -j4 handoff-bad`` passed: each of the seven bad inputs, the three new ones among them (a LEF with ring_clk USE SIGNAL, a view without max_transition on smp_data[0], a view without max_capacitance on ring_so), was rejected by its check.
 
 Against route-read and release 1.0
 ----------------------------------
