@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-A clean clone of commit d866c24 with an empty build folder, on 8 threads: ``make signoff`` (69 min), then ``make -j4 handoff HANDOFF_RUN=release-1.1`` and ``make -j4 handoff-bad``, and ``signoff run signoff/srr_rx.toml -j 6 --release`` on the same database, started while the own scripts of ``make signoff`` ran. ``.ci/run`` ran on a second clean clone of the same commit with an empty HOME (14 of 14 steps, 11 min). The clones sat beside the project's checkout, so the lock check ran.
+A clean clone of commit d866c24 with an empty build folder, on 8 threads: ``make signoff`` (69 min), then ``make -j4 handoff HANDOFF_RUN=release-1.1`` and ``make -j4 handoff-bad``, and ``signoff run signoff/srr_rx.toml -j 6 --release`` on the same database, started while the own scripts of ``make signoff`` ran. The clone's pending list was empty, as committed at d866c24. ``.ci/run`` ran on a second clean clone of the same commit with an empty HOME (14 of 14 steps, 11 min). The clones sat beside the project's checkout, so the lock check ran.
 
 Sign-off
 --------
@@ -15,7 +15,15 @@ Sign-off
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS srr_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The final netlist (sha256 cd39aacc...) and the filled GDS (ba82a1cb..., 62,905,684 bytes) are byte-identical to fill-decap's. The fill writes no time stamps, so unlike release 1.0 the whole GDS repeats. The release bars were still running when this record was first written.
+The final netlist (sha256 cd39aacc...) and the filled GDS (ba82a1cb..., 62,905,684 bytes) are byte-identical to fill-decap's. The fill writes no time stamps, so unlike release 1.0 the whole GDS repeats. The release bars on the same database (``--release``, 6 threads, 15 min)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  electrical   19 of 19 items passed, 138 s
+  PASS  slack        39 of 39 items passed, 139 s
+  PASS  lvs          10 of 10 items passed, 639 s
+  PASS  drc          3 of 3 items passed, 656 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS srr_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Own scripts
 -----------

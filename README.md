@@ -35,7 +35,7 @@ Power on the workload is 27.05 mW at the typical corner (fill-decap, sign-off), 
 
 ## Release 1.1
 
-Release 1.1 is commit d866c24. A clean clone of it with an empty build folder was built and judged in run release-1.1 (runs/release_1_1.rst).
+Release 1.1 is commit d866c24. A clean clone of it with an empty build folder was built and judged in run release-1.1 (runs/release_1_1.rst): ``make signoff`` gave SIGNOFF PASS with the record check equal to fill-decap's figures and a byte-identical GDS and netlist, but ended with an error because the four-state run of the final netlist failed (below). ``make handoff`` wrote the views and all four checks passed, ``make handoff-bad`` rejected every bad input, ``signoff run --release`` passed on the same database, and ``.ci/run`` passed on a second clean clone.
 
 What changed against 1.0 (commit 548418b, route-read's design, which stays buildable from its commit):
 
