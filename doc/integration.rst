@@ -1,7 +1,7 @@
 srr_rx integration notes
 ========================
 
-srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, signed off at 137.0 MHz in run fill-decap (commit d866c24) and released as 1.1 from a clean checkout of that commit (run release-1.1). These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
+srr_rx is a flat hard macro of 1,645.92 x 1,035.72 um on IHP SG13G2, closed at 137.0 MHz in run fill-decap (commit d866c24), whose whole sign-off run gave SIGNOFF PASS, and released as 1.1 from a clean checkout of that commit (run release-1.1). One of the project's own checks fails on it (known limits), so it is not signed off. These notes give what the SoC top needs to place, supply, clock and test it. The ports and their protocols are in the interface specification, and the function is in the specification.
 
 Every figure names its run. The timing figures below come mostly from run ring-lift and the views that ``make handoff HANDOFF_RUN=ring-lift`` wrote from its database. fill-decap kept ring-lift's placement, tree and repair, then filled every gap of the rows with decap cells and routed again. Its sign-off differs from ring-lift's by +6 ps of setup (+0.172 against +0.166 ns) and -2.6 ps of hold (+0.009 against +0.011 ns), with the same worst paths, and the other figures of ring-lift were not measured again. The released views are written from fill-decap's database. Release 1.0 (run release-1.0, commit 548418b) holds route-read's design, before the ring and the port buffers moved to their pins, so its views differ from the ones described here.
 
