@@ -9,3 +9,10 @@
 # less than the flow's estimate at global route (run route-outline, +0.007 ns at sign-off). Hold repair at
 # global route, the last repair, keeps 0.06 ns instead of the 0.03 ns of the earlier stages.
 set ::env(HOLD_SLACK_MARGIN) 0.06
+
+# SETUP MARGIN
+# Sign-off's extraction read the sequencer's state_q[0] net at 158 fF where global route had estimated
+# 102 fF, and the path from it into the NCO phase at +0.172 ns against +0.424 ns here (run fill-decap).
+# The density fill, which sign-off does not extract, adds about 8% more. The last setup repair therefore
+# keeps 0.5 ns, which at global route concerns about 50 endpoints.
+set ::env(SETUP_SLACK_MARGIN) 0.5

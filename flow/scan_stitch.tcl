@@ -145,6 +145,44 @@ if {$start != [llength $far]} {
 # Chain 0 takes the northmost band, as scan_in[0] and scan_out[0] are the highest pins of their groups.
 set chains [lmap index [lsort -integer -decreasing -indices $chain_y] {lindex $chains $index}]
 
+# CHAIN ENDS
+# A scan output shows its chain's last register, so that register must have a reset: a register without
+# one (its RESET_B on a tie cell) leaves the scan output unknown after reset, which the four-state run of
+# the final netlist rejects (release-1.1 ended chains 6 and 5 on shadow registers so). Where the place
+# order ends on such a register, the nearest register before it in the chain that has a reset, the same
+# clock and no synchronizer pair moves to the end.
+proc has_reset {inst} {
+  set term [$inst findITerm RESET_B]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$term getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+set paired [concat [dict keys $second_stage] [dict values $second_stage]]
+set ended {}
+foreach chain $chains {
+  set order [concat {*}$chain]
+  set last [lindex $order end]
+  if {![has_reset $last]} {
+    set moved ""
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {[has_reset $inst] && $inst ni $paired && [dict get $flops $inst] eq [dict get $flops $last]} {
+        set moved $inst
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "chain ending on [$last getName] has no register with a reset to end on"
+    }
+    puts "chain end: [$moved getName] moved to the end, after [$last getName], which has no reset"
+    set order [concat [lreplace $order $index $index] [list $moved]]
+  }
+  lappend ended [list $order]
+}
+set chains $ended
+
 # NEW CELLS
 proc place_near {inst x y} {
   $inst setLocation $x $y
