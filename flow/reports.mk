@@ -67,3 +67,51 @@ ports-report-bad:
 	  openroad -no_init -no_splash -threads 2 -exit flow/report_ports.tcl > $(PORTS_BAD)/ports.log 2>&1; \
 	  status=$$?; grep -m 3 '^FAIL' $(PORTS_BAD)/ports.log; tail -1 $(PORTS_BAD)/ports.log; \
 	  test $$status -eq 1 && grep -q '^FAIL ring_so: no parasitics' $(PORTS_BAD)/ports.log
+
+# FILL CAPACITANCE ESTIMATE
+# Sign-off extracts the database, which holds no fill. The fill's distance to each signal wire is measured
+# in the filled GDS, turned into added capacitance per um from the pattern rules, and added to copies of
+# sign-off's SPEF. Setup at the slow corner and hold at the fast corner are then timed with and without it.
+.PHONY: fill-estimate
+
+FILL_ESTIMATE_GDS ?= $(FLOW_RESULTS)/6_final.gds
+FILL_ESTIMATE_DEF ?= $(FLOW_RESULTS)/6_final.def
+FILL_ESTIMATE_OUT  = $(REPORT_OUT)/fill
+FILL_RULES         = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_SESSIONS      = slow_1p08V_125C:func fast_1p32V_m40C:func fast_1p32V_m40C:shift
+
+fill-estimate:
+	@mkdir -p $(FILL_ESTIMATE_OUT)
+	rm -f $(FILL_ESTIMATE_OUT)/*.rpt $(FILL_ESTIMATE_OUT)/*.spef
+	klayout -b -r flow/fill_measure.py -rd input=$(FILL_ESTIMATE_GDS) -rd output=$(FILL_ESTIMATE_OUT)/measure.json \
+	  -rd top=srr_rx > $(FILL_ESTIMATE_OUT)/measure.log 2>&1 || { tail $(FILL_ESTIMATE_OUT)/measure.log; exit 1; }
+	python3 flow/fill_spef.py --measure $(FILL_ESTIMATE_OUT)/measure.json --rules $(FILL_RULES) \
+	  --def $(FILL_ESTIMATE_DEF) --table $(FILL_ESTIMATE_OUT)/layers.json \
+	  --spef $(REPORT_SPEF_DIR)/slow_1p08V_125C.spef $(FILL_ESTIMATE_OUT)/slow_1p08V_125C.spef \
+	  --spef $(REPORT_SPEF_DIR)/fast_1p32V_m40C.spef $(FILL_ESTIMATE_OUT)/fast_1p32V_m40C.spef
+	for session in $(FILL_SESSIONS); do \
+	  corner=$${session%%:*}; mode=$${session##*:}; \
+	  for parasitics in signoff fill; do \
+	    spef=$(REPORT_SPEF_DIR)/$$corner.spef; \
+	    test $$parasitics = fill && spef=$(FILL_ESTIMATE_OUT)/$$corner.spef; \
+	    name=$(FILL_ESTIMATE_OUT)/$${parasitics}_$${corner}_$$mode; \
+	    REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_DB=$(REPORT_DB) REPORT_SPEF=$$spef \
+	      REPORT_SDC=flow/srr_rx.sdc REPORT_FILE=$$name.rpt \
+	      openroad -no_init -no_splash -threads 4 -exit flow/report_fill.tcl > $$name.log 2>&1 \
+	      || { tail -20 $$name.log; exit 1; }; \
+	  done; \
+	done
+	@{ echo "Fill capacitance estimate: fill counted as grounded, worst slack in ns"; \
+	  printf "%-26s %9s %9s  %s\n" Check Sign-off "With fill" "Endpoint with fill"; \
+	  for session in $(FILL_SESSIONS); do \
+	    corner=$${session%%:*}; mode=$${session##*:}; \
+	    for check in setup hold; do \
+	      case $$check$$corner in setupfast*|holdslow*) continue;; esac; \
+	      before=$$(awk -v c=$$check '$$1 == c {print $$2}' $(FILL_ESTIMATE_OUT)/signoff_$${corner}_$$mode.rpt); \
+	      after=$$(awk -v c=$$check '$$1 == c {print $$2, $$3}' $(FILL_ESTIMATE_OUT)/fill_$${corner}_$$mode.rpt); \
+	      test -n "$$before" && test -n "$$after" || { echo "no $$check figure for $$corner $$mode"; exit 1; }; \
+	      printf "%-26s %9s %9s  %s\n" "$$check $${corner%%_*} $$mode" $$before $$after; \
+	    done; \
+	  done; } > $(FILL_ESTIMATE_OUT)/fill.rpt
+	@cat $(FILL_ESTIMATE_OUT)/fill.rpt
+	@echo "report written to $(FILL_ESTIMATE_OUT)/fill.rpt"
