@@ -203,7 +203,7 @@ The handshake's safety assumes core_clk is at least three times faster than ring
 
 Register banks with an enable sit behind a clock gate. The pin registers that load every cycle and a few others run free, and at least 85% of flops must be gated. The enable en reaches every gated flop in one cycle. Its paths and the template broadcast paths are reported in their own path groups, with no multicycle or false path.
 
-Full scan runs in 8 chains over every flop of both domains, stitched by location. A chain that changes clock gets a lockup latch. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage.
+Full scan runs in 8 chains over every flop of both domains, stitched by location. A chain that changes clock gets a lockup latch. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage, and every chain ends on a register with a reset, so that each scan output is known after reset. Where the place order ends on a register without one (the shadow's configuration registers), the nearest register before it with a reset and the same clock moves to the end.
 
 Floorplan
 ---------
@@ -237,7 +237,7 @@ The tree builder balances these branches coarsely, so four corrections follow it
 
 Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree is delayed to the core's mean arrival (clock tree, above). The delay cell gives those paths their hold against the spread of the core's branches, and it costs nothing against the crossing's one-period bound in func. The scan chain through the ring's registers enters and leaves them through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
 
-Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route, and it stops at global route, the last stage that repairs. In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
+Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route. The repair at global route, the last stage that repairs, keeps 0.5 ns of setup instead. On long nets the estimate there reads better than sign-off's extraction (the worst path of run fill-decap by 0.25 ns), and the block's fill, which sign-off does not extract, costs up to about 0.22 ns more by our estimate (run chain-end). In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill and fill-decap were judged by the whole run, fill-read and fill-decap's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0 and release-1.1 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap and chain-end were judged by the whole run, fill-read, fill-decap's and chain-end's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1 and release-1.2 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -27,6 +27,8 @@ fill-read     none     24    density    n/a      n/a      n/a       n/a       2 
 lift-fill     none     24    whole run  +0.166   0.000    +0.011    0         0       52.1% 33,697 fill_density.rst
 fill-decap    d866c24  24    whole run  +0.172   0.000    +0.009    0         0       52.1% 33,697 fill_density.rst
 release-1.1   d866c24  24    clean run  +0.172   0.000    +0.009    0         0       52.1% 33,697 release_1_1.rst
+chain-end     7ba29a1  24    whole run  +0.572   0.000    +0.014    0         0       52.2% 33,718 chain_end.rst
+release-1.2   7ba29a1  24    clean run  +0.572   0.000    +0.014    0         0       52.2% 33,718 release_1_2.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing
@@ -37,4 +39,4 @@ LANES was planned at 32 and may be set from 24 to 32 after the first synthesis, 
 Signoff history
 ---------------
 
-signoff.csv holds the figures of the whole run on fill-decap (``--record``), which gave SIGNOFF PASS on the filled GDS. lift-fill had recorded ring-lift's figures with its fill the same way, also with SIGNOFF PASS, before the kit's density deck found its Activ short of the minimum. Before them route-read recorded its figures with SIGNOFF PASS. Before it, route-cap's whole run had recorded them, also with SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).
+signoff.csv holds the figures of the whole run on chain-end (``--record``), which gave SIGNOFF PASS on the filled GDS. fill-decap had recorded its figures the same way, also with SIGNOFF PASS, before its release (release-1.1) failed the four-state run of the final netlist. lift-fill had recorded ring-lift's figures with its fill the same way, also with SIGNOFF PASS, before the kit's density deck found its Activ short of the minimum. Before them route-read recorded its figures with SIGNOFF PASS. Before it, route-cap's whole run had recorded them, also with SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).

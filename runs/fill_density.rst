@@ -168,9 +168,11 @@ The worst setup path is the same with and without fill, the sequencer's state_q[
 
 So on the released database the fill may cost the worst path more than its measured margin. The estimate counts the fill as grounded, which overstates floating fill, and it rests on pattern rules, not on an extraction with the fill, which no run made. The cause is one weak register driving a long net, and the fix would be to buffer or upsize it (an ECO on the routed database) or to keep the fill further from that net. Neither was run before the release, and the README and the integration notes list it as open.
 
+Run chain-end then made the last setup repair keep 0.5 ns, which took this path to +0.572 ns in sign-off. The estimate's scripts are now committed (make fill-estimate), with the corner factor applied, and on chain-end's database it gives +0.321 ns with the fill (runs/chain_end.rst). Its density and extra rules ran again on chain-end's GDS with the same result as here, only TM2.c failing.
+
 Not checked
 -----------
 
 - fill-read ran on a copy of route-read's GDS, not through ``make gds``. lift-fill and fill-decap ran through make gds and a whole sign-off run.
-- Timing with the fill rests on the estimate above. No extraction with the fill was run. The estimate's scripts (wire edges and overlaps measured in KLayout, the pattern-rule lookup, the scaled SPEF copies and their timing sessions) were scratch scripts in the build folder and are not in the repository, so make cannot rebuild these two tables.
+- Timing with the fill rests on the estimate above. No extraction with the fill was run. The estimate's scripts (wire edges and overlaps measured in KLayout, the pattern-rule lookup, the scaled SPEF copies and their timing sessions) were scratch scripts in the build folder when these tables were made. make fill-estimate now runs the same method from committed scripts (runs/chain_end.rst), and was not run on route-read or fill-decap.
 - The SRAMs are black boxes to DRC and LVS, and the density deck reads their drawn layers as the kit ships them.
