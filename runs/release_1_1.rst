@@ -34,7 +34,7 @@ One of the project's own scripts failed, so ``make signoff`` ended with an error
   unknown at 94.900 ns: ks_ready 0 res_valid 0 ring_so 0 scan_out 0xx00000
   XPROP FAIL: a control output was unknown in 428 of 428 core cycles
 
-scan_out[6] and scan_out[5] stay unknown after reset in the four-state run of the final netlist. Chains 6 and 5 end on the shadow's configuration registers u_shadow.cfg[101] and u_shadow.cfg[67] (flow/scan_chains.txt), which have no reset. The stitcher orders each chain by place, and with the ring at the west edge the shadow's registers now sit where chains 5 and 6 end. In route-read the chain ends happened to be registers with a reset, and nothing in flow/scan_stitch.tcl asks for one. The RTL run of the same check passed. The fix is in the stitcher (end each chain on a register with a reset, as it already keeps a synchronizer's first stage off a chain's end) and needs the flow again from the clock tree. It was found in this run and was not made, and signoff/pending lists it.
+scan_out[6] and scan_out[5] stay unknown after reset in the four-state run of the final netlist. Chains 6 and 5 end on the shadow's configuration registers u_shadow.cfg[101] and u_shadow.cfg[67] (flow/scan_chains.txt), which have no reset. The stitcher orders each chain by place, and with the ring at the west edge the shadow's registers now sit where chains 5 and 6 end. In route-read the chain ends happened to be registers with a reset, and nothing in flow/scan_stitch.tcl asks for one. The RTL run of the same check passed. The fix is in the stitcher (end each chain on a register with a reset, as it already keeps a synchronizer's first stage off a chain's end) and needs the flow again from the clock tree. It was found in this run and was not made, and signoff/pending listed it. Run chain-end made it, and release 1.2 replaces this release (runs/chain_end.rst, runs/release_1_2.rst).
 
 The other own scripts passed: floorplan targets, scan shift through all 8 chains (4,007 flops, 64 bits out of each), four-state reset on the RTL, the gating share on the synthesized and the final netlist (3,906 of 4,007, 97.5%), the enable and broadcast report, and the path, SRAM and port reports::
 
