@@ -203,6 +203,8 @@ The handshake's safety assumes core_clk is at least three times faster than ring
 
 Register banks with an enable sit behind a clock gate. The pin registers that load every cycle and a few others run free, and at least 85% of flops must be gated. The enable en reaches every gated flop in one cycle. Its paths and the template broadcast paths are reported in their own path groups, with no multicycle or false path.
 
+The derotator's four stages and the delay line's slots are gated by en & sample_span_q, where sample_span_q is a register of the sequencer (power, below). The NCO phase register, the template pipeline and the lanes keep their enables. Because sample_span_q is a register, en still reaches these gates in one cycle and their paths stay in the enable group.
+
 Full scan runs in 8 chains over every flop of both domains, stitched by location. A chain that changes clock gets a lockup latch. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage, and every chain ends on a register with a reset, so that each scan output is known after reset. Where the place order ends on a register without one (the shadow's configuration registers), the nearest register before it with a reset and the same clock moves to the end.
 
 Floorplan
@@ -225,7 +227,7 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 Clock tree
 ----------
 
-The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. The tree builder moves the driver of each net in its list to the root of the tree that it builds, so the buffer is held FIRM (in run route-read, before that, it ended about 480 um east with 100.5 fF on the port's net).
+The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. It builds from sg13g2_buf_4 alone, which is sized to that load (power, below). Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. The tree builder moves the driver of each net in its list to the root of the tree that it builds, so the buffer is held FIRM (in run route-read, before that, it ended about 480 um east with 100.5 fF on the port's net).
 
 The tree builder balances these branches coarsely, so four corrections follow it:
 
@@ -238,6 +240,25 @@ The tree builder balances these branches coarsely, so four corrections follow it
 Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree is delayed to the core's mean arrival (clock tree, above). The delay cell gives those paths their hold against the spread of the core's branches, and it costs nothing against the crossing's one-period bound in func. The scan chain through the ring's registers enters and leaves them through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
 
 Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route. The repair at global route, the last stage that repairs, keeps 0.5 ns of setup instead. On long nets the estimate there reads better than sign-off's extraction (the worst path of run fill-decap by 0.25 ns), and the block's fill, which sign-off does not extract, costs up to about 0.22 ns more by our estimate (run chain-end). In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
+
+Power
+-----
+
+The power figure is sign-off's: the bench's workload run on the final netlist with extracted parasitics at the typical corner. The workload runs two measurements of 40 sub-bursts with P = 137 and sb_words = 8, so the lanes add in 64 of every 137 enabled cycles, and en is high in about 75% of all cycles. Release 1.2 (run chain-end) drew 27.05 mW: clock network 11.58 mW, registers 10.38, logic 4.34, SRAMs 0.74 and leakage 0.05. The power map of that run (make power-report, run record power-map) shows where it went, and the target is at most 23.0 mW.
+
+The changes, with what each was expected to save:
+
+- Clock tree buffers. Left to choose, the tree builder put an sg13g2_buf_16 at every node of every branch, 1,184 of them, while a node drives at most 8 clock pins and about 100 um of wire. A buf_16 takes about four times the internal energy of a buf_4 per edge and presents 17 fF of input against 3.7 fF, and the buffers drew 11.1 mW. The tree below the trunk is now built from buf_4 alone, and a buf_4 drives 8 clock pins and 100 um with its slew well inside the 150 ps limit. On chain-end's placement and activity the flow's estimate at the clock-tree stage put the clock network at 5.2 mW against 11.6 mW. With buf_8 at the levels above the leaves, the tree builder's choice when given both, it was 6.5 mW.
+- Sample span. The lanes read, in sub-burst j, only the samples of its cycles 0 to WDLY + L - 1 (lanes and taps, above). The first add finds cycle 0's group in the oldest tap and the last add, four enabled cycles after the window's last cycle, reads values loaded up to three cycles after it. The derotator stages (angle, table, products, saturation) and the delay line slots therefore load only in sub-burst cycles 0 to WDLY + L + 2, and hold in the rest of the period, in the tail of the final sub-burst and until the measurement ends. sample_span_q opens when the sub-burst count steps to cycle 0 and when the sequencer returns to idle, and closes after the enabled cycle in which the last-add marker has moved three stages past window_end. In the workload the span covers 73 of the 137 enabled cycles, so these 626 registers, their branches of the tree and the derotator's logic behind them run about 47% less. That was expected to save about 2 mW. The NCO phase register keeps en, since every sample advances the phase, and the pin registers keep theirs.
+- Idle flag. The NCO's choice between nco_phase and the running phase read the sequencer's state register across about 750 um of wire ahead of the 16-bit phase adder, the worst setup path of release 1.2 (+0.572 ns, +0.321 ns with the fill's capacitance). Input conditioning now keeps its own copy of the idle state, a register loaded every cycle with the sequencer's next state, so the long wire ends at a register input and the adder starts from a local register.
+
+Judged on the map and left as they are:
+
+- The lane sum and accumulator registers are already gated by the window (sum_en and acc_en), and the drain, fold, check and result registers by their busy enables.
+- The template pipeline (22 registers) and the six broadcast registers (12 each) load on every en cycle. Outside the window they load zeros, and gating them by the span would save little.
+- The free-running 54-bit cycle counter gives the timestamp and must run.
+- The derotator's products toggle only when their input registers change, so the span also stops them; no separate operand isolation is needed. The tap and broadcast wires across the strip toggle only when the slots shift.
+- The SRAMs draw 0.74 mW in all, and each is selected only in the cycles of its accesses.
 
 RTL freeze
 ----------
