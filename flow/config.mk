@@ -84,6 +84,9 @@ export POST_DETAIL_PLACE_TCL = $(SRR_FLOW)/place.tcl
 export PRE_CTS_TCL            = $(SRR_FLOW)/cts.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Tree buffers sized to their loads of at most 8 clock pins, not the tree builder's own choice of the largest
+export SRR_CLOCK_ROOT_BUFFER  = sg13g2_buf_4
+export SRR_CLOCK_BUFFER       = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SRR_FLOW)/post_cts.tcl
 
@@ -91,7 +94,8 @@ export POST_CTS_TCL           = $(SRR_FLOW)/post_cts.tcl
 # From the tree on, repair sees propagated clocks, so the tree's skew and its 0.075 ns of clock-path OCV
 # are in the slack. The first routed run closed 0.40 ns above the slack at the tree and 0.48 ns above the
 # one at global route, so both estimates are pessimistic here. The setup margin keeps 0.1 ns against
-# sign-off's maximum RC and stops at global route, the last stage that repairs.
+# sign-off's maximum RC through the tree. The last repair, at global route, keeps 0.5 ns and the hold
+# margin there is 0.06 ns (route.tcl).
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.03
 

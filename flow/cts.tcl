@@ -126,6 +126,14 @@ foreach inst [$block getInsts] {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+#
+# TREE BUFFERS
+# Left to choose, the tree builder put sg13g2_buf_16 everywhere, 1,184 of them, each driving at most 8 clock
+# pins and about 100 um of wire. At the typical corner a buf_16 takes four times a buf_4's internal energy a
+# clock edge and presents 17 fF against 3.7, and in run chain-end the tree's buffers drew 11.1 of the 27.05
+# mW of the workload. A buf_4 drives 8 clock pins and 100 um well within the 150 ps clock slew limit. The
+# builder takes the root buffer for every level above the leaves, so both are named.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -clk_nets [join $clock_nets]]
+  -root_buf $::env(SRR_CLOCK_ROOT_BUFFER) -tree_buf $::env(SRR_CLOCK_BUFFER) -buf_list $::env(SRR_CLOCK_BUFFER) \
+  -sink_clustering_buffer $::env(SRR_CLOCK_BUFFER) -clk_nets [join $clock_nets]]

@@ -121,6 +121,21 @@ $(FLOW_BUILD)/place_timing.rpt: $(FLOW_BUILD)/place.odb flow/report_place.tcl fl
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	cat $@
 
+# STAGE POWER ESTIMATE
+# A stage's database at the typical corner with placement parasitics, on the workload's activity from a
+# sign-off run (its activity/activity.tcl). Cells added since that run take their activity from upstream.
+POWER_STAGE    ?= 4_cts
+POWER_ACTIVITY ?= build/signoff/srr_rx/activity/activity.tcl
+POWER_REPORT   ?= $(FLOW_BUILD)/power_$(POWER_STAGE).rpt
+
+.PHONY: power-estimate
+power-estimate:
+	POWER_DB=$(FLOW_RESULTS)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_REPORT=$(POWER_REPORT) \
+	  POWER_SDC=flow/srr_rx.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -no_splash -threads 4 -exit flow/report_power.tcl > $(POWER_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -20 $(POWER_REPORT:.rpt=.log); exit 1; }
+	cat $(POWER_REPORT)
+
 # FLOORPLAN TARGETS
 FLOW_CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
 

@@ -72,7 +72,7 @@ foreach split $splits {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 2}] \
+    insert_buffer -buffer_cell $::env(SRR_CLOCK_BUFFER) -load_pins [lmap load $group {lindex $load 2}] \
       -location [list $x $y] -buffer_name ${name}_split_[expr {$first / $size}] -net_name ${name}_split
   }
   puts "$name: [llength $loads] loads split into groups of $size"
