@@ -9,6 +9,7 @@ module srr_delay_line
   input  logic                             rst_n,
   input  logic                             test_en,
   input  logic                             en,
+  input  logic                             sample_span,
   input  logic [4*SAMPLE_BITS-1:0]         newest,   // derotator register, sample i at [14i +: 14]
   output logic [POSITIONS*SAMPLE_BITS-1:0] taps      // position q at [14q +: 14], q = 0 newest
 );
@@ -21,7 +22,12 @@ module srr_delay_line
   end
 
   // OLDER POSITIONS
-  // One clock gate per slot of four positions keeps each gated clock local to its lane group.
+  // One clock gate per slot of four positions keeps each gated clock local to its lane group. The
+  // slots shift only in the sample span, since no lane reads a sample from outside it.
+  logic shift_en;
+
+  assign shift_en = en & sample_span;
+
   for (genvar slot = 1; 4 * slot < POSITIONS; slot++) begin : g_slot
     localparam int FIRST = 4 * slot;
     localparam int COUNT = (POSITIONS - FIRST < 4) ? POSITIONS - FIRST : 4;
@@ -31,7 +37,7 @@ module srr_delay_line
 
     srr_clock_gate u_slot_gate (
       .clk     (clk),
-      .enable  (en),
+      .enable  (shift_en),
       .test_en (test_en),
       .gclk    (slot_clk)
     );

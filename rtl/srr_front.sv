@@ -55,6 +55,8 @@ module srr_front
 
   // INPUT CONDITIONING
   logic                     idle;
+  logic                     idle_next;
+  logic                     sample_span;
   logic [4*SAMPLE_BITS-1:0] drot;
 
   srr_input u_input (
@@ -64,7 +66,8 @@ module srr_front
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .en            (en),
-    .idle          (idle),
+    .sample_span   (sample_span),
+    .idle_next     (idle_next),
     .cfg_nco_freq  (cfg_nco_freq),
     .cfg_nco_phase (cfg_nco_phase),
     .smp_valid_q   (smp_valid_q),
@@ -118,6 +121,8 @@ module srr_front
     .back_idle      (back_idle),
     .fifo_ne_q      (fifo_ne_q),
     .idle           (idle),
+    .idle_next      (idle_next),
+    .sample_span_q  (sample_span),
     .pop            (pop),
     .window_add     (window_add),
     .window_first   (window_first),
@@ -154,12 +159,13 @@ module srr_front
   logic [(LANES+3)*SAMPLE_BITS-1:0] taps;
 
   srr_delay_line u_delay_line (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .test_en (test_en),
-    .en      (en),
-    .newest  (drot),
-    .taps    (taps)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .en          (en),
+    .sample_span (sample_span),
+    .newest      (drot),
+    .taps        (taps)
   );
 
   // LANE GROUPS

@@ -8,7 +8,8 @@ module srr_input
   input  logic [47:0]             smp_data,
   input  logic                    smp_valid,
   input  logic                    en,
-  input  logic                    idle,
+  input  logic                    sample_span,
+  input  logic                    idle_next,
   input  logic [15:0]             cfg_nco_freq,
   input  logic [15:0]             cfg_nco_phase,
   output logic                    smp_valid_q,
@@ -126,6 +127,19 @@ module srr_input
     end
   end
 
+  // IDLE FLAG
+  // A local copy of the sequencer's idle state. Taken from the sequencer's state register, idle
+  // crossed about 750 um of wire ahead of the NCO adder and set the block's worst setup path.
+  logic idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= idle_next;
+    end
+  end
+
   // NCO
   // The first group of a measurement takes its phase straight from the configuration, so the
   // NCO register only moves on en and never needs a load while idle.
@@ -135,7 +149,7 @@ module srr_input
   logic [15:0] freq_triple;
   logic [15:0] phase [4];
 
-  assign phase_base = idle ? cfg_nco_phase : nco_q;
+  assign phase_base = idle_q ? cfg_nco_phase : nco_q;
   assign freq_triple = cfg_nco_freq + {cfg_nco_freq[14:0], 1'b0};
 
   assign phase[0] = phase_base;
@@ -158,6 +172,13 @@ module srr_input
     end
   end
 
+  // DEROTATOR ENABLE
+  // The NCO phase advances on every en. The four stages behind it load only in the sample span,
+  // because no lane reads a sample from outside it.
+  logic stage_en;
+
+  assign stage_en = en & sample_span;
+
   // STAGE 1: ANGLES
   logic        angle_clk;
   logic [7:0]  angle_q [4];
@@ -165,7 +186,7 @@ module srr_input
 
   srr_clock_gate u_angle_gate (
     .clk     (clk),
-    .enable  (en),
+    .enable  (stage_en),
     .test_en (test_en),
     .gclk    (angle_clk)
   );
@@ -204,7 +225,7 @@ module srr_input
 
   srr_clock_gate u_table_gate (
     .clk     (clk),
-    .enable  (en),
+    .enable  (stage_en),
     .test_en (test_en),
     .gclk    (table_clk)
   );
@@ -254,7 +275,7 @@ module srr_input
 
   srr_clock_gate u_product_gate (
     .clk     (clk),
-    .enable  (en),
+    .enable  (stage_en),
     .test_en (test_en),
     .gclk    (product_clk)
   );
@@ -279,7 +300,7 @@ module srr_input
 
   srr_clock_gate u_drot_gate (
     .clk     (clk),
-    .enable  (en),
+    .enable  (stage_en),
     .test_en (test_en),
     .gclk    (drot_clk)
   );

@@ -17,6 +17,8 @@ module srr_sequencer
   input  logic                 back_idle,
   output logic                 fifo_ne_q,
   output logic                 idle,
+  output logic                 idle_next,
+  output logic                 sample_span_q,
   output logic                 pop,
   output logic                 window_add,
   output logic                 window_first,
@@ -147,6 +149,8 @@ module srr_sequencer
     endcase
   end
 
+  assign idle_next = state_next == IDLE;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q   <= IDLE;
@@ -205,6 +209,28 @@ module srr_sequencer
       sb_done <= 1'b0;
     end else begin
       sb_done <= add_done;
+    end
+  end
+
+  // SAMPLE SPAN
+  // The lanes read samples of sub-burst cycles 0 up to the window's end only: the first add finds
+  // cycle 0 in the oldest tap, and the last add, ADD_STAGE - 1 en cycles after window_end, finds
+  // loads made up to three cycles after it. The derotator stages and the delay line load only in
+  // that span. It opens with the count's step to cycle 0 and at the return to idle, and closes after
+  // the en cycle in which mark_q[2] is set. Opening takes priority over closing.
+  logic span_open;
+  logic span_close;
+
+  assign span_open = finish || (en && (run || flush) && last_cycle);
+  assign span_close = en && mark_q[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_span_q <= 1'b1;
+    end else if (span_open) begin
+      sample_span_q <= 1'b1;
+    end else if (span_close) begin
+      sample_span_q <= 1'b0;
     end
   end
 
