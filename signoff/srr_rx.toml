@@ -70,3 +70,9 @@ reason = "flops become scan flops at the floorplan and are chained by location a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where the scan chain through the ring's registers enters and leaves them; they feed only scan inputs"
+
+# GOALS
+# Workload power at the typical corner: 15% below release 1.2's 27.05 mW
+[[goal]]
+figure = "power_mw"
+max = 23.0
