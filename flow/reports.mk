@@ -115,3 +115,43 @@ fill-estimate:
 	  done; } > $(FILL_ESTIMATE_OUT)/fill.rpt
 	@cat $(FILL_ESTIMATE_OUT)/fill.rpt
 	@echo "report written to $(FILL_ESTIMATE_OUT)/fill.rpt"
+
+# POWER MAP
+# Sign-off's power by group, unit, clock gate and clock tree part, from sign-off's power table, activity and
+# typical parasitics, with a simulation of the workload on the final netlist for what happens in each cycle.
+# Set POWER_MAP_SIGNOFF and POWER_MAP_RESULTS to map another run. The names keep clear of the stage power
+# estimate's POWER_ACTIVITY in flow/flow.mk, which would otherwise win.
+.PHONY: power-report power-report-bad
+
+POWER_MAP_SIGNOFF   ?= build/signoff/srr_rx
+POWER_MAP_RESULTS   ?= $(FLOW_RESULTS)
+POWER_MAP_INSTANCES ?= $(POWER_MAP_SIGNOFF)/power/instances.tsv
+POWER_MAP_ACTIVITY  ?= $(POWER_MAP_SIGNOFF)/activity/activity.tcl
+POWER_MAP_FIGURES   ?= $(POWER_MAP_SIGNOFF)/report.json
+POWER_MAP_SPEF      ?= $(POWER_MAP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+POWER_MAP_DB        ?= $(POWER_MAP_RESULTS)/6_final.odb
+POWER_MAP_NETLIST   ?= $(POWER_MAP_RESULTS)/6_final.v
+POWER_MAP_OUT        = build/power_map
+POWER_MAP_COMMAND    = python3 scripts/power_map.py --figures $(POWER_MAP_FIGURES) --spef $(POWER_MAP_SPEF) \
+  --db $(POWER_MAP_DB) --netlist $(POWER_MAP_NETLIST) \
+  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --sram-liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+power-report:
+	@mkdir -p $(REPORT_OUT)
+	$(POWER_MAP_COMMAND) --instances $(POWER_MAP_INSTANCES) --activity $(POWER_MAP_ACTIVITY) \
+	  --out $(POWER_MAP_OUT) --report $(REPORT_OUT)/power_map.rpt
+
+# The power table with one line cut short, and an activity file that is not there. The target passes only
+# when the map rejects each with its own message.
+POWER_MAP_BAD     = $(REPORT_OUT)/power_bad
+POWER_MAP_CUT     = $(POWER_MAP_COMMAND) --instances $(POWER_MAP_BAD)/instances.tsv --activity $(POWER_MAP_ACTIVITY) \
+  --out $(POWER_MAP_OUT)/bad --report $(POWER_MAP_BAD)/power_map.rpt
+POWER_MAP_MISSING = $(POWER_MAP_COMMAND) --instances $(POWER_MAP_INSTANCES) --activity $(POWER_MAP_BAD)/activity.tcl \
+  --out $(POWER_MAP_OUT)/bad --report $(POWER_MAP_BAD)/power_map.rpt
+
+power-report-bad:
+	@mkdir -p $(POWER_MAP_BAD)
+	awk 'NR == 5000 {print substr($$0, 1, 40); next} {print}' $(POWER_MAP_INSTANCES) > $(POWER_MAP_BAD)/instances.tsv
+	$(call expect_failure,$(POWER_MAP_CUT),$(POWER_MAP_BAD)/cut.log,^FAIL .*instances.tsv line 5000)
+	$(call expect_failure,$(POWER_MAP_MISSING),$(POWER_MAP_BAD)/missing.log,^FAIL cannot read .*activity.tcl)
