@@ -84,9 +84,9 @@ export POST_DETAIL_PLACE_TCL = $(SRR_FLOW)/place.tcl
 export PRE_CTS_TCL            = $(SRR_FLOW)/cts.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-# Tree buffers sized to their loads of at most 8 clock pins, not the tree builder's own choice of the largest
-export SRR_CLOCK_ROOT_BUFFER  = sg13g2_buf_4
-export SRR_CLOCK_BUFFER       = sg13g2_buf_4
+# Tree buffers sized to their loads of at most 8 clock pins, not the tree builder's own choice of buf_16
+export SRR_CLOCK_ROOT_BUFFER  = sg13g2_buf_8
+export SRR_CLOCK_BUFFER       = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SRR_FLOW)/post_cts.tcl
 

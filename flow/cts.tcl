@@ -131,7 +131,9 @@ foreach inst [$block getInsts] {
 # Left to choose, the tree builder put sg13g2_buf_16 everywhere, 1,184 of them, each driving at most 8 clock
 # pins and about 100 um of wire. At the typical corner a buf_16 takes four times a buf_4's internal energy a
 # clock edge and presents 17 fF against 3.7, and in run chain-end the tree's buffers drew 11.1 of the 27.05
-# mW of the workload. A buf_4 drives 8 clock pins and 100 um well within the 150 ps clock slew limit. The
+# mW of the workload. The tree is built from buf_8. A buf_4 tree drew about 2 mW less, but a level took
+# 0.25 ns against a buf_8's 0.18 ns, the mean insertion delay at the slow corner rose to 2.5 ns against 2.0
+# and clock slews reached 166 ps there, against 94 ps (clock-tree stage on run tree-balance's placement). The
 # builder takes the root buffer for every level above the leaves, so both are named.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

@@ -37,3 +37,27 @@ foreach port [$block getBTerms] {
   incr moved
 }
 puts "$moved port buffers moved beside their pins"
+
+# IDLE FLAG BESIDE THE NCO
+# The input conditioning's copy of the sequencer's idle state selects the NCO's start phase ahead of its
+# 16-bit adder, so it goes to the middle of the NCO registers and the long wire from the sequencer ends at
+# its input. The placer had left it 94 um from the sequencer's state register and up to 440 um from the
+# NCO, with 121 fF on its output (clock-tree stage of run span-tree).
+set idle_flag [$block findInst {u_front.u_input.idle_q$_DFF_PN1_}]
+if {$idle_flag eq "NULL"} {
+  error "no register u_front.u_input.idle_q in the placed netlist"
+}
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match {u_front.u_input.nco_q*} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+if {![llength $xs]} {
+  error "no NCO registers u_front.u_input.nco_q* in the placed netlist"
+}
+$idle_flag setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+puts [format "idle flag moved to the middle of %d NCO registers" [llength $xs]]

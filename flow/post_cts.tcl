@@ -30,7 +30,8 @@ estimate_parasitics -placement
 # and far apart, and a leaf net of theirs ran 790 um to the SRAMs' read_q registers, whose clock slew read
 # 156 ps at the typical corner against 150. Loads over 8 are split west to east into groups of 8, and the
 # registers of a leaf net longer than 400 um into a west and an east half, each group behind a buffer at
-# its centre.
+# its centre. These buffers stay buf_16: a half can still span 500 um, and with a buf_4 such a group read
+# 175 ps of clock slew at the typical corner (clock-tree stage, chain-end's placement).
 set dbu [$block getDbUnitsPerMicron]
 set splits {}
 foreach net [$block getNets] {
@@ -72,7 +73,7 @@ foreach split $splits {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
-    insert_buffer -buffer_cell $::env(SRR_CLOCK_BUFFER) -load_pins [lmap load $group {lindex $load 2}] \
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 2}] \
       -location [list $x $y] -buffer_name ${name}_split_[expr {$first / $size}] -net_name ${name}_split
   }
   puts "$name: [llength $loads] loads split into groups of $size"
@@ -150,10 +151,13 @@ foreach root [$block getInsts] {
   }
 }
 # DEEP GATED BRANCHES
-# Gates whose registers lie far apart (the configuration shadow, the ring, the fold) get branches of up
-# to six levels, and their registers are clocked up to 0.4 ns after the clock's mean. Such a gate is
-# hooked onto an earlier net of its own branch, one level for each 0.12 ns of lag, where that net has room
-# under the fanout limit of 8.
+# Gates whose registers lie far apart (the configuration shadow, the ring copies, the fold) get branches of up
+# to six levels, and their registers are clocked up to 0.8 ns after the clock's mean. Such a gate is hooked
+# one level up its own branch, where that net has room under the fanout limit of 8, when the level's delay
+# is less than twice its lag. The lags are measured again after each round of moves, because a level's
+# delay depends on the tree's buffers (0.12 ns with buf_16, about 0.18 ns with buf_8, 0.25 ns with buf_4)
+# and a moved gate loads the net it joins. A fixed 0.12 ns a level left gates of a buf_4 tree up to 0.65 ns
+# early and others 0.6 ns late.
 proc gate_lags {} {
   set lags {}
   foreach {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -182,31 +186,49 @@ proc gate_lags {} {
   return $lags
 }
 
-set level_delay 0.12
-dict for {gate lag} [gate_lags] {
-  set levels [expr {int(floor($lag / $level_delay + 0.5))}]
-  if {$levels < 1} {
-    continue
+# Slow-corner clock arrival at an instance's pin
+proc slow_arrival {inst terminal} {
+  set pin [get_pins "[string map {\\ {}} [$inst getName]]/$terminal"]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    return [sta::time_sta_ui [dict get $corners slow]]
   }
-  set net [[$gate findITerm CLK] getNet]
-  set climbed 0
-  while {$climbed < $levels} {
+  error "no clock arrives at [$inst getName]/$terminal"
+}
+
+for {set round 0} {$round < 12} {incr round} {
+  set moved 0
+  dict for {gate lag} [gate_lags] {
+    set net [[$gate findITerm CLK] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-      break
+      continue
+    }
+    # An SRAM clocked from the gate's net moves with the gate, to stay ahead of its read registers.
+    set srams {}
+    foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        lappend srams $term
+      }
     }
     set upper [[[$driver getInst] findITerm A] getNet]
-    if {[llength [$upper getITerms]] > 8} {
-      break
+    if {[llength [$upper getITerms]] + [llength $srams] > 8} {
+      continue
     }
-    set net $upper
-    incr climbed
+    set level [expr {[slow_arrival $gate CLK] - [slow_arrival [$driver getInst] A]}]
+    if {$lag < $level / 2} {
+      continue
+    }
+    foreach term [list [$gate findITerm CLK] {*}$srams] {
+      $term connect $upper
+    }
+    incr moved
+    puts [format "%s: registers %.3f ns after the mean, gate moved up a level of %.3f ns to %s" [$gate getName] \
+      $lag $level [$upper getName]]
   }
-  if {$climbed} {
-    [$gate findITerm CLK] connect $net
-    puts [format "%s: registers %.3f ns after the mean, gate moved %d levels up to %s" [$gate getName] $lag \
-      $climbed [$net getName]]
+  if {!$moved} {
+    break
   }
+  estimate_parasitics -placement
 }
 
 # RING TREE DELAY
