@@ -88,3 +88,15 @@ DECAP_BAD = python3 scripts/decap_capacitance.py --out $(CHECKS_OUT)/decap_bad \
 
 decap-capacitance-bad:
 	$(call expect_failure,$(DECAP_BAD),$(CHECKS_OUT)/decap_bad.log,^FAIL ngspice exited 1)
+
+# SAMPLE SPAN
+.PHONY: check-span check-span-bad
+
+check-span:
+	python3 scripts/check_span.py --out $(CHECKS_OUT)/span
+
+SPAN_BAD = python3 scripts/check_span.py --patch tests/cases/span_never_closes/srr_sequencer.patch \
+  --out $(CHECKS_OUT)/span_bad
+
+check-span-bad:
+	$(call expect_failure,$(SPAN_BAD),$(CHECKS_OUT)/span_bad.log,^SPAN FAIL .*sample_span_q is 1 and should be 0)

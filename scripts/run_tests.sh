@@ -27,6 +27,7 @@ run_step function make function
 run_step flow make flow-ci
 run_step xprop make check-xprop
 run_step gating make check-gating
+run_step span make check-span
 run_step enable_report make check-enable-report
 run_step decap_capacitance make decap-capacitance
 
@@ -34,6 +35,7 @@ run_step decap_capacitance make decap-capacitance
 run_step floorplan_bad make check-floorplan-bad
 run_step xprop_bad make check-xprop-bad
 run_step gating_bad make check-gating-bad
+run_step span_bad make check-span-bad
 run_step enable_report_bad make check-enable-report-bad
 run_step scan_bad make check-scan-bad
 run_step decap_capacitance_bad make decap-capacitance-bad
