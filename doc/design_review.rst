@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone. A second round of cases was worked later against the same plan. Each finding below was fixed in the specification before the RTL was written, or is listed with the reason why not. The last column names the testbench run or flow run that shows the case. Runs are those of tb/srr_rx_tb.sv, named by their plusargs.
+The plan was reviewed before design work, from the requirements and the plan alone. A second round of cases was worked later against the same plan, and the power change of release 1.3 was reviewed from the requirements, the specification and the change. Each finding below was fixed in the specification before the RTL was written, or is listed with the reason why not. The last column names the testbench run or flow run that shows the case. Runs are those of tb/srr_rx_tb.sv, named by their plusargs.
 
 First round
 -----------
@@ -75,4 +75,31 @@ DR17  low      A core reset clears last_status and fold_max asynchronously,   No
 DR18  medium   The result can leave before the final sub-burst's period has   The sequencer counts out the rest of the final period before it  runs random, gaps
                ended; the period's remaining sample groups then find the      returns to idle, and ks_ready stays low until then.
                next measurement's first word and start it early.
+===== ======== ============================================================== ================================================================ ====================================
+
+Power change of release 1.3
+---------------------------
+
+The plan's power section (sample span, local idle flag, tree buffers) was reviewed against the requirements, the specification and the change, with a differential simulation of the new RTL against the old one over about 19 million cycles and 17,000 measurements (ports, drain data and every tap read at each sum load). It found no fault in the RTL. The cases worked without a fault: a window that opens after a gap in valid, a group lost in the window, the first sub-burst starting on the first en cycle, a core reset and a ring reset in mid-traffic with the first cycle after each, the shortest period with the longest window that the sequencer accepts (P = 170, 15 words: the span closes at cycle 128 and opens at 169), the last sub-burst through FLUSH, TAIL and WAIT, back-to-back measurements, scan shift and test_mode, the idle flag against the old combinational idle in every cycle, and en reaching every gated flop in one cycle with its new paths in the enable group. Closing the span one cycle earlier, or opening it at cycle 0 instead of P - 1, corrupts the taps, and the bench catches both.
+
+===== ======== ============================================================== ================================================================ ====================================
+Id    Severity Failing case                                                   Fix                                                              Covered by
+===== ======== ============================================================== ================================================================ ====================================
+DR19  high     The clock splits of post_cts.tcl put a west and an east half   The split buffers stay sg13g2_buf_16.                            run tree-balance, sign-off clocks
+               of a leaf net over 400 um behind a buf_4; a half of path_clk                                                                    and electrical
+               spans 516 x 257 um and its registers read up to 175 ps of
+               clock slew at the typical corner (limit 150 ps), estimated at
+               the clock-tree stage on chain-end's placement.
+DR20  medium   The deep-branch correction moved a gate one level up for every The gate climbs one level at a time, when that level's measured  run tree-balance, sign-off slack and
+               0.12 ns of lag, a buf_16 level; a buf_4 level takes about      delay is under twice its lag, and the lags are measured again    clocks
+               0.25 ns, so gates ended up to 0.65 ns early and others 0.6 ns  after every round. An SRAM clocked from the gate's net moves
+               late. Register arrivals spread over 1.48 ns (0.41 ns in 1.2),  with the gate. The tree is built from buf_8, about 0.18 ns a
+               hold repair at the tree grew from 95 to 442 cells, and COH and level.
+               RAW1 were clocked after their read registers.
+DR21  low      Nothing notices a span that never closes: the bench passes,    An own simulation (make check-span) runs the bench's runs with   make check-span in CI, and
+               since closing it only saves power (about 2 mW).                a checker of sample_span_q against the sequencer's state in      check-span-bad (a span that never
+                                                                              every functional cycle.                                          closes) rejected
+DR22  low      The placer set the idle flag 94 um from the sequencer and up   flow/place_release.tcl sets it down in the middle of the NCO     run tree-balance
+               to 440 um from the NCO, with 121 fF on its output, so the      registers after global placement.
+               long wire still lay ahead of the adder.
 ===== ======== ============================================================== ================================================================ ====================================

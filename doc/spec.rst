@@ -227,14 +227,14 @@ The core is a 1.6:1 rectangle with the long edge south, sized at 52% utilization
 Clock tree
 ----------
 
-The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. It builds from sg13g2_buf_4 alone, which is sized to that load (power, below). Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. The tree builder moves the driver of each net in its list to the root of the tree that it builds, so the buffer is held FIRM (in run route-read, before that, it ended about 480 um east with 100.5 fF on the port's net).
+The core_clk tree is built in the flow's clock-tree stage (flow/cts.tcl before the tree builder, flow/post_cts.tcl after it). From the core_clk pin a root buffer (sg13g2_buf_16) drives one trunk wire, at double width and spacing, to a second buf_16 on the lane strip's centre line, midway across the core_clk registers. The tree builder builds only below that trunk end, with clusters of at most 8 sinks and buffers at most 100 um apart, because Liberty limits every net, the clock included, to a fanout of 8. It builds from sg13g2_buf_8 alone, which is sized to that load (power, below). Each clock gate (sg13g2_slgcp_1) gets a tree of its own below its output. ring_clk gets its own tree below a root buffer that the flow places beside its pin, to keep the port's own net short, because the hand-off timing views see that net only as a load. The tree builder moves the driver of each net in its list to the root of the tree that it builds, so the buffer is held FIRM (in run route-read, before that, it ended about 480 um east with 100.5 fF on the port's net).
 
 The tree builder balances these branches coarsely, so four corrections follow it:
 
 - The six SRAM clock pins are taken off the net before the tree is built, since the builder would give them a late tree of their own. Each is then hung on the clock net of the gate that clocks its read-data registers, so the SRAM clock arrives a gate and a leaf buffer ahead of those registers. The read path gains that time, and the write pins keep their hold.
 - The free-running registers (those without a gate, among them the smp_valid and ks_valid pin registers) get a tree about 0.4 ns earlier than the gated ones. Delay buffers go ahead of that tree's root until its registers reach the mean slow-corner arrival within 0.06 ns.
-- Gates whose registers are spread widely (the shadow, the ring copies, the fold) get deep branches. Each is moved one level up its own branch for every 0.12 ns by which its registers trail the mean, where that net has room under the fanout limit.
-- A clock net left with more than 8 loads is split west to east into groups of 8, and a leaf net over 400 um long into two halves, each group behind a buffer at its centre.
+- Gates whose registers are spread widely (the shadow, the ring copies, the fold) get deep branches. Such a gate is moved one level up its own branch when that level's delay is less than twice the lag of its registers behind the mean, where the net above has room under the fanout limit, and an SRAM clocked from the gate's net moves with it. The lags are measured again after every round of moves, because a level of buf_8 takes about 0.18 ns (0.12 ns with the buf_16 of release 1.2) and a moved gate loads the net it joins.
+- A clock net left with more than 8 loads is split west to east into groups of 8, and a leaf net over 400 um long into two halves, each group behind a buf_16 at its centre, because a half can still span 500 um.
 - In shift both clocks come from the tester in phase, and the ring's registers beside their pin would be clocked about 0.6 ns ahead of the core_clk registers, which the ring-to-shadow paths cannot absorb as hold. Buffers go between the ring's root buffer and its tree until the ring's registers reach the core_clk registers' mean arrival at the slow corner.
 
 Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree is delayed to the core's mean arrival (clock tree, above). The delay cell gives those paths their hold against the spread of the core's branches, and it costs nothing against the crossing's one-period bound in func. The scan chain through the ring's registers enters and leaves them through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
@@ -248,9 +248,9 @@ The power figure is sign-off's: the bench's workload run on the final netlist wi
 
 The changes, with what each was expected to save:
 
-- Clock tree buffers. Left to choose, the tree builder put an sg13g2_buf_16 at every node of every branch, 1,184 of them, while a node drives at most 8 clock pins and about 100 um of wire. A buf_16 takes about four times the internal energy of a buf_4 per edge and presents 17 fF of input against 3.7 fF, and the buffers drew 11.1 mW. The tree below the trunk is now built from buf_4 alone, and a buf_4 drives 8 clock pins and 100 um with its slew well inside the 150 ps limit. On chain-end's placement and activity the flow's estimate at the clock-tree stage put the clock network at 5.2 mW against 11.6 mW. With buf_8 at the levels above the leaves, the tree builder's choice when given both, it was 6.5 mW.
-- Sample span. The lanes read, in sub-burst j, only the samples of its cycles 0 to WDLY + L - 1 (lanes and taps, above). The first add finds cycle 0's group in the oldest tap and the last add, four enabled cycles after the window's last cycle, reads values loaded up to three cycles after it. The derotator stages (angle, table, products, saturation) and the delay line slots therefore load only in sub-burst cycles 0 to WDLY + L + 2, and hold in the rest of the period, in the tail of the final sub-burst and until the measurement ends. sample_span_q opens when the sub-burst count steps to cycle 0 and when the sequencer returns to idle, and closes after the enabled cycle in which the last-add marker has moved three stages past window_end. In the workload the span covers 73 of the 137 enabled cycles, so these 626 registers, their branches of the tree and the derotator's logic behind them run about 47% less. That was expected to save about 2 mW. The NCO phase register keeps en, since every sample advances the phase, and the pin registers keep theirs.
-- Idle flag. The NCO's choice between nco_phase and the running phase read the sequencer's state register across about 750 um of wire ahead of the 16-bit phase adder, the worst setup path of release 1.2 (+0.572 ns, +0.321 ns with the fill's capacitance). Input conditioning now keeps its own copy of the idle state, a register loaded every cycle with the sequencer's next state, so the long wire ends at a register input and the adder starts from a local register.
+- Clock tree buffers. Left to choose, the tree builder put an sg13g2_buf_16 at every node of every branch, 1,184 of them, while a node drives at most 8 clock pins and about 100 um of wire. A buf_16 takes about four times the internal energy of a buf_4 per edge and presents 17 fF of input against 3.7 fF, and the buffers drew 11.1 mW. The tree below the trunk is now built from buf_8 alone. On chain-end's placement and activity the flow's estimate at the clock-tree stage put the clock network at 5.2 mW with buf_4 and 11.6 mW with buf_16. On the new placement a buf_4 tree drew 2.1 mW less than a buf_8 tree, but its levels took 0.25 ns each against 0.18 ns, the mean insertion delay at the slow corner rose to 2.5 ns against 2.0 ns, and its clock slews reached 166 ps at the slow corner against 94 ps. The buf_8 tree keeps the timing margins of release 1.2 within reach for most of the saving.
+- Sample span. The lanes read, in sub-burst j, only the samples of its cycles 0 to WDLY + L - 1 (lanes and taps, above). The lanes' first sum finds cycle 0's group in the oldest tap, and their last sum, four enabled cycles after the window's last cycle, reads values loaded up to three cycles after it (the accumulator adds it a cycle later). The derotator stages (angle, table, products, saturation) and the delay line slots therefore load only in sub-burst cycles 0 to WDLY + L + 2, and hold in the rest of the period, in the tail of the final sub-burst and until the measurement ends. sample_span_q opens when the sub-burst count steps to cycle 0 and when the sequencer returns to idle, and closes after the enabled cycle in which the last-add marker has moved three stages past window_end. In the workload the span covers 73 of the 137 enabled cycles, so these 626 registers, their branches of the tree and the derotator's logic behind them run about 47% less. That was expected to save about 2 mW. The NCO phase register keeps en, since every sample advances the phase, and the pin registers keep theirs.
+- Idle flag. The NCO's choice between nco_phase and the running phase read the sequencer's state register across about 750 um of wire ahead of the 16-bit phase adder, the worst setup path of release 1.2 (+0.572 ns, +0.321 ns with the fill's capacitance). Input conditioning now keeps its own copy of the idle state, a register loaded every cycle with the sequencer's next state. The flow sets it down in the middle of the NCO registers after global placement (flow/place_release.tcl), so the long wire ends at its input and the adder starts from a local register.
 
 Judged on the map and left as they are:
 

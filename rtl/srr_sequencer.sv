@@ -213,8 +213,8 @@ module srr_sequencer
   end
 
   // SAMPLE SPAN
-  // The lanes read samples of sub-burst cycles 0 up to the window's end only: the first add finds
-  // cycle 0 in the oldest tap, and the last add, ADD_STAGE - 1 en cycles after window_end, finds
+  // The lanes read samples of sub-burst cycles 0 up to the window's end only: the first sum finds
+  // cycle 0 in the oldest tap, and the last sum, ADD_STAGE - 1 en cycles after window_end, reads
   // loads made up to three cycles after it. The derotator stages and the delay line load only in
   // that span. It opens with the count's step to cycle 0 and at the return to idle, and closes after
   // the en cycle in which mark_q[2] is set. Opening takes priority over closing.
