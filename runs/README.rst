@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap and chain-end were judged by the whole run, fill-read, fill-decap's and chain-end's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1 and release-1.2 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap, chain-end, span-tree and tree-balance were judged by the whole run, fill-read, fill-decap's, chain-end's and tree-balance's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1 and release-1.2 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -29,6 +29,8 @@ fill-decap    d866c24  24    whole run  +0.172   0.000    +0.009    0         0 
 release-1.1   d866c24  24    clean run  +0.172   0.000    +0.009    0         0       52.1% 33,697 release_1_1.rst
 chain-end     7ba29a1  24    whole run  +0.572   0.000    +0.014    0         0       52.2% 33,718 chain_end.rst
 release-1.2   7ba29a1  24    clean run  +0.572   0.000    +0.014    0         0       52.2% 33,718 release_1_2.rst
+span-tree     <12ab045 24    whole run  +0.083   0.000    -0.223    0         0       50.6% 34,346 span_tree.rst
+tree-balance  a2c61ff  24    whole run  +0.375   0.000    +0.044    0         0       50.9% 34,051 tree_balance.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing

@@ -3,16 +3,16 @@ srr_rx,bench_cycles,14516
 srr_rx,bench_fold_cycles,53
 srr_rx,bench_msps,548.02
 srr_rx,bench_result_latency_cycles,243
-srr_rx,cell_area_um2,571208
+srr_rx,cell_area_um2,550369
 srr_rx,core_area_um2,1.66415e+06
 srr_rx,die_area_um2,1.70471e+06
-srr_rx,excepted_endpoints,7820
+srr_rx,excepted_endpoints,7834
 srr_rx,exceptions,10
-srr_rx,hold_slack_ns,0.013844
+srr_rx,hold_slack_ns,0.044067
 srr_rx,max_delays_ns,7.299
 srr_rx,period_ns,7.299
-srr_rx,power_mw,27.0529
-srr_rx,setup_slack_ns,0.57185
-srr_rx,synth_cells,35247
-srr_rx,timed_endpoints,24484
-srr_rx,wire_length_um,1.61049e+06
+srr_rx,power_mw,19.6632
+srr_rx,setup_slack_ns,0.374908
+srr_rx,synth_cells,35316
+srr_rx,timed_endpoints,24501
+srr_rx,wire_length_um,1.61389e+06
