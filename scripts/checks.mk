@@ -100,3 +100,17 @@ SPAN_BAD = python3 scripts/check_span.py --patch tests/cases/span_never_closes/s
 
 check-span-bad:
 	$(call expect_failure,$(SPAN_BAD),$(CHECKS_OUT)/span_bad.log,^SPAN FAIL .*sample_span_q is 1 and should be 0)
+
+# SRAM ACCESS
+.PHONY: check-sram-access check-sram-access-bad
+
+check-sram-access:
+	python3 scripts/check_sram_access.py --out $(CHECKS_OUT)/sram_access
+
+# The patch makes the CATCH match of srr_result.sv's eng_enable logic test HIGH, as a sign-off mutant does.
+# It adds ENG reads during the read-out whose data no beat carries.
+SRAM_ACCESS_BAD = python3 scripts/check_sram_access.py --patch tests/cases/mutant_eng_read/srr_result.patch \
+  --out $(CHECKS_OUT)/sram_access_bad
+
+check-sram-access-bad:
+	$(call expect_failure,$(SRAM_ACCESS_BAD),$(CHECKS_OUT)/sram_access_bad.log,^SRAM FAIL .*read-out reads ENG word)

@@ -28,6 +28,7 @@ run_step flow make flow-ci
 run_step xprop make check-xprop
 run_step gating make check-gating
 run_step span make check-span
+run_step sram_access make check-sram-access
 run_step enable_report make check-enable-report
 run_step decap_capacitance make decap-capacitance
 
@@ -36,6 +37,7 @@ run_step floorplan_bad make check-floorplan-bad
 run_step xprop_bad make check-xprop-bad
 run_step gating_bad make check-gating-bad
 run_step span_bad make check-span-bad
+run_step sram_access_bad make check-sram-access-bad
 run_step enable_report_bad make check-enable-report-bad
 run_step scan_bad make check-scan-bad
 run_step decap_capacitance_bad make decap-capacitance-bad
