@@ -224,20 +224,6 @@ for {set round 0} {$round < 12} {incr round} {
     incr moved
     puts [format "%s: registers %.3f ns after the mean, gate moved up a level of %.3f ns to %s" [$gate getName] \
       $lag $level [$upper getName]]
-
-    # A buffer left without loads would be a dead cell on the clock.
-    set loads 0
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        incr loads
-      }
-    }
-    if {!$loads} {
-      set buffer [$driver getInst]
-      puts "[$buffer getName] removed, its net [$net getName] has no load left"
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
   }
   if {!$moved} {
     break
