@@ -672,8 +672,14 @@ def power_map(arguments):
     pin_capacitance = {}
     split = {}
     deviations = []
+    unloaded = []
     for net, (driver, driver_pin, master, length) in nets.items():
         if driver == "port":
+            continue
+        if net not in wire_capacitance and not sinks[net]:
+            # A buffer left without loads drives a net that extraction leaves out.
+            unloaded.append(f"{driver} ({net})")
+            split[driver] = (power[driver][2] * 1e3, 0.0)
             continue
         if net not in wire_capacitance:
             raise Failure(f"{arguments.spef}: no parasitics for the clock net {net}")
@@ -945,6 +951,7 @@ def power_map(arguments):
           f"{100 * max(quiet):.1f}% of it.")
     write(f"Clock sinks that are no buffer, gate or register: {len(unclassified)}"
           + "".join(f"\n  {entry}" for entry in unclassified))
+    write(f"Clock buffers that drive no load: {len(unloaded)}" + "".join(f"\n  {entry}" for entry in unloaded))
     write(f"Run time {time.time() - start:.0f} s.")
 
     # Sections present
