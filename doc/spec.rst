@@ -239,7 +239,7 @@ The tree builder balances these branches coarsely, so four corrections follow it
 
 Where a ring_clk register feeds a core_clk register, a delay cell (sg13g2_dlygate4sd3_1) sits at the core register's input. In shift both clocks come from the tester in phase, and the ring's tree is delayed to the core's mean arrival (clock tree, above). The delay cell gives those paths their hold against the spread of the core's branches, and it costs nothing against the crossing's one-period bound in func. The scan chain through the ring's registers enters and leaves them through lockup latches (sg13g2_dllrq_1, reset tied high), so no other chain changes clock.
 
-Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route. The repair at global route, the last stage that repairs, keeps 0.5 ns of setup instead. On long nets the estimate there reads better than sign-off's extraction (the worst path of run fill-decap by 0.25 ns), and the block's fill, which sign-off does not extract, costs up to about 0.22 ns more by our estimate (run chain-end). In run route-read the mean insertion delay at the core_clk registers is 1.75 ns at the slow corner and 0.78 ns at the fast one (sign-off).
+Timing repair sees the propagated tree from this stage on, after the constraints are read again so that the port budgets count from the mean arrival. It carries a setup margin of 0.1 ns and a hold margin of 0.03 ns, and the repair at global route keeps 0.06 ns of hold in hand, because extraction at the fast corner reads about 0.03 ns less hold than the global-route estimate (runs route-outline and route-read). The slew and capacitance margins of earlier runs are gone: the SRAM inputs each have a cell of their own and the read registers sit at the SRAM outputs, which were the nets that needed them. That cell is a delay cell (sg13g2_dlygate4sd3_1), because the SRAM asks about 0.35 ns of hold at the fast corner and a write data register placed beside it missed hold after extraction where repair had seen 0.06 ns to spare (run ring-west). The write paths have over 4 ns of setup slack, so the delay costs nothing. The setup margin was set from the first routed runs, which closed 0.40 ns above the slack at the tree and 0.48 ns above the one at global route. The repair at global route, the last stage that repairs, keeps 0.5 ns of setup instead. On long nets the estimate there reads better than sign-off's extraction (the worst path of run fill-decap by 0.25 ns), and the block's fill, which sign-off does not extract, costs up to about 0.22 ns more by our estimate (run chain-end). In run tree-balance the clock reaches sign-off's reference register of core_clk 1.89 ns after the pin at the slow corner and 0.80 ns at the fast one, and sign-off reads 0.69 ns of skew (1.66 ns, 0.74 ns and 0.39 ns in chain-end with the buf_16 tree).
 
 Power
 -----
@@ -260,10 +260,12 @@ Judged on the map and left as they are:
 - The derotator's products toggle only when their input registers change, so the span also stops them; no separate operand isolation is needed. The tap and broadcast wires across the strip toggle only when the slots shift.
 - The SRAMs draw 0.74 mW in all, and each is selected only in the cycles of its accesses.
 
+Run tree-balance, released as 1.3, drew 19.66 mW in sign-off, with 6.57 mW in the clock network, 8.59 in the registers, 3.76 in the logic and 0.74 in the SRAMs. The derotator's stages and the delay line now open in 40.2% of all cycles instead of 75.4%.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The power change of release 1.3 (commit 6bee2df, the sample span and the local idle flag) took its reason from the power map of release 1.2 (power, above).
 
 At freeze the routed block's placed standard-cell area is 567,247 um2 (run route-margin), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. On the site grid and whole rows the core is 1,630.56 x 1,020.60 um and the die 1,645.92 x 1,035.72 um. The flow uses this outline from run route-outline on; the estimate's core of 1,566 x 979 um, in which the routed block filled 56.4%, is no longer used.
 

@@ -1,7 +1,7 @@
 srr_rx verification
 ===================
 
-The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification. The bench drives and checks the block at its ports only, and takes from the RTL's package only the sizes, the configuration field positions and the result codes. The signoff command runs the bench, its coverage and its mutants. Figures below are from commit 35cc7f6 onward, the RTL frozen there, unless a line says otherwise.
+The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification. The bench drives and checks the block at its ports only, and takes from the RTL's package only the sizes, the configuration field positions and the result codes. The signoff command runs the bench, its coverage and its mutants. Figures below are those of release 1.3 (commit 4cfa519), whose RTL took the sample span and the local idle flag at commit 6bee2df after the freeze at 35cc7f6, unless a line says otherwise.
 
 Reference model and cases
 -------------------------
@@ -45,33 +45,36 @@ Every beat is compared with the model's. In every cycle the bench also checks th
 Results
 -------
 
-- All eleven runs pass in 3.2 s of RTL simulation in the whole sign-off run of route-read. The longest is random with seed 1 at 69,918 cycles, and core_reset runs 26,877. The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles.
-- Coverage (signoff, the whole runs of route-read and release-1.0, as in route-cap's and release's): 100% of lines and 97.7% of branches. The run's coverage/uncovered.txt lists the seven uncovered branches: three in srr_check.sv, two in srr_fold.sv, one in srr_divider.sv, and the test_mode arm of srr_reset_sync.sv, which the bench holds low.
-- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, the whole runs of route-read and release-1.0, with the same draw as route-margin's). A further control mutant, 105 (tail_left_q of srr_sequencer.sv never reset), was proved equivalent by signoff and replaced. Both survivors are argued below to change no output. Neither argument is a proof, and signoff's own proof of each did not finish within its 20 s CPU limit, so they stay listed as survivors:
+- All eleven runs pass in the whole sign-off runs of tree-balance and release-1.3 (release 1.3). The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles.
+- Coverage (signoff, tree-balance and release-1.3): 100% of lines and 97.8% of branches. The run's coverage/uncovered.txt lists the uncovered branches, among them the test_mode arm of srr_reset_sync.sv, which the bench holds low.
+- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, tree-balance and release-1.3, with the draw of route-margin's and one new control mutant in the sample span, 93, caught). Control mutant 105 (tail_left_q of srr_sequencer.sv never reset) was proved equivalent by signoff and replaced. signoff's own bench runs leave two survivors:
 
-  - Mutant 100 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, and the back end masks that address with the check's raw_enable. raw_enable is set only in the cycle after a ``WINDOW`` cycle, and that ``WINDOW`` cycle loads raw_row with the same value in both designs, so no SRAM pin differs. This rests on reading the RTL, and no proof of our own was run on it.
-  - Mutant 4, a flipped constant in ``state <= READY`` in srr_result.sv, only adds an ENG read during a read-out whose data nothing uses. In a comparison outside the committed runs, port traces of four runs with the mutant active were identical to those without it, cycle by cycle. signoff's own analysis of unused reads did not finish on this design.
+  - Mutant 4, a flipped constant in ``state <= READY`` in srr_result.sv, adds ENG reads during a read-out whose data no beat carries. Our own check ``make check-sram-access`` runs the bench's eleven runs with a checker of every SRAM access against the specification's schedule, and rejects the mutant, written as tests/cases/mutant_eng_read/srr_result.patch, in 6 of 11 runs (171 extra ENG reads). signoff's mutant check runs only the locked bench, so the mutant still counts as a survivor there.
+  - Mutant 100 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, which the back end masks with the check's raw_enable. A patched copy and signoff's mutated netlist with the mutant on were simulated against the original over all eleven runs, and every SRAM pin (A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DOUT) and port was equal in all 315,198 cycles, 1,724 RAW reads of the check among them. No test at the pins can catch it, and no proof of our own was run.
 
 - The threshold case must run first in the rejects run, because only the first ET division after a reset shows a divider that ignores its start. A reorder would let that mutant survive again.
 
 Project checks
 --------------
 
-The project's own scripts cover what the signoff command does not measure. Each has a -bad target that passes only when the check rejects its bad input, and CI runs those. On the release database (run release-1.0) all of them passed:
+The project's own scripts cover what the signoff command does not measure. Each has a -bad target that passes only when the check rejects its bad input, and CI runs those. On the release database (runs tree-balance and release-1.3) all of them passed:
 
 ===================== ============================== ============================================================
-Check                 Target                         Result (run release-1.0)
+Check                 Target                         Result (release 1.3)
 ===================== ============================== ============================================================
-Scan shift simulation ``make check-scan``            64 bits through each of the 8 chains, 4,007 flops on chains
+Scan shift simulation ``make check-scan``            64 bits through each of the 8 chains, 4,009 flops on chains
 Four-state reset      ``make check-xprop``           ks_ready, res_valid, ring_so and scan_out known in all 428 core cycles, on the RTL and on the final netlist
-Gating share          ``make check-gating``          3,906 of 4,007 flops behind a clock gate (97.5%) in the synthesized netlist, and the same in the final netlist (``make check-gating-final``)
-Enable and broadcast  ``make check-enable-report``   setup +2.554, +5.404 and +2.354 ns (enable, broadcast, lanes) at slow, hold +0.156, +0.281 and +0.238 ns at fast, no exception
+Gating share          ``make check-gating``          3,906 of 4,009 flops behind a clock gate (97.4%) in the synthesized netlist, and the same in the final netlist (``make check-gating-final``)
+Enable and broadcast  ``make check-enable-report``   setup +2.175, +5.544 and +1.888 ns (enable, broadcast, lanes) at slow, hold +0.182, +0.230 and +0.253 ns at fast, no exception
 Floorplan targets     ``make check-floorplan``       passed
+Sample span           ``make check-span``            in every functional cycle of the eleven runs sample_span_q equals the value that the sequencer's state calls for (314,000 cycles checked); a span that never closes is rejected
+SRAM accesses         ``make check-sram-access``     every access of the six SRAMs in the eleven runs is one that the fold, the check or the read-out owes; surviving mutant 4 is rejected
 ===================== ============================== ============================================================
 
 Not covered
 -----------
 
+- The bench passes whether or not the sample span closes, since closing it only saves power. ``make check-span`` covers that. A span closed one cycle early fails the bench in 7 of its 11 runs (workload, lost, core_reset and ring_reset pass), and one closed a cycle late passes the bench and is caught only by ``make check-span``; both were tried on scratch copies of the RTL, which were not committed.
 - The bench holds scan_en and test_mode low. The scan shift simulation shifts through the chains with both high (project checks, above), and scan capture is neither simulated nor timed.
 - fold_max is checked to be at least 2 x (LANES - 1) + 1, not its exact value.
 - res_data while res_valid is low is not checked.

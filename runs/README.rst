@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap, chain-end, span-tree and tree-balance were judged by the whole run, fill-read, fill-decap's, chain-end's and tree-balance's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1 and release-1.2 are ``make signoff`` on a clean checkout. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap, chain-end, span-tree, tree-balance and tree-trim were judged by the whole run, fill-read, fill-decap's, chain-end's and tree-balance's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1, release-1.2 and release-1.3 are ``make signoff`` on a clean checkout. power-map (runs/power_map.rst) is no run of the flow but the power map of chain-end's sign-off outputs. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record
@@ -31,6 +31,8 @@ chain-end     7ba29a1  24    whole run  +0.572   0.000    +0.014    0         0 
 release-1.2   7ba29a1  24    clean run  +0.572   0.000    +0.014    0         0       52.2% 33,718 release_1_2.rst
 span-tree     <12ab045 24    whole run  +0.083   0.000    -0.223    0         0       50.6% 34,346 span_tree.rst
 tree-balance  a2c61ff  24    whole run  +0.375   0.000    +0.044    0         0       50.9% 34,051 tree_balance.rst
+tree-trim     4ac71f5  24    whole run  +0.602   0.000    +0.044    0         0       50.9% 34,007 tree_trim.rst
+release-1.3   4cfa519  24    clean run  +0.375   0.000    +0.044    0         0       50.9% 34,051 release_1_3.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing
@@ -41,4 +43,4 @@ LANES was planned at 32 and may be set from 24 to 32 after the first synthesis, 
 Signoff history
 ---------------
 
-signoff.csv holds the figures of the whole run on chain-end (``--record``), which gave SIGNOFF PASS on the filled GDS. fill-decap had recorded its figures the same way, also with SIGNOFF PASS, before its release (release-1.1) failed the four-state run of the final netlist. lift-fill had recorded ring-lift's figures with its fill the same way, also with SIGNOFF PASS, before the kit's density deck found its Activ short of the minimum. Before them route-read recorded its figures with SIGNOFF PASS. Before it, route-cap's whole run had recorded them, also with SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).
+signoff.csv holds the figures of the whole run on tree-balance (``--record``), which gave SIGNOFF PASS on the filled GDS with the workload's power at 19.66 mW; release-1.3 matched them. Before it chain-end had recorded its figures the same way, also with SIGNOFF PASS. fill-decap had recorded its figures the same way, also with SIGNOFF PASS, before its release (release-1.1) failed the four-state run of the final netlist. lift-fill had recorded ring-lift's figures with its fill the same way, also with SIGNOFF PASS, before the kit's density deck found its Activ short of the minimum. Before them route-read recorded its figures with SIGNOFF PASS. Before it, route-cap's whole run had recorded them, also with SIGNOFF PASS. The whole run on route-margin had failed on electrical (SRAM input slew and one clock fanout, fixed in route-final), and the one on route-outline on electrical again (one SRAM output over its capacitance limit, fixed in route-cap).
