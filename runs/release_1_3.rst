@@ -24,7 +24,7 @@ Own scripts, hand-off and CI
   LIBERTY CHECK PASS: 39 port groups in 5 views
   LIBERTY LIMITS CHECK PASS: 5 views
 
-The Liberty views match flat timing within 1 ps (largest at func slow_1p08V_125C, sample bus). The manifest names run release-1.3 and commit 4cfa519ef679 with a clean tree. ``make -j4 handoff-bad`` fed each of the seven view checks its bad input, and each rejected it.
+The Liberty views match flat timing within 1 ps (largest at func slow_1p08V_125C, sample bus). The manifest names run release-1.3 and commit 4cfa519ef679 with a clean tree. The views equal those that ``make handoff HANDOFF_RUN=tree-balance`` wrote from tree-balance's database, byte for byte, but for the SPEF dates, the database path in the enable report and the manifest. ``make -j4 handoff-bad`` fed each of the seven view checks its bad input, and each rejected it.
 
 ``signoff run signoff/srr_rx.toml --release`` on the same database, with its own output folder, gave SIGNOFF PASS (30 checks passed, 14 min).
 
