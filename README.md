@@ -55,7 +55,7 @@ Still open:
 - Two buf_8 of the free-running clock tree (clkbuf_leaf_8_clock_tree and clkbuf_leaf_12_clock_tree) drive no load, left by the tree correction's moves; they draw about 20 uW. A run that removed them (tree-trim, commit 4ac71f5, backed out in 1aa87cf) put RAW0's clock pin at 0.3815 ns of slew at the fast corner against its 0.38 ns limit, so 1.3 keeps them.
 - RAW0's clock pin is the SRAM pin nearest its slew limit (0.498 of 0.595 ns at the slow corner), since the tree correction moved it up with its gate onto a longer net.
 - TopMetal2's global density minimum (TM2.c) cannot be met by the block, whose TopMetal2 belongs to the SoC; the SoC must draw it.
-- Sign-off's timing does not see the fill. Our estimate (make fill-estimate), which counts the fill as grounded, takes the worst setup path from +0.375 to +0.093 ns (u_front.g_group[1].u_group.drain_q[22]), with hold no worse.
+- Sign-off's timing does not see the fill. Our estimate (make fill-estimate), which counts the fill as grounded, takes the worst setup path from +0.375 to +0.093 ns (u_front.g_group[1].u_group.drain_q[22]) and hold from +0.044 to +0.043 ns.
 - What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules and density rules run only outside the release bars, static IR drop only, capture mode not timed, survivor 100 shown equal at every pin by simulation rather than proved, and the decap capacitance resting on our own simulation.
 - Assumptions: the SoC feeds the supplies from TopMetal2 rows every 150 um, draws TopMetal2 fill over the block, drives core_clk at least three times faster than ring_clk, and restarts the keystream at a measurement boundary after a core reset.
 
