@@ -38,3 +38,7 @@ The project's own scripts passed on the run's database: floorplan targets, scan 
 The worst setup path is now the fold's ENG write data (u_fold.u_energy.energy[7] into eng_wdata[16], +0.375 ns). The sequencer's state no longer reaches the NCO: the path from the local idle flag into nco_q[15] closes at +0.987 ns, against +0.572 ns from state_q[0] in chain-end, and the sequencer's next state reaches the flag with +1.76 ns.
 
 The placed estimate of the whole change (make power-estimate at 3_place on span-tree's placement and activity, ideal clocks) was 15.4 mW against 18.6 mW for chain-end's placement; at the clock-tree stage it cannot be made from one activity for both, since synthesis renamed the logic cells. Sign-off reads 19.66 mW against 27.05 mW.
+
+Sign-off's DRC with the density and extra rules (862 rules) ran on the run's GDS in a run of its own (a scratch configuration with files.gds and files.odb on this run's, ``--only drc``, 3 threads, 30 min). Every rule passed but TM2.c, TopMetal2's global minimum, which belongs to the SoC, as in release 1.2. Activ reads 39.08%, GatPoly 25.04%, Metal1 to Metal5 38.84 to 45.28% and TopMetal1 32.22%. ``make fill-estimate`` on the run's database and sign-off's parasitics took the worst setup path from +0.375 to +0.093 ns (u_front.g_group[1].u_group.drain_q[22]) and hold from +0.044 to +0.043 ns, with the fill counted as grounded. ``make power-report`` maps the run's 19.663 mW exactly, and the before-and-after table against chain-end is in runs/release_1_3.rst.
+
+No violation was left after the flow's repair, so no ECO stage was written or run. The sample span adds two registers (the span and the idle flag) and trades no register for unregistered logic, so the zero-delay activity, which counts no glitches, misses no more here than in release 1.2.
