@@ -93,9 +93,9 @@ decap-capacitance-bad:
 .PHONY: check-span check-span-bad
 
 check-span:
-	python3 scripts/check_span.py --out $(CHECKS_OUT)/span
+	python3 scripts/check_monitor.py span --out $(CHECKS_OUT)/span
 
-SPAN_BAD = python3 scripts/check_span.py --patch tests/cases/span_never_closes/srr_sequencer.patch \
+SPAN_BAD = python3 scripts/check_monitor.py span --patch tests/cases/span_never_closes/srr_sequencer.patch \
   --out $(CHECKS_OUT)/span_bad
 
 check-span-bad:
@@ -105,11 +105,11 @@ check-span-bad:
 .PHONY: check-sram-access check-sram-access-bad
 
 check-sram-access:
-	python3 scripts/check_sram_access.py --out $(CHECKS_OUT)/sram_access
+	python3 scripts/check_monitor.py sram_access --out $(CHECKS_OUT)/sram_access
 
 # The patch makes the CATCH match of srr_result.sv's eng_enable logic test HIGH, as a sign-off mutant does.
 # It adds ENG reads during the read-out whose data no beat carries.
-SRAM_ACCESS_BAD = python3 scripts/check_sram_access.py --patch tests/cases/mutant_eng_read/srr_result.patch \
+SRAM_ACCESS_BAD = python3 scripts/check_monitor.py sram_access --patch tests/cases/mutant_eng_read/srr_result.patch \
   --out $(CHECKS_OUT)/sram_access_bad
 
 check-sram-access-bad:

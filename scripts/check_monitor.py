@@ -9,37 +9,34 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_xprop import CELLS, SRAM_MODELS, rtl_sources
+
 ROOT = Path(__file__).resolve().parent.parent
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-CELLS = KIT / "sg13g2_stdcell/verilog"
-SRAM = KIT / "sg13g2_sram/verilog"
-MODELS = [CELLS / "sg13g2_udp.v", CELLS / "sg13g2_stdcell.v", SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-          SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-MONITOR = [ROOT / "tests/span/srr_span_monitor.sv", ROOT / "tests/span/srr_rx_span_tb.sv"]
-TOP = "srr_rx_span_tb"
+MODELS = [CELLS / "sg13g2_udp.v", CELLS / "sg13g2_stdcell.v"] + SRAM_MODELS
+
+# MONITORS
+# Each wraps the locked testbench with a checker beside it, and prints its verdict lines under its tag.
+MONITORS = {
+    "span": {
+        "files": ["tests/span/srr_span_monitor.sv", "tests/span/srr_rx_span_tb.sv"],
+        "top": "srr_rx_span_tb",
+        "tag": "SPAN",
+        "title": "sample span",
+    },
+    "sram_access": {
+        "files": ["tests/sram_access/srr_sram_monitor.sv", "tests/sram_access/srr_rx_sram_tb.sv"],
+        "top": "srr_rx_sram_tb",
+        "tag": "SRAM",
+        "title": "SRAM access",
+    },
+}
 
 
 class Failure(Exception):
     pass
 
 
-def rtl_sources(design, folder, patch):
-    if patch is None:
-        return [ROOT / name for name in design["files"]]
-
-    copy = folder / "patched"
-    shutil.rmtree(copy, ignore_errors=True)
-    for name in design["files"]:
-        (copy / name).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(ROOT / name, copy / name)
-    result = subprocess.run(["patch", "-p1", "-d", str(copy), "-i", str(patch.resolve())],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise Failure(f"patch {patch} does not apply:\n{result.stdout}{result.stderr}")
-    return [copy / name for name in design["files"]]
-
-
-def build(folder, sources, timescale, jobs):
+def build(folder, sources, top, timescale, jobs):
     binary = folder / "obj/bench"
     binary.unlink(missing_ok=True)
 
@@ -49,7 +46,7 @@ def build(folder, sources, timescale, jobs):
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
                "--output-split", "5000", "--output-split-cfuncs", "500",
                "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
-               "--Mdir", str(folder / "obj"), "--top-module", TOP, "-o", "bench"]
+               "--Mdir", str(folder / "obj"), "--top-module", top, "-o", "bench"]
     command += [str(source) for source in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     (folder / "build.log").write_text(" ".join(command) + "\n\n" + result.stdout + result.stderr)
@@ -59,7 +56,7 @@ def build(folder, sources, timescale, jobs):
     return binary
 
 
-def simulate(binary, plusargs, log, seconds):
+def simulate(binary, plusargs, log, seconds, tag):
     """Runs one bench entry. Returns 0 for a pass, 1 for a failure reported by the bench or the
     monitor, 2 for a run that ended without a verdict, and the lines to print."""
     try:
@@ -72,8 +69,8 @@ def simulate(binary, plusargs, log, seconds):
 
     lines = run.stdout.splitlines()
     bench_pass = "BENCH PASS" in lines
-    failures = [line for line in lines if line.startswith(("BENCH FAIL", "SPAN FAIL"))]
-    summary = [line for line in lines if line.startswith("SPAN PASS")]
+    failures = [line for line in lines if line.startswith(("BENCH FAIL", f"{tag} FAIL"))]
+    summary = [line for line in lines if line.startswith(f"{tag} PASS")]
     if failures:
         return 1, failures
     if run.returncode != 0 or not bench_pass or not summary:
@@ -84,10 +81,13 @@ def simulate(binary, plusargs, log, seconds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sample span of srr_rx checked in every run of the testbench.")
+    parser = argparse.ArgumentParser(description="A checker beside every run of the srr_rx testbench.")
+    parser.add_argument("monitor", choices=sorted(MONITORS))
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of the RTL")
-    parser.add_argument("--out", type=Path, default=ROOT / "build/checks/span")
+    parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
+    monitor = MONITORS[arguments.monitor]
+    files = [ROOT / name for name in monitor["files"]]
 
     folder = arguments.out.resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -98,7 +98,9 @@ def main():
         for tool in ["verilator", "patch"] if arguments.patch else ["verilator"]:
             if shutil.which(tool) is None:
                 raise Failure(f"{tool} is not installed")
-        missing = [str(path) for path in MODELS + MONITOR if not path.is_file()]
+        missing = [str(path) for path in MODELS + files if not path.is_file()]
+        if arguments.patch and not arguments.patch.is_file():
+            missing.append(str(arguments.patch))
         if missing:
             raise Failure("missing: " + " ".join(missing))
         design = json.loads((ROOT / "design.json").read_text())
@@ -107,16 +109,16 @@ def main():
         if not entries:
             raise Failure("design.json lists no bench runs")
         period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
-        sources = MODELS + rtl_sources(design, folder, arguments.patch)
-        sources += [ROOT / name for name in bench["files"]] + MONITOR
-    except (OSError, KeyError, StopIteration, ValueError, Failure) as error:
+        sources = MODELS + rtl_sources(folder, arguments.patch)
+        sources += [ROOT / name for name in bench["files"]] + files
+    except (OSError, KeyError, StopIteration, ValueError, RuntimeError, Failure) as error:
         print(f"FAIL {error}")
         return 2
 
     # BUILD
     started = time.time()
     try:
-        binary = build(folder, sources, bench.get("timescale", "1ns/1ps"), jobs)
+        binary = build(folder, sources, monitor["top"], bench.get("timescale", "1ns/1ps"), jobs)
     except Failure as error:
         print(f"FAIL {error}")
         return 2
@@ -128,7 +130,8 @@ def main():
 
     def run(entry):
         log = folder / ("run_" + "_".join(entry.replace("+", "").split()) + ".log")
-        return simulate(binary, entry.split() + [f"+period_ns={period}", "+verilator+seed+1"], log, seconds)
+        return simulate(binary, entry.split() + [f"+period_ns={period}", "+verilator+seed+1"], log, seconds,
+                        monitor["tag"])
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(run, entries))
@@ -142,7 +145,7 @@ def main():
         print("\n".join(lines))
     status = max(status for status, _ in results)
     passed = sum(1 for status, _ in results if status == 0)
-    print(f"{'PASS' if status == 0 else 'FAIL'} sample span: {passed} of {len(entries)} runs passed")
+    print(f"{'PASS' if status == 0 else 'FAIL'} {monitor['title']}: {passed} of {len(entries)} runs passed")
     return status
 
 
