@@ -29,10 +29,12 @@ function:
 # LAYOUT
 include flow/flow.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 # SIGN-OFF
 # The routed block first, then the sign-off run, the project's own scripts, and the timing, SRAM pin and port
-# reports on sign-off's parasitics. Every step runs, and the target fails if any of them does.
+# reports on sign-off's parasitics. The ECO follows on that database with its own sign-off run, recorded,
+# and the same scripts and reports. Every step runs, and the target fails if any of them does.
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) || status=1; \
@@ -45,6 +47,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	  ENABLE_SPEF_SLOW=build/signoff/srr_rx/parasitics/slow_1p08V_125C.spef ENABLE_SPEF_FAST=build/signoff/srr_rx/parasitics/fast_1p32V_m40C.spef \
 	  ENABLE_REPORT=build/reports/enable_broadcast_final.rpt || status=1; \
 	$(MAKE) --no-print-directory paths-report sram-report ports-report || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 test:

@@ -103,3 +103,30 @@ DR22  low      The placer set the idle flag 94 um from the sequencer and up   fl
                to 440 um from the NCO, with 121 fF on its output, so the      registers after global placement.
                long wire still lay ahead of the adder.
 ===== ======== ============================================================== ================================================================ ====================================
+
+ECO 1 of release 1.4: saturated peak
+------------------------------------
+
+The change (result code 0x06 SATURATED when E_max = 2^32 - 1, in the priority after NO_PATH) was reviewed against the requirements, the specification and the change, with a port-level simulation of the patched RTL and of release 1.3's RTL on 29 measurements, compared beat by beat with the model. The cases worked without a fault in the change: saturation reached in the last sub-burst only (N = 256, taps 0, 12 and 23, the last ENG write on the check's first edge), several taps saturated, SATURATED with each other reject (SAMPLE_LOST and NO_PATH win, UNOBSERVABLE, SPREAD and EARLY_ENERGY lose), N = 31 with every lane at its rail (E_max 0xf8000000, no reject) and N = 32 (SATURATED), read-out after a SATURATED reject with res_ready low 60% of the time, a core reset in each check state with a keystream word offered from the first cycle after it, the peak register against the model's E_max in the decision cycle, and the ring's last_status after a SATURATED result and after a core reset. Every beat left at the same cycle as in release 1.3, and only the code byte differed. Synthesis, gate-level simulation and timing were not part of the review.
+
+===== ======== ============================================================== ================================================================ ====================================
+Id    Severity Failing case                                                   Fix                                                              Covered by
+===== ======== ============================================================== ================================================================ ====================================
+DR23  high     The lane accumulators clip at -8192 and 8191 before ENG does.  None in release 1.4. The release asks for SATURATED on E_max      not covered; listed in the README
+               A path at tap 14 with I = Q = 31 and an earlier one at tap 8    alone, and a fix (a sticky flag set by the fold when a drained   as open
+               with I = Q = 14 (N = 4, fp_shift 2, fp_thresh 2^26,             word sits on a rail, one flop and a comparator pair) changes
+               spread_max 31, early 3, guard 1) clamps tap 14 in every         the rule and adds a register. The specification now states the
+               sub-burst: ENG[14] reads 536,739,848 instead of 790,401,786,    limit.
+               ENG[8] passes the lowered threshold, and the result is
+               ACCEPT at tap 8, 6 samples (10.9 ns) early. N = 31 gives the
+               same. Release 1.3 has the same fault.
+DR24  low      A sum that ends exactly at 2^32 - 1 without clipping (N =      The specification says that ENG cannot tell the two apart, so     model test of the limit, case
+               128 at tap 12) is rejected, while the documents spoke only     both are rejected, and the code table reads "the peak reached    saturated measurement 0 (exactly
+               of a clipped peak.                                             2^32 - 1".                                                       2^32 - 1, no clipping)
+DR25  low      The specification said that the early-window reads still run   It now says that SATURATED does not change which early-window    case saturated measurements 2
+               for a SATURATED reject; with UNOBSERVABLE, SPREAD,             reads are made.                                                  and 3 in the bench's run
+               SAMPLE_LOST or NO_PATH also true they are skipped, as before.                                                                   test=saturated
+DR26  low      A decision that ignores bit 31 of the peak passed every bench  Case saturated gains a measurement with E_max = 2^31 - 1 exactly, case saturated measurement 4; the
+               run, since no case held E_max at 2^31 - 1.                     accepted.                                                        decision with bit 31 ignored fails
+                                                                                                                                               it
+===== ======== ============================================================== ================================================================ ====================================

@@ -1,14 +1,18 @@
 # HAND-OFF VIEWS
 # The views come from the signed-off database and land in HANDOFF_OUT/views with their manifest. Logs, the
 # checks' results and the sessions' own files go beside them. HANDOFF_RUN names the run in the manifest.
+# The release is 1.4, the ECO on release 1.3's database (flow/eco.mk), so the views come from the ECO's
+# database, its sign-off run and the patched copy's RTL and model. make handoff-1.3 writes release 1.3's.
 HANDOFF_RUN           ?=
-HANDOFF_DB            ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS           ?= $(FLOW_RESULTS)/6_final.gds
-HANDOFF_NETLIST       ?= $(FLOW_RESULTS)/6_final.v
-HANDOFF_SPEF_DIR      ?= build/signoff/srr_rx/parasitics
-HANDOFF_SIGNOFF       ?= build/signoff/srr_rx/report.json
-HANDOFF_ENABLE_REPORT ?= build/reports/enable_broadcast_final.rpt
+HANDOFF_DB            ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS           ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_NETLIST       ?= $(ECO_RESULTS)/6_final.v
+HANDOFF_SPEF_DIR      ?= $(ECO_SIGNOFF_OUT)/parasitics
+HANDOFF_SIGNOFF       ?= $(ECO_SIGNOFF_OUT)/report.json
+HANDOFF_ENABLE_REPORT ?= build/reports/enable_broadcast_eco1.rpt
 HANDOFF_OUT           ?= build/handoff
+HANDOFF_DESIGN        ?= $(ECO_DESIGN)
+HANDOFF_MODEL         ?= $(ECO_SRC)/model/srr_model.py
 
 HANDOFF_VIEWS  = $(HANDOFF_OUT)/views
 HANDOFF_LOGS   = $(HANDOFF_OUT)/logs
@@ -115,7 +119,7 @@ $(HANDOFF_VIEWS)/srr_rx_enable_broadcast.rpt: $(HANDOFF_ENABLE_REPORT)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_VIEWS)/srr_model.py: model/srr_model.py
+$(HANDOFF_VIEWS)/srr_model.py: $(HANDOFF_MODEL)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -189,7 +193,8 @@ handoff-check-liberty: $(HANDOFF_LIBERTY_FILES) scripts/views_liberty_limits.py
 	  status=$$?; cat $(HANDOFF_CHECKS)/liberty_limits.txt; exit $$status
 
 # NETLIST AGAINST THE RTL AND THE CDL
-HANDOFF_CHECK_NETLIST = python3 scripts/views_netlist.py --cdl $(HANDOFF_VIEWS)/srr_rx.cdl --kit-cdl $(HANDOFF_KIT_CDL) \
+HANDOFF_CHECK_NETLIST = python3 scripts/views_netlist.py --design $(HANDOFF_DESIGN) --cdl $(HANDOFF_VIEWS)/srr_rx.cdl \
+  --kit-cdl $(HANDOFF_KIT_CDL) \
   --liberty $(HANDOFF_KIT_LIBERTY) --sdc $(HANDOFF_VIEWS)/srr_rx_func.sdc $(HANDOFF_VIEWS)/srr_rx_shift.sdc
 
 handoff-check-netlist: $(HANDOFF_VIEWS)/srr_rx.v $(HANDOFF_VIEWS)/srr_rx.cdl $(HANDOFF_VIEWS)/srr_rx_func.sdc \

@@ -1,0 +1,413 @@
+# DATABASE AND CORNERS
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO_CONE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_report [open $::env(ECO_REPORT) w]
+
+proc report_line {text} {
+  puts $::eco_report $text
+  puts "ECO: $text"
+}
+
+proc stop {text} {
+  report_line "ECO FAIL $text"
+  close $::eco_report
+  exit 1
+}
+
+# START
+report_line "start [file tail $::env(ECO_START_ODB)]: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+
+# Fill cells come out ahead of routing, as in the flow, and go back at the end. Those in unchanged places
+# come back under their old names. remove_fillers would take the decap cells too, since their masters are
+# spacers as well.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+report_line "fill cells removed: $fill_count"
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# NEW CELLS
+# Cone nets take the names eco_net_N; leaves are the pins of unchanged registers, which keep their names.
+set touched_nets {}
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    stop "no master $master_name"
+  }
+  lappend new_insts [odb::dbInst_create $block $master $name]
+}
+
+# The database keeps the Verilog names of the registers with their brackets escaped.
+proc find_inst {name} {
+  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+
+proc reference_net {reference} {
+  set block [ord::get_db_block]
+  lassign [split $reference :] kind value
+  switch $kind {
+    n {
+      set name "eco_net_$value"
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    r {
+      set slash [string last / $value]
+      set inst [find_inst [string range $value 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        stop "leaf register [string range $value 0 [expr {$slash - 1}]] is not in the database"
+      }
+      set iterm [$inst findITerm [string range $value [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_net_[$inst getName]_[$iterm getName]"]
+        $iterm connect $net
+      }
+    }
+    p {
+      set net [[$block findBTerm $value] getNet]
+    }
+    default {
+      stop "constant leaf $reference needs a tie cell"
+    }
+  }
+  return $net
+}
+
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set inst [$block findInst $name]
+  foreach {pin reference} $pins {
+    set net [reference_net $reference]
+    [$inst findITerm $pin] connect $net
+    dict set touched_nets [$net getName] 1
+  }
+}
+
+# REGISTER INPUTS
+set dead_nets {}
+foreach root $eco_roots {
+  lassign $root register pin reference
+  set iterm [[find_inst $register] findITerm $pin]
+  lappend dead_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  set net [reference_net $reference]
+  $iterm connect $net
+  dict set touched_nets [$net getName] 1
+}
+
+# DEAD LOGIC
+# The old next-state logic is removed from the former register inputs backwards, as far as a gate drives
+# nothing else. Antenna diodes on a dead net go with it.
+proc is_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ![string match "*antenna*" [$master getName]]}]
+}
+
+set removed_cells {}
+while {[llength $dead_nets] > 0} {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[is_load $iterm]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend dead_nets [[$iterm getNet] getName]
+        dict set touched_nets [[$iterm getNet] getName] 1
+      }
+    }
+    lappend removed_cells "[$inst getName] [$master getName]"
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm [$net getITerms] {
+    lappend removed_cells "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  dict unset touched_nets [$net getName]
+  odb::dbNet_destroy $net
+}
+report_line "cone: [llength $eco_cells] cells added, [llength $removed_cells] cells of the old logic removed"
+foreach cell $removed_cells {
+  report_line "  removed $cell"
+}
+
+# PLACEMENT TARGETS
+# Each new cell goes to the mean of its neighbours: the registers that drive or take its nets, and the
+# other new cells, which start at the centre of those registers.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set fixed_x 0.0
+set fixed_y 0.0
+set fixed_count 0
+foreach inst $new_insts {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $new_names [$other_inst getName]]} {
+        lappend neighbours [$other_inst getName]
+      } elseif {[string match eco_net_* [$net getName]] || [$other isOutputSignal]} {
+        lassign [center $other_inst] x y
+        lappend neighbours [list $x $y]
+        set fixed_x [expr {$fixed_x + $x}]
+        set fixed_y [expr {$fixed_y + $y}]
+        incr fixed_count
+      }
+    }
+  }
+  dict set neighbour_list [$inst getName] $neighbours
+}
+foreach inst $new_insts {
+  dict set target [$inst getName] [list [expr {$fixed_x / $fixed_count}] [expr {$fixed_y / $fixed_count}]]
+}
+for {set pass 0} {$pass < 50} {incr pass} {
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set neighbours [dict get $neighbour_list [$inst getName]]
+    foreach neighbour $neighbours {
+      if {[llength $neighbour] == 2} {
+        lassign $neighbour x y
+      } else {
+        lassign [dict get $target $neighbour] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    dict set target [$inst getName] [list [expr {$sum_x / [llength $neighbours]}] [expr {$sum_y / [llength $neighbours]}]]
+  }
+}
+
+# FREE ROOM
+# Decap cells are the only cells that make room. A span is a stretch of a row between two other cells, and
+# a new cell may take any part of it on the site grid.
+set margin [expr {60 * $dbu}]
+set window_x0 1e12
+set window_y0 1e12
+set window_x1 -1e12
+set window_y1 -1e12
+dict for {name point} $target {
+  lassign $point x y
+  set window_x0 [expr {min($window_x0, $x - $margin)}]
+  set window_y0 [expr {min($window_y0, $y - $margin)}]
+  set window_x1 [expr {max($window_x1, $x + $margin)}]
+  set window_y1 [expr {max($window_y1, $y + $margin)}]
+}
+
+set removable {}
+set blockers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $window_x0 || [$box xMin] >= $window_x1 || [$box yMax] <= $window_y0 || [$box yMin] >= $window_y1} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {[string match sg13g2_decap_* $master_name]} {
+    lappend removable [list [$box xMin] [$box xMax] [$box yMin] $inst]
+  } else {
+    lappend blockers [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y0 [$box yMin]
+  set row_y1 [$box yMax]
+  if {$row_y1 <= $window_y0 || $row_y0 >= $window_y1} {
+    continue
+  }
+  set x0 [expr {max([$box xMin], int($window_x0))}]
+  set x1 [expr {min([$box xMax], int($window_x1))}]
+  set site_width [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x0 [expr {$origin + int(ceil(double($x0 - $origin) / $site_width)) * $site_width}]
+  set edges {}
+  foreach blocker $blockers {
+    lassign $blocker left right bottom top
+    if {$top > $row_y0 && $bottom < $row_y1} {
+      lappend edges [list $left $right]
+    }
+  }
+  set start $x0
+  foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge left right
+    if {$left > $start} {
+      lappend spans [list $start [expr {min($left, $x1)}] $row_y0 $row_y1 [$row getOrient] $origin $site_width]
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$x1 > $start} {
+    lappend spans [list $start $x1 $row_y0 $row_y1 [$row getOrient] $origin $site_width]
+  }
+}
+
+# PLACEMENT
+# Widest cells first, each in the span position nearest its target. The decap cells under it are removed,
+# and what is left of them becomes room for the next cell and for fill.
+set removed_room {}
+set placed_distance 0.0
+set order {}
+foreach inst $new_insts {
+  lappend order [list [[$inst getMaster] getWidth] $inst]
+}
+foreach entry [lsort -integer -decreasing -index 0 $order] {
+  lassign $entry width inst
+  lassign [dict get $target [$inst getName]] target_x target_y
+  set best ""
+  set best_cost 1e18
+  set index 0
+  foreach span $spans {
+    lassign $span left right bottom top orient origin site_width
+    set first [expr {$origin + int(ceil(double($left - $origin) / $site_width)) * $site_width}]
+    set last [expr {$origin + int(floor(double($right - $width - $origin) / $site_width)) * $site_width}]
+    if {$last >= $first} {
+      set x [expr {$origin + int(round(($target_x - $width / 2.0 - $origin) / $site_width)) * $site_width}]
+      set x [expr {max($first, min($x, $last))}]
+      set cost [expr {abs($x + $width / 2.0 - $target_x) + abs(($bottom + $top) / 2.0 - $target_y)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $index $x]
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    stop "no room for [$inst getName] within [expr {$margin / $dbu}] um of its target"
+  }
+  lassign $best index x
+  lassign [lindex $spans $index] left right bottom top orient origin site_width
+  set kept {}
+  foreach cell $removable {
+    lassign $cell cell_left cell_right cell_bottom cell_inst
+    if {$cell_bottom == $bottom && $cell_left < $x + $width && $cell_right > $x} {
+      lappend removed_room "[$cell_inst getName] [[$cell_inst getMaster] getName]"
+      odb::dbInst_destroy $cell_inst
+    } else {
+      lappend kept $cell
+    }
+  }
+  set removable $kept
+  set spans [lreplace $spans $index $index [list $left $x $bottom $top $orient $origin $site_width] \
+    [list [expr {$x + $width}] $right $bottom $top $orient $origin $site_width]]
+  $inst setOrient $orient
+  $inst setLocation $x $bottom
+  $inst setPlacementStatus PLACED
+  set placed_distance [expr {$placed_distance + $best_cost / $dbu}]
+}
+report_line "placement: [llength $new_insts] cells placed, mean distance from target [format %.1f [expr {$placed_distance / [llength $new_insts]}]] um, [llength $removed_room] decap cells removed"
+foreach cell $removed_room {
+  report_line "  removed $cell"
+}
+check_placement -verbose
+global_connect
+
+# TIMING AT GLOBAL ROUTE
+# The nets whose pins changed lose their wires and are routed again, the rest keep theirs.
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+report_line "nets to route: [dict size $touched_nets]"
+global_route -end_incremental
+estimate_parasitics -global_routing
+set eco_pins [get_pins -of_objects [get_cells eco_gate_*] -filter "direction == output"]
+report_checks -path_delay max -through $eco_pins -format full_clock_expanded -digits 3
+report_checks -path_delay min -through $eco_pins -format full_clock_expanded -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# DETAILED ROUTE
+# The clock nets' double-spacing rule is taken off for the router and put back after it. Read back from the
+# database, each such net breaks its rule against its own driver's Metal1 (2,032 markers with no change at
+# all), and the router would rip up and route again every clock net to clear them.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+report_line "non-default rules held off for routing: [llength $rule_nets] nets"
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  incr antenna_rounds
+}
+foreach entry $rule_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+report_line "end: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+close $eco_report
+write_db $::env(ECO_OUT_ODB)

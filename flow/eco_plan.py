@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import netlist  # noqa: E402
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELL_LIB = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+SRAM_LIB = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+UNPROVEN = re.compile(r"Unproven \$equiv \S+: \\(\S+)_gold \[(\d+)\]|Unproven \$equiv \S+: \\(\S+)_gold$")
+TIE = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+
+
+def fail(message):
+    print(f"ECO PLAN FAIL {message}")
+    sys.exit(1)
+
+
+def yosys(script, log):
+    result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys stopped, see {log}: {result.stderr.strip()[-300:]}")
+
+
+# CHANGED REGISTERS
+# Both RTL trees are elaborated by the flow's front end and compared signal by signal. Matched signals cut
+# every proof, so only a register whose own next-state logic changed stays unproven.
+def changed_registers(old_root, new_root, files, out):
+    for name, root in (("old", old_root), ("new", new_root)):
+        sources = " ".join(str(root / path) for path in files)
+        yosys(f"read_liberty -lib {CELL_LIB}; read_liberty -lib {SRAM_LIB}; read_slang {sources} --top srr_rx; "
+              f"hierarchy -top srr_rx; proc; opt_clean; write_rtlil {out / name}.il", out / f"elaborate_{name}.log")
+
+    log = out / "equiv.log"
+    yosys(f"read_liberty -lib {CELL_LIB}; read_liberty -lib {SRAM_LIB}; "
+          f"read_rtlil {out}/old.il; rename srr_rx gold; read_rtlil -overwrite {out}/new.il; rename srr_rx gate; "
+          "memory gold gate; opt_clean gold gate; async2sync gold gate; "
+          "equiv_make gold gate equiv; equiv_struct equiv; equiv_simple -seq 1 equiv; equiv_status equiv", log)
+
+    registers = []
+    summary = None
+    for line in open(log):
+        match = UNPROVEN.search(line)
+        if match:
+            if match.group(1):
+                registers.append(f"{match.group(1)}[{match.group(2)}]")
+            else:
+                registers.append(match.group(3))
+        if "Found a total of" in line or "Equivalence successfully proven" in line:
+            summary = line.strip()
+    if summary is None:
+        fail(f"no equiv_status summary in {log}")
+    return sorted(set(registers)), summary
+
+
+# FAN-IN CONES
+def is_sequential(cell):
+    return (netlist.FLOP.match(cell) or netlist.LATCH.match(cell) or cell.startswith("RM_")
+            or cell == netlist.CLOCK_GATE)
+
+
+def cones(design, registers):
+    flops = {}
+    for instance, (cell, _) in design.instances.items():
+        if is_sequential(cell):
+            flops.setdefault(instance.split("$")[0], []).append(instance)
+    roots = []
+    for register in registers:
+        if register not in flops:
+            fail(f"register {register} has no flop in the synthesized netlist")
+        roots += flops[register]
+
+    cells = {}        # instance: (cell, {pin: net reference})
+    nets = {}         # bit: net reference
+    leaves = collections.Counter()
+
+    def reference(bit):
+        if bit in ("1'b0", "1'b1"):
+            leaves["constant"] += 1
+            return f"t:{bit[-1]}"
+        driver, source = design.driver(bit)
+        if driver is None:
+            fail(f"net {source} in the cone has no driver")
+        if driver[0] == "port":
+            leaves["port"] += 1
+            return f"p:{driver[1]}"
+        instance, pin = driver
+        cell, pins = design.instances[instance]
+        if is_sequential(cell):
+            leaves["register"] += 1
+            return f"r:{instance}/{pin}"
+        if cell in TIE:
+            leaves["constant"] += 1
+            return f"t:{TIE[cell]}"
+        if netlist.BUFFER.match(cell):
+            return reference(pins["A"][0])
+        if source not in nets:
+            nets[source] = f"n:{len(nets)}"
+            connections = {pin: nets[source]}
+            cells[instance] = (cell, connections)
+            for input_pin, bits in pins.items():
+                if input_pin not in netlist.OUTPUT_PINS and bits:
+                    connections[input_pin] = reference(bits[0])
+        return nets[source]
+
+    sys.setrecursionlimit(20000)
+    root_nets = [(root, reference(design.instances[root][1]["D"][0])) for root in roots]
+    return roots, root_nets, cells, leaves
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old-root", type=Path, required=True, help="tree of the frozen RTL")
+    parser.add_argument("--new-root", type=Path, required=True, help="tree of the patched RTL")
+    parser.add_argument("--design", type=Path, default=Path("design.json"))
+    parser.add_argument("--netlist", type=Path, required=True, help="the patched RTL's synthesized netlist")
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    files = json.load(open(arguments.design))["files"]
+    registers, summary = changed_registers(arguments.old_root, arguments.new_root, files, arguments.out)
+    if not registers:
+        fail(f"the patch changes no register ({summary})")
+
+    design = netlist.read(arguments.netlist)
+    roots, root_nets, cells, leaves = cones(design, registers)
+
+    names = {instance: f"eco_gate_{index}" for index, instance in enumerate(sorted(cells))}
+    lines = ["# Written by flow/eco_plan.py from the patched RTL's synthesized netlist.",
+             f"set eco_registers {tcl_list('{' + root + '}' for root in roots)}",
+             "set eco_roots {"]
+    lines += [f"  {{{{{root}}} D {net}}}" for root, net in root_nets]
+    lines += ["}", "set eco_cells {"]
+    for instance in sorted(cells, key=lambda name: names[name]):
+        cell, connections = cells[instance]
+        pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
+        lines.append(f"  {{{names[instance]} {cell} {{{pins}}}}}")
+    lines.append("}")
+    (arguments.out / "eco_cone.tcl").write_text("\n".join(lines) + "\n")
+
+    by_cell = collections.Counter(cell for cell, _ in cells.values())
+    report = [f"rtl comparison: {summary}",
+              f"changed registers: {len(registers)} ({', '.join(registers)})",
+              f"flops: {len(roots)}",
+              f"cone cells: {len(cells)} ({', '.join(f'{cell} {count}' for cell, count in by_cell.most_common())})",
+              f"cone nets: {len(cells)} driven by cone cells, {len(roots)} register inputs",
+              f"leaf pins: {', '.join(f'{kind} {count}' for kind, count in sorted(leaves.items()))}"]
+    (arguments.out / "eco_plan.txt").write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()
