@@ -57,12 +57,14 @@ $(ECO_SYNTH)/1_2_yosys.v: $(FLOW_STAMPS)/eco1_rtl.sha256 $(FLOW_STAMPS)/synth.sh
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))" $(ECO_ORFS) clean_synth synth
 
 # PLAN
-# The registers whose next state changes, by comparing the frozen and the patched RTL, and their fan-in
-# cones from the patched netlist.
+# The registers whose next state changes, by comparing the frozen and the patched RTL, their fan-in cones
+# from the patched netlist, the old logic that the stage will remove from release 1.3's netlist, and the
+# targets that follow (build/eco1/plan/eco_plan.txt).
 eco-plan: $(ECO_PLAN)/eco_cone.tcl
 
-$(ECO_PLAN)/eco_cone.tcl: $(ECO_SYNTH)/1_2_yosys.v $(FLOW_STAMPS)/eco1_stage.sha256
-	python3 flow/eco_plan.py --old-root . --new-root $(ECO_SRC) --design design.json --netlist $< --out $(ECO_PLAN)
+$(ECO_PLAN)/eco_cone.tcl: $(ECO_SYNTH)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(FLOW_STAMPS)/eco1_stage.sha256
+	python3 flow/eco_plan.py --old-root . --new-root $(ECO_SRC) --design design.json --netlist $< \
+	  --start-netlist $(FLOW_RESULTS)/6_final.v --out $(ECO_PLAN)
 
 # ECO STAGE
 # Release 1.3's final database and constraints are the start. The stage writes the database that the

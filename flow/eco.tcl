@@ -380,18 +380,22 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # DETAILED ROUTE
-# The clock nets' double-spacing rule is taken off for the router and put back after it. Read back from the
-# database, each such net breaks its rule against its own driver's Metal1 (2,032 markers with no change at
-# all), and the router would rip up and route again every clock net to clear them.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rule_nets [list $net $rule]
-    $net setNonDefaultRule NULL
+# Read back from the database, each clock net with the trunk's double-spacing rule breaks that rule against
+# its own driver's Metal1 (2,032 markers with no change at all), and the router would route every such net
+# again and move its neighbours. Taking the rule off the nets rewrites their wires, so the rule's spacing is
+# set to the layers' own for the router and put back after it. The new nets may therefore pass a clock net
+# at single spacing.
+set relaxed {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[$db getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+      lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
   }
 }
-report_line "non-default rules held off for routing: [llength $rule_nets] nets"
+report_line "spacing rules relaxed for routing: [llength $relaxed]"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
@@ -399,15 +403,115 @@ while {[check_antennas] && $antenna_rounds < 3} {
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
   incr antenna_rounds
 }
-foreach entry $rule_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
+foreach entry $relaxed {
+  lassign $entry layer_rule spacing
+  $layer_rule setSpacing $spacing
 }
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+# PORT NETS
+# The router rewrites the wires of nets that it only reads, and it dropped core_clk's Metal4 segment from
+# its pin, which leaves the net open. Every port net that the ECO did not touch gets its start wire back.
+proc decode_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode \
+      $odb::dbWireDecoder_END_DECODE { break } \
+      $odb::dbWireDecoder_PATH { lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]] } \
+      $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
+      $odb::dbWireDecoder_RULE { lappend items [list rule [[$decoder getRule] getName]] } \
+      $odb::dbWireDecoder_POINT { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend items [list via [$decoder getJunctionId] [[$decoder getTechVia] getName]] } \
+      $odb::dbWireDecoder_RECT { lappend items [list rect] } \
+      $odb::dbWireDecoder_BTERM { } \
+      $odb::dbWireDecoder_ITERM { } \
+      default { return "" }
+  }
+  return $items
+}
+
+proc encode_wire {net items} {
+  set tech [[ord::get_db] getTech]
+  set rule [$net getNonDefaultRule]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set pending ""
+  set junctions {}
+  foreach item $items {
+    set kind [lindex $item 0]
+    if {$kind eq "path" || $kind eq "junction"} {
+      set pending $item
+      continue
+    }
+    if {$pending ne ""} {
+      lassign $pending start where wire_type
+      set layer_rule {}
+      if {$kind eq "rule"} {
+        set layer_rule [list $rule]
+      }
+      if {$start eq "path"} {
+        set layer [$tech findLayer $where]
+        if {$layer_rule ne ""} {
+          set layer_rule [list [$rule getLayerRule $layer]]
+        }
+        $encoder newPath $layer $wire_type {*}$layer_rule
+      } else {
+        if {$layer_rule ne ""} {
+          stop "[$net getName]: a rule after a junction"
+        }
+        $encoder newPath [dict get $junctions $where] $wire_type
+      }
+      set pending ""
+      if {$kind eq "rule"} {
+        continue
+      }
+    }
+    switch $kind {
+      point {
+        dict set junctions [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 end]]
+      }
+      via {
+        dict set junctions [lindex $item 1] [$encoder addTechVia [$tech findVia [lindex $item 2]]]
+      }
+      rect {
+        stop "[$net getName]: a patch rectangle, which the restore cannot copy"
+      }
+    }
+  }
+  $encoder end
+}
+
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START_ODB)
+set start_block [[$start_db getChip] getBlock]
+set restored {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set start_wire [[$start_block findNet [$net getName]] getWire]
+  set start_items [decode_wire $start_wire]
+  if {$start_items eq ""} {
+    stop "port net [$net getName] has a wire that the restore cannot copy"
+  }
+  if {$start_items ne [decode_wire [$net getWire]]} {
+    encode_wire $net $start_items
+    lappend restored [$net getName]
+  }
+}
+report_line "port nets given their start wires back: [llength $restored] ([join $restored {, }])"
+
 report_line "end: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 close $eco_report
 write_db $::env(ECO_OUT_ODB)

@@ -115,6 +115,50 @@ def cones(design, registers):
     return roots, root_nets, cells, leaves
 
 
+# OLD LOGIC
+# The start netlist's fan-in of the changed registers that drives nothing else, which the stage removes, and
+# the nets that keep a driver but lose or gain loads.
+def dead_logic(design, roots):
+    loads = collections.defaultdict(list)
+    for instance, (cell, pins) in design.instances.items():
+        for pin, bits in pins.items():
+            if pin not in netlist.OUTPUT_PINS and bits:
+                loads[design.driver(bits[0])[1]].append((instance, pin))
+
+    cone = set()
+    stack = [design.instances[root][1]["D"][0] for root in roots]
+    while stack:
+        driver, source = design.driver(stack.pop())
+        if driver is None or driver[0] == "port":
+            continue
+        instance = driver[0]
+        cell, pins = design.instances[instance]
+        if instance in cone or is_sequential(cell):
+            continue
+        cone.add(instance)
+        stack += [bits[0] for pin, bits in pins.items() if pin not in netlist.OUTPUT_PINS and bits]
+
+    root_pins = {(root, "D") for root in roots}
+    dead = set(cone)
+    changed = True
+    while changed:
+        changed = False
+        for instance in sorted(dead):
+            outputs = [bits[0] for pin, bits in design.instances[instance][1].items()
+                       if pin in netlist.OUTPUT_PINS and bits]
+            if any(load not in root_pins and load[0] not in dead for bit in outputs for load in loads[bit]):
+                dead.discard(instance)
+                changed = True
+    kept_inputs = set()
+    for instance in dead:
+        for pin, bits in design.instances[instance][1].items():
+            if pin not in netlist.OUTPUT_PINS and bits:
+                driver, source = design.driver(bits[0])
+                if driver is None or driver[0] == "port" or driver[0] not in dead:
+                    kept_inputs.add(source)
+    return sorted(dead), kept_inputs
+
+
 def tcl_list(items):
     return "{" + " ".join(items) + "}"
 
@@ -125,6 +169,7 @@ def main():
     parser.add_argument("--new-root", type=Path, required=True, help="tree of the patched RTL")
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--netlist", type=Path, required=True, help="the patched RTL's synthesized netlist")
+    parser.add_argument("--start-netlist", type=Path, required=True, help="the start database's netlist")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -150,13 +195,30 @@ def main():
     lines.append("}")
     (arguments.out / "eco_cone.tcl").write_text("\n".join(lines) + "\n")
 
+    start = netlist.read(arguments.start_netlist)
+    dead, kept_inputs = dead_logic(start, roots)
+    leaf_nets = set()
+    for _, connections in cells.values():
+        for reference in connections.values():
+            if reference.startswith("r:"):
+                instance, pin = reference[2:].rsplit("/", 1)
+                leaf_nets.add(start.driver(start.instances[instance][1][pin][0])[1])
+            elif reference.startswith("p:"):
+                leaf_nets.add(reference[2:])
+    (arguments.out / "eco_removed.txt").write_text("".join(f"{name}\n" for name in dead))
+
     by_cell = collections.Counter(cell for cell, _ in cells.values())
     report = [f"rtl comparison: {summary}",
               f"changed registers: {len(registers)} ({', '.join(registers)})",
               f"flops: {len(roots)}",
               f"cone cells: {len(cells)} ({', '.join(f'{cell} {count}' for cell, count in by_cell.most_common())})",
               f"cone nets: {len(cells)} driven by cone cells, {len(roots)} register inputs",
-              f"leaf pins: {', '.join(f'{kind} {count}' for kind, count in sorted(leaves.items()))}"]
+              f"leaf pins: {', '.join(f'{kind} {count}' for kind, count in sorted(leaves.items()))}",
+              f"old logic to remove: {len(dead)} cells (eco_removed.txt)",
+              f"nets whose pins change: {len(cells) + len(leaf_nets | kept_inputs)} ({len(cells)} new, "
+              f"{len(leaf_nets)} that gain loads, {len(kept_inputs)} that lose loads to the old logic, "
+              f"{len(leaf_nets & kept_inputs)} of them both)",
+              f"targets: cells_added {len(cells)}, cells_removed {len(dead)}, cells_moved 0"]
     (arguments.out / "eco_plan.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

@@ -59,7 +59,16 @@ Still open:
 - What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules and density rules run only outside the release bars, static IR drop only, capture mode not timed, survivor 100 shown equal at every pin by simulation rather than proved, and the decap capacitance resting on our own simulation.
 - Assumptions: the SoC feeds the supplies from TopMetal2 rows every 150 um, draws TopMetal2 fill over the block, drives core_clk at least three times faster than ring_clk, and restarts the keystream at a measurement boundary after a core reset.
 
-Later commits change only documents, run records, own checks outside the block's build and the back-out of tree-trim's change, so main builds the released database. Hand-off views: ``make -j4 handoff HANDOFF_RUN=release-1.3`` on the released database writes into build/handoff/views the GDS with its fill, the abstract LEF, Liberty in func at the slow, typical and fast corners and in shift at the slow and fast corners, the Verilog and CDL netlists, SPEF at three corners, the SDC of each mode, the input transitions, the pin order, the enable and broadcast report, the reference model, the IR-drop feed points and a manifest with every file's sha256, the commit, the run and each check's verdict. It then checks the Liberty views against flat timing and for their pin limits, the LEF against the GDS, the pin order and the clocks, and the netlist against the RTL. The integration notes describe the views. The project needs the `signoff` command and the machine's tools listed under Using it.
+Later commits change only documents, run records, own checks outside the block's build, the back-out of tree-trim's change and the ECO below, whose scripts leave release 1.3's build as it was, so main builds the released database. Hand-off views: ``make -j4 handoff-1.3`` on the released database writes into build/handoff_1.3/views, and from ECO 1 on ``make -j4 handoff HANDOFF_RUN=name`` writes the ECO's views into build/handoff/views. Each set holds the GDS with its fill, the abstract LEF, Liberty in func at the slow, typical and fast corners and in shift at the slow and fast corners, the Verilog and CDL netlists, SPEF at three corners, the SDC of each mode, the input transitions, the pin order, the enable and broadcast report, the reference model, the IR-drop feed points and a manifest with every file's sha256, the commit, the run and each check's verdict. It then checks the Liberty views against flat timing and for their pin limits, the LEF against the GDS, the pin order and the clocks, and the netlist against the RTL. The integration notes describe the views. The project needs the `signoff` command and the machine's tools listed under Using it.
+
+## Release 1.4 in progress: ECO 1, a saturated peak rejected
+
+Release 1.4 is to be an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). It is not released and not signed off, and release 1.3 stays the release.
+
+- The frozen RTL, testbench, cases and scripts are as in 1.3. The change is the patch eco/saturated.patch (specification, interface, RTL, model, generator, bench), which ``make eco-copy`` applies to a copy in build/eco1/src before it writes the cases there. In the copy the model tests pass and the bench's twelve runs pass through signoff (``make eco-bench``), and CI runs both. On the copy coverage was 100% of lines and 97.8% of branches and the mutants 29 of 30 and 20 of 20, before the case with E_max at 2^31 - 1 was added. No mutant fell on the changed lines.
+- The review (doc/design_review.rst, DR23 to DR26) found one fault that the change does not cover and that 1.3 has too: a lane accumulator that clips at its rail lowers its tap's ENG without saturating it, which can move fp_p ahead of the true first path (DR23, high, open).
+- The ECO stage (flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from 1.3's final database. The plan finds the changed registers (code[0] to code[2]) by comparing the two RTL trees, and derives the targets: 174 cone cells added, 108 cells of the old logic removed, none moved, 304 nets whose pins change. A trial of sign-off's frozen check on one stage run found ports, pins, pin order, outline and clock tree unchanged, 174 cells added and 108 removed. No stage run has yet given a database that passes the final report: the router moves clock nets that it reads back as breaking their spacing rule, and it dropped core_clk's segment from its pin (runs/eco_stage.rst). The port-net restore that answers the second has not finished a whole run.
+- Not done yet: the ECO's sign-off run (signoff/srr_rx_eco1.toml, with its [frozen] table and goals, and no goal yet on nets_rerouted), its own scripts, the hand-off views and their comparison with 1.3's (``make handoff``, ``make handoff-1.3``, ``make views-diff`` with scripts/views_diff.py), and run release-1.4.
 
 ## Using it
 
@@ -78,6 +87,10 @@ make ports-report      # each port's first cell, its distance from the pin and t
 make fill-estimate     # the density fill's capacitance added to sign-off's SPEF, and the slack with it
 make power-report      # power map of a sign-off run by group, unit, clock gate, tree part and SRAM
 make power-estimate    # a flow stage's power on a sign-off run's activity (POWER_STAGE, POWER_ACTIVITY)
+make eco-copy          # ECO 1: the patch applied to a copy of the sources in build/eco1/src
+make eco-bench         # the ECO configuration's lock, design and bench on the copy
+make eco-gds           # the patched RTL's synthesis, the plan and the ECO stage on release 1.3's database
+make eco-signoff       # the ECO's whole sign-off run, recorded, with the own scripts and reports
 make check-span        # the sample span against the sequencer's state in the bench's runs
 make check-sram-access # every SRAM access against the specification's schedule in the bench's runs
 make check-scan        # scan shift simulation on the final netlist
