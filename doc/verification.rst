@@ -82,3 +82,13 @@ Not covered
 - A ring capture during a core reset is printed, not judged, since the interface specification allows the old pair there.
 - The handshake's clock-ratio assumption is not run outside func. In an experiment outside the committed runs, the ring_reset run with core_clk slowed to periods of 75, 95, 100, 115 and 125 ns lost the update at once after a ring reset (the core loaded the old request from its synchronizer, and its acknowledge was taken for the new one). Periods of 15 to 60 ns passed. These periods are far outside the specification, which needs core_clk at least three times faster than ring_clk.
 - The model, the cases and the bench run at LANES = 24 only. In work outside the committed runs the model replayed the LANES = 32 cases of the trial, and LANES = 28 passed the generator's own checks.
+
+ECO 1: saturated peak
+---------------------
+
+ECO 1 (eco/README.rst) is verified in a patched copy of the sources (``make eco-copy``), since the frozen bench and cases stay as in release 1.3. The patch adds the run test=saturated (twelve runs in all) and the cases saturated, saturated_no_path and saturated_long, and changes the expected result of saturation to SATURATED. The bench takes +cases=DIR to read the copy's cases. The model's unit tests cover SATURATED against every other code and the limit at 2^32 - 1 and 2^32 - 2.
+
+- All twelve runs pass in the copy, through signoff's bench check (``make eco-bench``, in CI). test=saturated takes about 1.4 s.
+- Coverage on the copy was 100% of lines and 97.8% of branches, and the mutants 29 of 30 and 20 of 20, with no mutant on the changed lines. These were run before the measurement with E_max at 2^31 - 1 was added and have not been repeated since. A second draw (seed 2) left four survivors, none on the changed lines.
+- A decision that ignores bit 31 of the peak fails the case saturated's measurement 4, and one that ignores bit 0 its measurement 1. Removing the SATURATED branch, or moving it before NO_PATH or SAMPLE_LOST or after UNOBSERVABLE, SPREAD or EARLY_ENERGY, fails test=saturated. These were tried on scratch copies of the RTL, which were not committed.
+- Not covered: the other 30 bits of the peak one by one, and a lane accumulator that clips without saturating ENG (design review DR23), which the change does not address.
