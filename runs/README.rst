@@ -37,6 +37,7 @@ eco-decap     none     24    ECO stage  n/a      n/a      n/a       n/a       0 
 eco-rule      none     24    ECO stage  n/a      n/a      n/a       n/a       0 drt   n/a   n/a    eco_stage.rst
 eco-reroute   none     24    ECO stage  n/a      n/a      n/a       n/a       0 drt   n/a   n/a    eco_stage.rst
 eco-spacing   none     24    ECO stage  n/a      n/a      n/a       n/a       0 drt   n/a   n/a    eco_stage.rst
+eco-1         43d6927  24    final rpt  n/a      n/a      n/a       n/a       0 drt   n/a   n/a    eco_stage.rst
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 
 Sizing

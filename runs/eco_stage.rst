@@ -54,7 +54,12 @@ With the rule's spacing relaxed, the router's first round had 336 violations, al
 
 Fix (flow/eco.tcl, port nets): after routing and fill, every port net that the ECO did not touch gets its start wire back, decoded from release 1.3's database and encoded again. On eco-spacing's database that restored core_clk alone, and no other port net differed. The stage cannot copy a wire with patch rectangles and stops if one needs restoring.
 
-Not finished
-------------
+eco-1 (commit 43d6927, not finished)
+------------------------------------
 
-The stage with the port-net restore (commit of this record) had not finished its first whole run when the work stopped, so there is no ECO database with a final report, GDS or sign-off run yet. Open points for that run: the router still moves 37 neighbouring nets (the release asks that only the nets whose pins change be rerouted), the ECO's nets may pass a clock net at single spacing, and the frozen check's figure nets_rerouted has no goal until a run gives it.
+The stage as committed, with the port-net restore. The router closed in five rounds (336, 145, 7, 0 violations, as in eco-spacing), the restore gave core_clk alone its start wire back, and the flow's final report then read its SPEF and wrote the final database::
+
+  ECO: port nets given their start wires back: 1 (core_clk)
+  ECO: end: 134732 instances, 34226 nets
+
+The work stopped during its GDS merge, so there is no ECO GDS or sign-off run yet. Open points for that run: the router still moves 37 neighbouring nets (the release asks that only the nets whose pins change be rerouted), the ECO's nets may pass a clock net at single spacing, and the frozen check's figure nets_rerouted has no goal until a run gives it.

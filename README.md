@@ -67,7 +67,7 @@ Release 1.4 is to be an ECO on release 1.3 (commit 4cfa519): a measurement whose
 
 - The frozen RTL, testbench, cases and scripts are as in 1.3. The change is the patch eco/saturated.patch (specification, interface, RTL, model, generator, bench), which ``make eco-copy`` applies to a copy in build/eco1/src before it writes the cases there. In the copy the model tests pass and the bench's twelve runs pass through signoff (``make eco-bench``), and CI runs both. On the copy coverage was 100% of lines and 97.8% of branches and the mutants 29 of 30 and 20 of 20, before the case with E_max at 2^31 - 1 was added. No mutant fell on the changed lines.
 - The review (doc/design_review.rst, DR23 to DR26) found one fault that the change does not cover and that 1.3 has too: a lane accumulator that clips at its rail lowers its tap's ENG without saturating it, which can move fp_p ahead of the true first path (DR23, high, open).
-- The ECO stage (flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from 1.3's final database. The plan finds the changed registers (code[0] to code[2]) by comparing the two RTL trees, and derives the targets: 174 cone cells added, 108 cells of the old logic removed, none moved, 304 nets whose pins change. A trial of sign-off's frozen check on one stage run found ports, pins, pin order, outline and clock tree unchanged, 174 cells added and 108 removed. No stage run has yet given a database that passes the final report: the router moves clock nets that it reads back as breaking their spacing rule, and it dropped core_clk's segment from its pin (runs/eco_stage.rst). The port-net restore that answers the second has not finished a whole run.
+- The ECO stage (flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from 1.3's final database. The plan finds the changed registers (code[0] to code[2]) by comparing the two RTL trees, and derives the targets: 174 cone cells added, 108 cells of the old logic removed, none moved, 304 nets whose pins change. A trial of sign-off's frozen check on one stage run found ports, pins, pin order, outline and clock tree unchanged, 174 cells added and 108 removed. The router moves clock nets that it reads back as breaking their spacing rule, and it dropped core_clk's segment from its pin (runs/eco_stage.rst). With the port-net restore the committed stage gave a database that passed the final report (run eco-1), but its GDS and sign-off run were not reached.
 - Not done yet: the ECO's sign-off run (signoff/srr_rx_eco1.toml, with its [frozen] table and goals, and no goal yet on nets_rerouted), its own scripts, the hand-off views and their comparison with 1.3's (``make handoff``, ``make handoff-1.3``, ``make views-diff`` with scripts/views_diff.py), and run release-1.4.
 
 ## Using it
