@@ -17,7 +17,8 @@ ECO_SIGNOFF_OUT = build/signoff/srr_rx-eco1
 ECO_REPORTS   = REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
   REPORT_OUT=build/reports_eco1 FILL_ESTIMATE_GDS=$(ECO_RESULTS)/6_final.gds FILL_ESTIMATE_DEF=$(ECO_RESULTS)/6_final.def
 
-ECO_COPY_SOURCES := design.json $(sort $(shell find rtl model tb doc -type f)) tests/gen_cases.py \
+# Python's byte-code caches are left out, so that running the model's tests does not make a new copy.
+ECO_COPY_SOURCES := design.json $(sort $(shell find rtl model tb doc -type f -not -path '*/__pycache__/*')) tests/gen_cases.py \
   $(sort $(shell find tests/cases -type f))
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
@@ -40,6 +41,7 @@ $(ECO_SRC)/.patched: $(FLOW_STAMPS)/eco1_copy.sha256
 	mkdir -p $(ECO_SRC)/tests
 	cp -r design.json rtl model tb doc $(ECO_SRC)/
 	cp -r tests/gen_cases.py tests/cases $(ECO_SRC)/tests/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases
 	touch $@

@@ -371,6 +371,7 @@ foreach name [dict keys $touched_nets] {
   }
 }
 report_line "nets to route: [dict size $touched_nets]"
+
 global_route -end_incremental
 estimate_parasitics -global_routing
 set eco_pins [get_pins -of_objects [get_cells eco_gate_*] -filter "direction == output"]
@@ -396,12 +397,150 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 report_line "spacing rules relaxed for routing: [llength $relaxed]"
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
+
+# KEPT WIRES
+# The router rips up and reroutes neighbours of the nets that it routes, and rewrites the wires of nets that
+# it only reads: a clock net's tapered segments lose their taper, and core_clk and clock_trunk lost the
+# segment that joins their pins. Holding the other nets as special nets for the router left 110 markers
+# after 50 rounds and crashed the router as it wrote back its access points (runs/eco_stage.rst, eco-hold).
+# So every net whose pins did not change keeps a copy of its start wire, an unattached wire in the same
+# block. After the first routing every such net that differs from its copy gets the copy back, and the
+# router routes again, so that it moves a neighbour only where the ECO's wires need its room. After that
+# routing a net whose shapes are all in its start wire (a rewritten encoding or a dropped segment) gets its
+# start wire back, and a net with a new shape stays rerouted and is named.
+set start_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set copy [odb::dbWire_create $block 0]
+  $copy append [$net getWire]
+  dict set start_wires [$net getName] $copy
+}
+report_line "start wires kept: [dict size $start_wires]"
+
+proc same_wire {wire other} {
+  set length [$wire length]
+  if {$length != [$other length]} {
+    return 0
+  }
+  for {set index 0} {$index < $length} {incr index} {
+    if {[$wire getOpcode $index] != [$other getOpcode $index] || [$wire getData $index] != [$other getData $index]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The wire's shapes: segments with their layer and box, vias with their name and box.
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set name [[$shape getTechVia] getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      dict set shapes "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]" 1
+    }
+  }
+  return $shapes
+}
+
+proc changed_nets {} {
+  set changed {}
+  dict for {name copy} $::start_wires {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire eq "NULL" || ![same_wire $wire $copy]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc restore_wire {name} {
+  set net [$::block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set copy [dict get $::start_wires $name]
+  set kept [odb::dbWire_create $::block 0]
+  $kept append $copy
+  $copy attach $net
+  dict set ::start_wires $name $kept
+}
+
+proc route {} {
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
-  incr antenna_rounds
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+    incr antenna_rounds
+  }
+}
+
+# Nets with a rule wider than the layers' own (the trunk's: clock_trunk and core_clk) always get their start
+# wires back: the router redraws their pin stubs at the default width and has twice dropped the segment that
+# joins a pin, leaving the net open.
+set wide_rule_nets {}
+foreach name [dict keys $start_wires] {
+  set rule [[$block findNet $name] getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  foreach layer [[$db getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer getType] eq "ROUTING" && [$layer_rule getWidth] > [$layer getWidth]} {
+      dict set wide_rule_nets $name 1
+      break
+    }
+  }
+}
+report_line "nets with a wide rule: [dict size $wide_rule_nets] ([join [dict keys $wide_rule_nets] {, }])"
+
+route
+set first [changed_nets]
+foreach name $first {
+  restore_wire $name
+}
+report_line "first routing: [llength $first] nets that the ECO does not touch changed, all given their start wires back"
+route
+set moved {}
+set restored 0
+foreach name [changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  set start_shapes [wire_shapes [dict get $start_wires $name]]
+  set new_shapes {}
+  if {$wire ne "NULL"} {
+    set new_shapes [wire_shapes $wire]
+  }
+  set added 0
+  foreach shape [dict keys $new_shapes] {
+    if {![dict exists $start_shapes $shape]} {
+      incr added
+    }
+  }
+  if {$added == 0 || [dict exists $wide_rule_nets $name]} {
+    restore_wire $name
+    incr restored
+  } else {
+    lappend moved $name
+  }
+}
+report_line "second routing: $restored nets with no new shape or with a wide rule given their start wires back"
+report_line "nets that the ECO does not touch and the router moved: [llength $moved]"
+foreach name $moved {
+  report_line "  moved $name"
+}
+dict for {name copy} $start_wires {
+  odb::dbWire_destroy $copy
 }
 foreach entry $relaxed {
   lassign $entry layer_rule spacing
@@ -412,105 +551,6 @@ foreach entry $relaxed {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-# PORT NETS
-# The router rewrites the wires of nets that it only reads, and it dropped core_clk's Metal4 segment from
-# its pin, which leaves the net open. Every port net that the ECO did not touch gets its start wire back.
-proc decode_wire {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set items {}
-  while {1} {
-    set opcode [$decoder next]
-    switch $opcode \
-      $odb::dbWireDecoder_END_DECODE { break } \
-      $odb::dbWireDecoder_PATH { lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]] } \
-      $odb::dbWireDecoder_JUNCTION { lappend items [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
-      $odb::dbWireDecoder_RULE { lappend items [list rule [[$decoder getRule] getName]] } \
-      $odb::dbWireDecoder_POINT { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint]] } \
-      $odb::dbWireDecoder_POINT_EXT { lappend items [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] } \
-      $odb::dbWireDecoder_TECH_VIA { lappend items [list via [$decoder getJunctionId] [[$decoder getTechVia] getName]] } \
-      $odb::dbWireDecoder_RECT { lappend items [list rect] } \
-      $odb::dbWireDecoder_BTERM { } \
-      $odb::dbWireDecoder_ITERM { } \
-      default { return "" }
-  }
-  return $items
-}
-
-proc encode_wire {net items} {
-  set tech [[ord::get_db] getTech]
-  set rule [$net getNonDefaultRule]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set pending ""
-  set junctions {}
-  foreach item $items {
-    set kind [lindex $item 0]
-    if {$kind eq "path" || $kind eq "junction"} {
-      set pending $item
-      continue
-    }
-    if {$pending ne ""} {
-      lassign $pending start where wire_type
-      set layer_rule {}
-      if {$kind eq "rule"} {
-        set layer_rule [list $rule]
-      }
-      if {$start eq "path"} {
-        set layer [$tech findLayer $where]
-        if {$layer_rule ne ""} {
-          set layer_rule [list [$rule getLayerRule $layer]]
-        }
-        $encoder newPath $layer $wire_type {*}$layer_rule
-      } else {
-        if {$layer_rule ne ""} {
-          stop "[$net getName]: a rule after a junction"
-        }
-        $encoder newPath [dict get $junctions $where] $wire_type
-      }
-      set pending ""
-      if {$kind eq "rule"} {
-        continue
-      }
-    }
-    switch $kind {
-      point {
-        dict set junctions [lindex $item 1] [$encoder addPoint {*}[lrange $item 2 end]]
-      }
-      via {
-        dict set junctions [lindex $item 1] [$encoder addTechVia [$tech findVia [lindex $item 2]]]
-      }
-      rect {
-        stop "[$net getName]: a patch rectangle, which the restore cannot copy"
-      }
-    }
-  }
-  $encoder end
-}
-
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(ECO_START_ODB)
-set start_block [[$start_db getChip] getBlock]
-set restored {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set start_wire [[$start_block findNet [$net getName]] getWire]
-  set start_items [decode_wire $start_wire]
-  if {$start_items eq ""} {
-    stop "port net [$net getName] has a wire that the restore cannot copy"
-  }
-  if {$start_items ne [decode_wire [$net getWire]]} {
-    encode_wire $net $start_items
-    lappend restored [$net getName]
-  }
-}
-report_line "port nets given their start wires back: [llength $restored] ([join $restored {, }])"
 
 report_line "end: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 close $eco_report

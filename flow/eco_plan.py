@@ -206,6 +206,10 @@ def main():
             elif reference.startswith("p:"):
                 leaf_nets.add(reference[2:])
     (arguments.out / "eco_removed.txt").write_text("".join(f"{name}\n" for name in dead))
+    # The nets that the old logic drives go with it.
+    removed_nets = {start.driver(bits[0])[1] for name in dead
+                    for pin, bits in start.instances[name][1].items() if pin in netlist.OUTPUT_PINS and bits}
+    changed_nets = leaf_nets | kept_inputs
 
     by_cell = collections.Counter(cell for cell, _ in cells.values())
     report = [f"rtl comparison: {summary}",
@@ -215,10 +219,13 @@ def main():
               f"cone nets: {len(cells)} driven by cone cells, {len(roots)} register inputs",
               f"leaf pins: {', '.join(f'{kind} {count}' for kind, count in sorted(leaves.items()))}",
               f"old logic to remove: {len(dead)} cells (eco_removed.txt)",
-              f"nets whose pins change: {len(cells) + len(leaf_nets | kept_inputs)} ({len(cells)} new, "
+              f"nets whose pins change: {len(cells) + len(changed_nets)} ({len(cells)} new, "
               f"{len(leaf_nets)} that gain loads, {len(kept_inputs)} that lose loads to the old logic, "
               f"{len(leaf_nets & kept_inputs)} of them both)",
-              f"targets: cells_added {len(cells)}, cells_removed {len(dead)}, cells_moved 0"]
+              f"nets removed with the old logic: {len(removed_nets)}",
+              f"targets: cells_added {len(cells)}, cells_removed {len(dead)}, cells_moved 0, cells_resized 0, "
+              f"nets_rerouted {len(cells) + len(changed_nets) + len(removed_nets)} (the nets whose pins change "
+              f"and the removed ones; every other net keeps its wire)"]
     (arguments.out / "eco_plan.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

@@ -108,7 +108,8 @@ reason = "the ECO's old logic, removed as the plan derives it"
 
 # ECO TARGETS
 # From the plan on the patched RTL's cone (build/eco1/plan/eco_plan.txt): 174 cone cells added, the 108 cells
-# of the old logic removed, no cell moved or resized.
+# of the old logic removed, no cell moved or resized, and 412 nets rerouted: the 304 whose pins change (174 new,
+# 130 that gain or lose loads) and the 108 that go with the old logic. The stage holds every other net's wire.
 [[goal]]
 figure = "cells_added"
 max = 174
@@ -124,3 +125,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 412
