@@ -486,9 +486,12 @@ proc route {} {
   }
 }
 
-# Nets with a rule wider than the layers' own (the trunk's: clock_trunk and core_clk) always get their start
-# wires back: the router redraws their pin stubs at the default width and has twice dropped the segment that
-# joins a pin, leaving the net open.
+# Nets with a rule wider than the layers' own (the trunk's: clock_trunk and core_clk) are kept from the router.
+# It redraws their pin stubs at the default width and twice dropped the segment that joins a pin, and giving
+# clock_trunk its start wire back after routing shorted it with a new net (runs/eco_stage.rst, eco-2). Such a
+# net without a port is a special net for the router, its instance pins are disconnected, and each of its
+# shapes is a routing obstruction. The router stops on a port whose net is special or missing (core_clk), so a
+# net with a port is routed with the rest and gets its start wire back after the second routing.
 set wide_rule_nets {}
 foreach name [dict keys $start_wires] {
   set rule [[$block findNet $name] getNonDefaultRule]
@@ -503,7 +506,52 @@ foreach name [dict keys $start_wires] {
     }
   }
 }
-report_line "nets with a wide rule: [dict size $wide_rule_nets] ([join [dict keys $wide_rule_nets] {, }])"
+
+proc wire_boxes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set boxes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set point [$path_shape cget -point]
+      foreach box [[$shape getTechVia] getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+          [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set held_terms {}
+set held_obstructions {}
+set held_wires {}
+foreach name [dict keys $wide_rule_nets] {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach box [wire_boxes [$net getWire]] {
+    lassign $box layer x0 y0 x1 y1
+    lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+  foreach iterm [$net getITerms] {
+    lappend held_terms [list $iterm $name]
+    $iterm disconnect
+  }
+  $net setSpecial
+  odb::dbWire_destroy [$net getWire]
+  dict set held_wires $name [dict get $start_wires $name]
+  dict unset start_wires $name
+}
+report_line "nets held out of routing: [dict size $held_wires] ([join [dict keys $held_wires] {, }]), [llength $held_obstructions] obstructions"
 
 route
 set first [changed_nets]
@@ -538,6 +586,21 @@ report_line "second routing: $restored nets with no new shape or with a wide rul
 report_line "nets that the ECO does not touch and the router moved: [llength $moved]"
 foreach name $moved {
   report_line "  moved $name"
+}
+
+# The held nets get their terminals and start wires back.
+foreach obstruction $held_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach entry $held_terms {
+  lassign $entry term name
+  $term connect [$block findNet $name]
+}
+foreach name [dict keys $held_wires] {
+  [$block findNet $name] clearSpecial
+}
+dict for {name copy} $held_wires {
+  $copy attach [$block findNet $name]
 }
 dict for {name copy} $start_wires {
   odb::dbWire_destroy $copy
