@@ -31,6 +31,9 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/eco.mk
 
+# The hand-off rules name the ECO's results in their prerequisites, so they come after the ECO's variables.
+include flow/handoff.mk
+
 # SIGN-OFF
 # The routed block first, then the sign-off run, the project's own scripts, and the timing, SRAM pin and port
 # reports on sign-off's parasitics. The ECO follows on that database with its own sign-off run, recorded,

@@ -166,9 +166,6 @@ include flow/reports.mk
 # PICTURE BY UNIT
 include flow/figures.mk
 
-# HAND-OFF VIEWS
-include flow/handoff.mk
-
 # IR-DROP FEED POINTS
 # Rewrites signoff/srr_rx.power.toml from the routed database; commit the result with the floorplan.
 power-sources: $(FLOW_RESULTS)/6_final.odb scripts/power_sources.tcl
