@@ -7,6 +7,17 @@ Every figure names its run. The figures below come from run tree-balance, its si
 
 Release 1.2 (run chain-end, commit 7ba29a1) and release 1.0 (run release-1.0, commit 548418b) stay buildable from their commits. Release 1.0 holds route-read's design, before the ring and the port buffers moved to their pins. The views of both differ from the ones described here. Release 1.1 (commit d866c24) is withdrawn, because one of its scan outputs was unknown after reset.
 
+Release 1.4 (ECO 1)
+-------------------
+
+Release 1.4 is an ECO on release 1.3's routed database (run eco-3, scripts of commit fdecec9). It is not signed off: its sign-off run passes every check and misses one of the ECO's own goals, the number of rerouted nets (README). For the SoC it changes the following.
+
+- A measurement whose energy peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, which last_status carries too (interface specification, result codes). Software that decodes the result word or the ring's last_status must know the code. A measurement that 1.3 accepted with a saturated peak is rejected in 1.4.
+- The LEF and the pin order file are byte-identical to release 1.3's, so the macro is placed and connected as before. Outline, pins, ports and the clock tree are unchanged (sign-off's frozen check).
+- The Liberty views keep every pin and arc. ``make views-diff`` against release 1.3's views found 1,295 of 1,355 arcs changed, by at most 1.23 ps (scan_in[0] hold at the slow corner); core_clk's insertion delay rose by at most 0.95 ps.
+- The SDC views take a different reference register for the port budgets (u_front.u_sequencer.meas_t0[35] in place of u_back.u_result.res_data[39]), since the script picks the register nearest the mean clock arrival; the budgets themselves are unchanged.
+- The GDS, the Verilog and CDL netlists (174 cells added, 108 removed), the SPEF, the enable and broadcast report and the reference model change. The supply feed points and the input transitions are unchanged.
+
 Placement and pins
 ------------------
 
