@@ -77,5 +77,7 @@ flow/eco_plan.py compares the frozen and the patched RTL signal by signal, which
 next state changed, and takes their fan-in cones from the patched RTL's synthesized netlist. flow/eco.tcl
 copies those cones into the database by register name, removes the logic that no longer drives anything,
 places each new cell in the nearest room that decap and fill cells give up beside its registers, routes
-only the nets whose pins changed, fills again and writes the ECO's database. Its sign-off configuration is
+the nets whose pins changed, gives every other net its start wire back, fills again and writes the ECO's
+database. The router still moves some nets around the new cells (41 in run eco-3), so the ECO reroutes
+453 nets against the plan's 412, and that goal is open. Its sign-off configuration is
 signoff/srr_rx_eco1.toml.
