@@ -63,7 +63,7 @@ Later commits change only documents, run records, own checks outside the block's
 
 ## Release 1.4: ECO 1, a saturated peak rejected
 
-Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit fdecec9, and run eco-3 built and judged it (runs/eco_stage.rst). **It is not signed off**: its sign-off run gives SIGNOFF OPEN, with every check passed and one of its own goals missed, so release 1.3 stays the signed-off release.
+Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit fdecec9 (release commit 54a9fe0), and run eco-3 built and judged it (runs/eco_stage.rst). **It is not signed off**: its sign-off run gives SIGNOFF OPEN, with every check passed and one of its own goals missed, so release 1.3 stays the signed-off release.
 
 | Target | Requirement or bound | eco-3 (tree-balance) |
 |---|---|---|
@@ -85,6 +85,8 @@ Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energ
 | Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF OPEN (nets_rerouted); every check and every own script passed |
 
 Figures in brackets are tree-balance's, and runs/eco_stage.rst has the comparison in full.
+
+Run release-1.4 (runs/release_1_4.rst) rebuilt both databases from a clean clone of fdecec9 with an empty build folder: ``make signoff`` gave SIGNOFF PASS for release 1.3 and SIGNOFF OPEN for the ECO with the same figures as eco-3, the ECO's database and GDS byte-identical to eco-3's, and every own script passed on both. On commit 54a9fe0, which keeps those scripts and fixes the include of the hand-off rules, ``make handoff`` wrote the views and its checks passed, ``make handoff-bad`` rejected every bad input, ``make views-diff`` found the LEF and pin order equal to release 1.3's, and ``.ci/run`` passed on a second clean clone. Release 1.4 is commit 54a9fe0; it is not signed off while nets_rerouted is open.
 
 The hand-off views of eco-3 (``make -j4 handoff``) passed their four checks. Against release 1.3's views (``make handoff-1.3``, ``make views-diff``) the LEF and the pin order are byte-identical and the Liberty views keep every pin and arc, with arcs moved by at most 1.23 ps; the integration notes list what changes for the SoC.
 
