@@ -74,10 +74,22 @@ Layout
 
 The ECO stage (flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from release 1.3's final database.
 flow/eco_plan.py compares the frozen and the patched RTL signal by signal, which finds the registers whose
-next state changed, and takes their fan-in cones from the patched RTL's synthesized netlist. flow/eco.tcl
-copies those cones into the database by register name, removes the logic that no longer drives anything,
-places each new cell in the nearest room that decap and fill cells give up beside its registers, routes
-the nets whose pins changed, gives every other net its start wire back, fills again and writes the ECO's
-database. The router still moves some nets around the new cells (41 in run eco-3), so the ECO reroutes
-453 nets against the plan's 412, and that goal is open. Its sign-off configuration is
-signoff/srr_rx_eco1.toml.
+next state changed (code[0] to code[2]). Release 1.3's next-state logic of those registers stays in place,
+and the fix module saturated_fix.sv takes its output and the peak register and gives the new next state::
+
+  code_fixed = (&peak & !(code_next == 1 | code_next == 2)) ? 6 : code_next
+
+saturated_fix.json names the start netlist's register and pin behind each of the module's ports. The plan
+synthesizes the module alone (17 cells), writes its cells with those pins as leaves, and derives the
+targets: 17 cells added, none removed, and 52 nets rerouted (17 new, the 32 peak bits and the 3 bits of the
+old next state, which gain loads). sign-off's equivalence and rtl checks compare the ECO's netlist, old
+logic and fix together, with the patched RTL's synthesized netlist.
+
+flow/eco.tcl adds the fix's cells by register name, puts the cells on the old next state's way at the code
+registers and the rest between them and the peak register, and places each in the nearest room that decap
+and fill give up where every pin has a via landing free of other nets' wires. It routes the nets whose pins
+changed, gives every other net its start wire back, routes again where those wires collide with the new
+ones, fills and writes the ECO's database. Its sign-off configuration is signoff/srr_rx_eco1.toml.
+
+The first stage runs copied the patched RTL's whole fan-in cones instead (174 cells, 108 removed, 412 nets),
+and the router then moved 41 other nets for them (runs/eco_stage.rst).

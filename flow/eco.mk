@@ -5,6 +5,7 @@ ECO_NAME      = eco1
 ECO_DIR       = build/$(ECO_NAME)
 ECO_SRC       = $(ECO_DIR)/src
 ECO_PATCH     = eco/saturated.patch
+ECO_FIX       = eco/saturated_fix.json
 ECO_DESIGN    = eco/design.json
 ECO_WORK      = $(CURDIR)/$(ECO_DIR)/flow
 ECO_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK)
@@ -23,7 +24,7 @@ ECO_COPY_SOURCES := design.json $(sort $(shell find rtl model tb doc -type f -no
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 $(eval $(call flow_stamp,eco1_copy,$(ECO_PATCH) $(ECO_COPY_SOURCES)))
-$(eval $(call flow_stamp,eco1_stage,flow/config.mk flow/eco_plan.py flow/eco.tcl flow/fastroute.tcl))
+$(eval $(call flow_stamp,eco1_stage,flow/config.mk flow/eco_plan.py flow/eco.tcl flow/fastroute.tcl $(ECO_FIX) eco/saturated_fix.sv))
 
 # The copy's RTL by content, so that a new copy with the same RTL does not synthesize again
 $(eval $(call flow_stamp,eco1_rtl,$(ECO_RTL_FILES)))
@@ -66,7 +67,7 @@ eco-plan: $(ECO_PLAN)/eco_cone.tcl
 
 $(ECO_PLAN)/eco_cone.tcl: $(ECO_SYNTH)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(FLOW_STAMPS)/eco1_stage.sha256
 	python3 flow/eco_plan.py --old-root . --new-root $(ECO_SRC) --design design.json --netlist $< \
-	  --start-netlist $(FLOW_RESULTS)/6_final.v --out $(ECO_PLAN)
+	  --start-netlist $(FLOW_RESULTS)/6_final.v --fix $(ECO_FIX) --out $(ECO_PLAN)
 
 # ECO STAGE
 # Release 1.3's final database and constraints are the start. The stage writes the database that the

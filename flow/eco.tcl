@@ -47,7 +47,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # NEW CELLS
-# Cone nets take the names eco_net_N; leaves are the pins of unchanged registers, which keep their names.
+# Cone nets take the names eco_net_N. Leaves are the pins of unchanged registers, which keep their names, and
+# the old next state at a changed register's D pin, which the new cells take over.
 set touched_nets {}
 set new_insts {}
 foreach cell $eco_cells {
@@ -87,6 +88,13 @@ proc reference_net {reference} {
         set net [odb::dbNet_create $block "eco_net_[$inst getName]_[$iterm getName]"]
         $iterm connect $net
       }
+    }
+    d {
+      set inst [find_inst $value]
+      if {$inst eq "NULL"} {
+        stop "register $value is not in the database"
+      }
+      set net [[$inst findITerm D] getNet]
     }
     p {
       set net [[$block findBTerm $value] getNet]
@@ -217,8 +225,57 @@ foreach inst $new_insts {
 foreach inst $new_insts {
   dict set target [$inst getName] [list [expr {$fixed_x / $fixed_count}] [expr {$fixed_y / $fixed_count}]]
 }
+
+# The old next state arrives late, so every cell on its way to the register inputs sits at the changed
+# registers, and the rest of the fix, whose inputs come early from unchanged registers, moves towards them.
+set late {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  foreach {pin reference} $pins {
+    if {[string match d:* $reference]} {
+      dict set late $name 1
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach cell $eco_cells {
+    lassign $cell name master_name pins
+    if {[dict exists $late $name]} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [dict exists $late [[$other getInst] getName]]} {
+          dict set late $name 1
+          set grown 1
+        }
+      }
+    }
+  }
+}
+set register_x 0.0
+set register_y 0.0
+foreach root $eco_roots {
+  lassign [center [find_inst [lindex $root 0]]] x y
+  set register_x [expr {$register_x + $x / [llength $eco_roots]}]
+  set register_y [expr {$register_y + $y / [llength $eco_roots]}]
+}
+foreach name [dict keys $late] {
+  dict set target $name [list $register_x $register_y]
+}
+report_line "cells on the old next state's path, placed at the changed registers: [dict size $late]"
+
 for {set pass 0} {$pass < 50} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $late [$inst getName]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set neighbours [dict get $neighbour_list [$inst getName]]
@@ -302,11 +359,143 @@ foreach row [$block getRows] {
   }
 }
 
+proc wire_boxes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set boxes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set point [$path_shape cget -point]
+      foreach box [[$shape getTechVia] getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+          [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# HELD SHAPES
+# Metal1 and Metal2 of every net that keeps its wire, in 5 um bins. A new cell whose pins lie under such
+# wires can only be reached by moving them (runs/eco_stage.rst, eco-4), so the placement looks for room where
+# each pin has a free via landing. A wide wire (the trunk's rule) needs more spacing, so its shapes count
+# 1 um larger.
+set bin [expr {5 * $dbu}]
+set held_bins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set wide 0
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    foreach layer [[$db getTech] getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer getType] eq "ROUTING" && [$layer_rule getWidth] > [$layer getWidth]} {
+        set wide [expr {round(1.0 * $dbu)}]
+      }
+    }
+  }
+  foreach box [wire_boxes [$net getWire]] {
+    lassign $box layer x0 y0 x1 y1
+    set x0 [expr {$x0 - $wide}]
+    set y0 [expr {$y0 - $wide}]
+    set x1 [expr {$x1 + $wide}]
+    set y1 [expr {$y1 + $wide}]
+    set layer_name [$layer getName]
+    if {($layer_name ne "Metal1" && $layer_name ne "Metal2") || $x1 < $window_x0 || $x0 > $window_x1
+        || $y1 < $window_y0 || $y0 > $window_y1} {
+      continue
+    }
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend held_bins "$bx $by" [list $layer_name $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+
+proc held_overlap {layer_name x0 y0 x1 y1} {
+  set bin $::bin
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $::held_bins "$bx $by"]} {
+        continue
+      }
+      foreach shape [dict get $::held_bins "$bx $by"] {
+        lassign $shape name sx0 sy0 sx1 sy1
+        if {$name eq $layer_name && $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Signal pins of a cell placed at x, y that have no free via landing on a Metal2 track, or that a held
+# Metal1 wire comes within spacing of. A landing needs 0.4 um of free Metal2 round the via.
+set track_pitch [expr {round(0.48 * $dbu)}]
+set landing [expr {round(0.4 * $dbu)}]
+set m1_space [expr {round(0.2 * $dbu)}]
+set y_step [expr {round(0.42 * $dbu)}]
+proc blocked_pins {master x y orient} {
+  set height [$master getHeight]
+  set blocked 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set reachable 0
+    set clear 1
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal1"} {
+          continue
+        }
+        set x0 [expr {$x + [$box xMin]}]
+        set x1 [expr {$x + [$box xMax]}]
+        if {$orient eq "FS"} {
+          set y0 [expr {$y + $height - [$box yMax]}]
+          set y1 [expr {$y + $height - [$box yMin]}]
+        } else {
+          set y0 [expr {$y + [$box yMin]}]
+          set y1 [expr {$y + [$box yMax]}]
+        }
+        if {[held_overlap Metal1 [expr {$x0 - $::m1_space}] [expr {$y0 - $::m1_space}] \
+              [expr {$x1 + $::m1_space}] [expr {$y1 + $::m1_space}]]} {
+          set clear 0
+        }
+        for {set tx [expr {int(ceil(double($x0) / $::track_pitch)) * $::track_pitch}]} {$tx <= $x1} {incr tx $::track_pitch} {
+          for {set ty [expr {$y0 + $::y_step / 2}]} {$ty <= $y1} {incr ty $::y_step} {
+            if {![held_overlap Metal2 [expr {$tx - $::landing}] [expr {$ty - $::landing}] \
+                  [expr {$tx + $::landing}] [expr {$ty + $::landing}]]} {
+              set reachable 1
+            }
+          }
+        }
+      }
+    }
+    if {!$reachable || !$clear} {
+      incr blocked
+    }
+  }
+  return $blocked
+}
+
 # PLACEMENT
-# Widest cells first, each in the span position nearest its target. The decap cells under it are removed,
-# and what is left of them becomes room for the next cell and for fill.
+# Widest cells first, each in the position nearest its target, within 60 um, where every pin can be reached.
+# The decap cells under it are removed, and what is left of them becomes room for the next cell and for fill.
 set removed_room {}
 set placed_distance 0.0
+set blocked_total 0
 set order {}
 foreach inst $new_insts {
   lappend order [list [[$inst getMaster] getWidth] $inst]
@@ -314,24 +503,40 @@ foreach inst $new_insts {
 foreach entry [lsort -integer -decreasing -index 0 $order] {
   lassign $entry width inst
   lassign [dict get $target [$inst getName]] target_x target_y
-  set best ""
-  set best_cost 1e18
+  set candidates {}
   set index 0
   foreach span $spans {
     lassign $span left right bottom top orient origin site_width
     set first [expr {$origin + int(ceil(double($left - $origin) / $site_width)) * $site_width}]
     set last [expr {$origin + int(floor(double($right - $width - $origin) / $site_width)) * $site_width}]
-    if {$last >= $first} {
-      set x [expr {$origin + int(round(($target_x - $width / 2.0 - $origin) / $site_width)) * $site_width}]
-      set x [expr {max($first, min($x, $last))}]
-      set cost [expr {abs($x + $width / 2.0 - $target_x) + abs(($bottom + $top) / 2.0 - $target_y)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $index $x]
+    set row_cost [expr {abs(($bottom + $top) / 2.0 - $target_y)}]
+    if {$last >= $first && $row_cost < $margin} {
+      for {set x $first} {$x <= $last} {incr x $site_width} {
+        set cost [expr {abs($x + $width / 2.0 - $target_x) + $row_cost}]
+        if {$cost < $margin} {
+          lappend candidates [list $cost $index $x]
+        }
       }
     }
     incr index
   }
+  # The nearest position whose pins are all reachable, else the nearest with the fewest blocked pins.
+  set best ""
+  set best_blocked 1000
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate cost index x
+    lassign [lindex $spans $index] left right bottom top orient
+    set blocked [blocked_pins [$inst getMaster] $x $bottom $orient]
+    if {$blocked < $best_blocked} {
+      set best_blocked $blocked
+      set best_cost $cost
+      set best [list $index $x]
+    }
+    if {$blocked == 0} {
+      break
+    }
+  }
+  set blocked_total [expr {$blocked_total + $best_blocked}]
   if {$best eq ""} {
     stop "no room for [$inst getName] within [expr {$margin / $dbu}] um of its target"
   }
@@ -355,7 +560,7 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
   $inst setPlacementStatus PLACED
   set placed_distance [expr {$placed_distance + $best_cost / $dbu}]
 }
-report_line "placement: [llength $new_insts] cells placed, mean distance from target [format %.1f [expr {$placed_distance / [llength $new_insts]}]] um, [llength $removed_room] decap cells removed"
+report_line "placement: [llength $new_insts] cells placed, mean distance from target [format %.1f [expr {$placed_distance / [llength $new_insts]}]] um, $blocked_total pins under held wires, [llength $removed_room] decap cells removed"
 foreach cell $removed_room {
   report_line "  removed $cell"
 }
@@ -507,29 +712,6 @@ foreach name [dict keys $start_wires] {
   }
 }
 
-proc wire_boxes {wire} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set boxes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set point [$path_shape cget -point]
-      foreach box [[$shape getTechVia] getBoxes] {
-        lappend boxes [list [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-          [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-      }
-    }
-  }
-  return $boxes
-}
-
 set held_terms {}
 set held_obstructions {}
 set held_wires {}
@@ -559,30 +741,43 @@ foreach name $first {
   restore_wire $name
 }
 report_line "first routing: [llength $first] nets that the ECO does not touch changed, all given their start wires back"
-route
-set moved {}
-set restored 0
-foreach name [changed_nets] {
-  set wire [[$block findNet $name] getWire]
-  set start_shapes [wire_shapes [dict get $start_wires $name]]
-  set new_shapes {}
-  if {$wire ne "NULL"} {
-    set new_shapes [wire_shapes $wire]
-  }
-  set added 0
-  foreach shape [dict keys $new_shapes] {
-    if {![dict exists $start_shapes $shape]} {
-      incr added
+
+# Each later routing starts with every moved net on its start wire again, so that the router finds room
+# for the ECO's wires elsewhere where it can. A net whose shapes all lie in its start wire gets it back
+# after every routing, and so does a net with a wide rule.
+set last_routing 4
+for {set round 2} {1} {incr round} {
+  route
+  set moved {}
+  set restored 0
+  foreach name [changed_nets] {
+    set wire [[$block findNet $name] getWire]
+    set start_shapes [wire_shapes [dict get $start_wires $name]]
+    set new_shapes {}
+    if {$wire ne "NULL"} {
+      set new_shapes [wire_shapes $wire]
+    }
+    set added 0
+    foreach shape [dict keys $new_shapes] {
+      if {![dict exists $start_shapes $shape]} {
+        incr added
+      }
+    }
+    if {$added == 0 || [dict exists $wide_rule_nets $name]} {
+      restore_wire $name
+      incr restored
+    } else {
+      lappend moved $name
     }
   }
-  if {$added == 0 || [dict exists $wide_rule_nets $name]} {
+  report_line "routing $round: $restored nets with no new shape or with a wide rule given their start wires back, [llength $moved] moved"
+  if {[llength $moved] == 0 || $round == $last_routing} {
+    break
+  }
+  foreach name $moved {
     restore_wire $name
-    incr restored
-  } else {
-    lappend moved $name
   }
 }
-report_line "second routing: $restored nets with no new shape or with a wide rule given their start wires back"
 report_line "nets that the ECO does not touch and the router moved: [llength $moved]"
 foreach name $moved {
   report_line "  moved $name"

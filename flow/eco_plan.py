@@ -16,6 +16,7 @@ CELL_LIB = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_ty
 SRAM_LIB = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
 UNPROVEN = re.compile(r"Unproven \$equiv \S+: \\(\S+)_gold \[(\d+)\]|Unproven \$equiv \S+: \\(\S+)_gold$")
 TIE = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+DONT_USE = ["sg13g2_lgcp_1", "sg13g2_sighold", "sg13g2_slgcp_1", "sg13g2_dfrbp_2"]
 
 
 def fail(message):
@@ -159,6 +160,80 @@ def dead_logic(design, roots):
     return sorted(dead), kept_inputs
 
 
+# CORRECTION LOGIC
+# A fix module takes the old next state of the changed registers and unchanged registers' outputs, and gives
+# their new next state. Its ports name the start netlist's registers and pins (eco/saturated_fix.json), so
+# the old logic stays and only the fix's cells are added.
+def synthesize_fix(fix, out):
+    fix_netlist = out / "fix.v"
+    dont_use = " ".join(f"-dont_use {cell}" for cell in DONT_USE)
+    yosys(f"read_slang {fix['source']} --top {fix['module']}; hierarchy -top {fix['module']}; "
+          f"synth -flatten -top {fix['module']}; abc -liberty {CELL_LIB} {dont_use}; opt_clean -purge; "
+          f"write_verilog -noattr -noexpr {fix_netlist}", out / "fix_synth.log")
+    return netlist.read(fix_netlist, fix["module"])
+
+
+def fix_cells(design, fix, start, registers):
+    flops = {}
+    for instance, (cell, _) in start.instances.items():
+        if is_sequential(cell):
+            flops.setdefault(instance.split("$")[0], []).append(instance)
+
+    def flop(register, bit):
+        name = f"{register}{bit[len(bit.split('[')[0]):]}"
+        if len(flops.get(name, [])) != 1:
+            fail(f"register {name} has {len(flops.get(name, []))} flops in the start netlist")
+        return flops[name][0]
+
+    cells = {}
+    nets = {}
+    leaves = collections.Counter()
+
+    def reference(bit):
+        driver, source = design.driver(bit)
+        if driver is None:
+            fail(f"net {source} of the fix has no driver")
+        if driver[0] == "port":
+            target = fix["inputs"].get(driver[1])
+            if target is None:
+                fail(f"input {driver[1]} of the fix names no register")
+            leaves[f"register {target['pin']}"] += 1
+            instance = flop(target["register"], source)
+            return f"{'d' if target['pin'] == 'D' else 'r'}:{instance}" + ("" if target["pin"] == "D" else f"/{target['pin']}")
+        instance, pin = driver
+        if source not in nets:
+            nets[source] = f"n:{len(nets)}"
+            cell, pins = design.instances[instance]
+            connections = {pin: nets[source]}
+            cells[instance] = (cell, connections)
+            for input_pin, bits in pins.items():
+                if input_pin not in netlist.OUTPUT_PINS and bits:
+                    connections[input_pin] = reference(bits[0])
+        return nets[source]
+
+    root_nets = []
+    for port, target in fix["outputs"].items():
+        for bit in design.ports[port][1]:
+            if design.driver(bit)[0][0] == "port":
+                fail(f"output {bit} of the fix is an input")
+            root_nets.append((flop(target["register"], bit), reference(bit)))
+    roots = [root for root, _ in root_nets]
+    changed = sorted(instance for register in registers for instance in flops.get(register, []))
+    if sorted(roots) != changed:
+        fail(f"the fix drives {sorted(roots)}, the patch changes {changed}")
+
+    leaf_nets = set()
+    for _, connections in cells.values():
+        for value in connections.values():
+            kind, _, name = value.partition(":")
+            if kind == "r":
+                instance, pin = name.rsplit("/", 1)
+                leaf_nets.add(start.driver(start.instances[instance][1][pin][0])[1])
+            elif kind == "d":
+                leaf_nets.add(start.driver(start.instances[name][1]["D"][0])[1])
+    return roots, root_nets, cells, leaves, leaf_nets
+
+
 def tcl_list(items):
     return "{" + " ".join(items) + "}"
 
@@ -170,6 +245,7 @@ def main():
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--netlist", type=Path, required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--start-netlist", type=Path, required=True, help="the start database's netlist")
+    parser.add_argument("--fix", type=Path, help="fix module and its port map; without it the whole cones are copied")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -179,11 +255,28 @@ def main():
     if not registers:
         fail(f"the patch changes no register ({summary})")
 
-    design = netlist.read(arguments.netlist)
-    roots, root_nets, cells, leaves = cones(design, registers)
+    start = netlist.read(arguments.start_netlist)
+    if arguments.fix:
+        fix = json.load(open(arguments.fix))
+        roots, root_nets, cells, leaves, leaf_nets = fix_cells(synthesize_fix(fix, arguments.out), fix, start, registers)
+        dead, kept_inputs = [], set()
+        source = f"the fix module {fix['module']}"
+    else:
+        design = netlist.read(arguments.netlist)
+        roots, root_nets, cells, leaves = cones(design, registers)
+        dead, kept_inputs = dead_logic(start, roots)
+        leaf_nets = set()
+        for _, connections in cells.values():
+            for reference in connections.values():
+                if reference.startswith("r:"):
+                    instance, pin = reference[2:].rsplit("/", 1)
+                    leaf_nets.add(start.driver(start.instances[instance][1][pin][0])[1])
+                elif reference.startswith("p:"):
+                    leaf_nets.add(reference[2:])
+        source = "the patched RTL's synthesized netlist"
 
     names = {instance: f"eco_gate_{index}" for index, instance in enumerate(sorted(cells))}
-    lines = ["# Written by flow/eco_plan.py from the patched RTL's synthesized netlist.",
+    lines = [f"# Written by flow/eco_plan.py from {source}.",
              f"set eco_registers {tcl_list('{' + root + '}' for root in roots)}",
              "set eco_roots {"]
     lines += [f"  {{{{{root}}} D {net}}}" for root, net in root_nets]
@@ -195,16 +288,6 @@ def main():
     lines.append("}")
     (arguments.out / "eco_cone.tcl").write_text("\n".join(lines) + "\n")
 
-    start = netlist.read(arguments.start_netlist)
-    dead, kept_inputs = dead_logic(start, roots)
-    leaf_nets = set()
-    for _, connections in cells.values():
-        for reference in connections.values():
-            if reference.startswith("r:"):
-                instance, pin = reference[2:].rsplit("/", 1)
-                leaf_nets.add(start.driver(start.instances[instance][1][pin][0])[1])
-            elif reference.startswith("p:"):
-                leaf_nets.add(reference[2:])
     (arguments.out / "eco_removed.txt").write_text("".join(f"{name}\n" for name in dead))
     # The nets that the old logic drives go with it.
     removed_nets = {start.driver(bits[0])[1] for name in dead

@@ -80,43 +80,23 @@ figure = "power_mw"
 max = 23.0
 
 # FROZEN
-# Release 1.3's final database is the start. The stage adds the cone cells, removes the old logic and the
-# decap and fill cells in the new cells' places, and fills again around them.
+# Release 1.3's final database is the start. The stage adds the fix's cells behind the old decision logic,
+# in places of decap cells that it removes, and fills again around them. No start cell is removed.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/srr_rx/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The old next-state logic of u_back.u_check.code[0] to code[2], which drives nothing once the new cones
-# take the registers' D pins, so the stage removes it. The list is the plan's (build/eco1/plan/eco_removed.txt,
-# from release 1.3's netlist) and equals the cells that the stage's report names.
-except = [
-  "_48091_", "_48094_", "_48098_", "_48099_", "_48103_", "_48106_", "_48107_", "_48111_",
-  "_48113_", "_48114_", "_48116_", "_48120_", "_48133_", "_48134_", "_48135_", "_48136_",
-  "_48137_", "_48140_", "_48142_", "_48150_", "_48152_", "_48159_", "_48161_", "_48162_",
-  "_48163_", "_48164_", "_48165_", "_48166_", "_48167_", "_48168_", "_48169_", "_48170_",
-  "_48171_", "_48177_", "_48179_", "_48180_", "_48185_", "_48189_", "_48191_", "_48192_",
-  "_48193_", "_48197_", "_48199_", "_48204_", "_48209_", "_48211_", "_48215_", "_48217_",
-  "_48218_", "_48219_", "_48220_", "_48221_", "_48225_", "_48226_", "_48233_", "_48236_",
-  "_48237_", "_48239_", "_48241_", "_48243_", "_48245_", "_48248_", "_48249_", "_48250_",
-  "_48254_", "_48259_", "_48264_", "_48269_", "_48270_", "_48271_", "_48272_", "_48274_",
-  "_48276_", "_48277_", "_48278_", "_48280_", "_48281_", "_48282_", "_48283_", "_48284_",
-  "_48285_", "_48286_", "_48289_", "_48290_", "_48291_", "_48292_", "_48295_", "_48296_",
-  "_48297_", "_48298_", "_48299_", "_48301_", "_48302_", "_48309_", "_48310_", "_48311_",
-  "_48312_", "_48313_", "_48314_", "_48315_", "_48316_", "_48317_", "_48318_", "_48319_",
-  "_59468_", "_59469_", "place6885", "place6888",
-]
-reason = "the ECO's old logic, removed as the plan derives it"
 
 # ECO TARGETS
-# From the plan on the patched RTL's cone (build/eco1/plan/eco_plan.txt): 174 cone cells added, the 108 cells
-# of the old logic removed, no cell moved or resized, and 412 nets rerouted: the 304 whose pins change (174 new,
-# 130 that gain or lose loads) and the 108 that go with the old logic. The stage holds every other net's wire.
+# From the plan on the fix module (build/eco1/plan/eco_plan.txt): 17 cells added, none removed, moved or
+# resized, and 52 nets rerouted: the 17 new ones and the 35 that gain loads (32 peak bits and the old next
+# code's 3 bits). The stage holds every other net's wire.
 [[goal]]
 figure = "cells_added"
-max = 174
+max = 17
 
 [[goal]]
 figure = "cells_removed"
-max = 108
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -128,4 +108,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 412
+max = 52
