@@ -129,3 +129,16 @@ handoff-1.3:
 views-diff:
 	python3 scripts/views_diff.py build/handoff_1.3/views build/handoff/views --out build/handoff/views_diff.txt
 	cat build/handoff/views_diff.txt
+
+# ECO PICTURE
+# The fix's cells and nets over the ECO's database, full size in the build folder and at 640 pixels for the
+# documents. FIGURE_ECO_RUN names the run whose database it is.
+FIGURE_ECO_RUN ?= eco-6
+.PHONY: figure-eco
+
+figure-eco: $(ECO_RESULTS)/6_final.odb flow/eco_picture.tcl
+	@mkdir -p build/figures
+	FIGURE_DB=$< FIGURE_RUN=$(FIGURE_ECO_RUN) FIGURE_DRAW=build/figures/eco.mvg \
+	  openroad -no_init -no_splash -threads 4 -exit flow/eco_picture.tcl
+	convert mvg:build/figures/eco.mvg build/figures/eco.png
+	convert build/figures/eco.png -resize 640x +dither -colors 64 PNG8:doc/figures/eco.png

@@ -490,6 +490,51 @@ proc blocked_pins {master x y orient} {
   return $blocked
 }
 
+# DRIVE STRENGTH
+# A new cell can drive a net across the block, from the peak register to the code registers, and at its
+# smallest size be too weak for it (eco_gate_9, a NOR4, had 3.08 ns of slew against the limit of 2.51 in run
+# eco-6). Each new cell stands at its target for a placement estimate, and one whose output slew passes 80%
+# of the slow Liberty's default limit takes the next larger size of its function.
+foreach inst $new_insts {
+  lassign [dict get $target [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+set liberty [open [lindex $::env(SLOW_LIB_FILES) 0]]
+regexp {default_max_transition\s*:\s*([0-9.]+)} [read $liberty] -> slew_limit
+close $liberty
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst $new_insts {
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set slew [get_property $output slew_max]
+    if {$slew <= 0.8 * $slew_limit} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    set bigger "NULL"
+    if {[regexp {^(.*_)(\d+)$} $master_name -> base size]} {
+      foreach larger [list [expr {$size * 2}] [expr {$size * 4}]] {
+        set bigger [$db findMaster "$base$larger"]
+        if {$bigger ne "NULL"} {
+          break
+        }
+      }
+    }
+    if {$bigger eq "NULL"} {
+      report_line "drive strength: [$inst getName] $master_name has [format %.2f $slew] ns of slew at its target and no larger size"
+      continue
+    }
+    $inst swapMaster $bigger
+    report_line "drive strength: [$inst getName] $master_name to [$bigger getName], [format %.2f $slew] ns of slew at its target (limit [format %.2f $slew_limit])"
+    incr resized
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+
 # PLACEMENT
 # Widest cells first, each in the position nearest its target, within 60 um, where every pin can be reached.
 # The decap cells under it are removed, and what is left of them becomes room for the next cell and for fill.
