@@ -10,13 +10,13 @@ Release 1.2 (run chain-end, commit 7ba29a1) and release 1.0 (run release-1.0, co
 Release 1.4 (ECO 1)
 -------------------
 
-Release 1.4 is an ECO on release 1.3's routed database (run eco-3, scripts of commit fdecec9, released as commit 54a9fe0 and rebuilt in run release-1.4). It is not signed off: its sign-off run passes every check and misses one of the ECO's own goals, the number of rerouted nets (README). For the SoC it changes the following.
+Release 1.4 is an ECO on release 1.3's routed database (run eco-7, scripts of commit 6c1cec1), which gave SIGNOFF PASS on its own configuration. For the SoC it changes the following.
 
 - A measurement whose energy peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, which last_status carries too (interface specification, result codes). Software that decodes the result word or the ring's last_status must know the code. A measurement that 1.3 accepted with a saturated peak is rejected in 1.4.
 - The LEF and the pin order file are byte-identical to release 1.3's, so the macro is placed and connected as before. Outline, pins, ports and the clock tree are unchanged (sign-off's frozen check).
-- The Liberty views keep every pin and arc. ``make views-diff`` against release 1.3's views found 1,295 of 1,355 arcs changed, by at most 1.23 ps (scan_in[0] hold at the slow corner); core_clk's insertion delay rose by at most 0.95 ps.
-- The SDC views take a different reference register for the port budgets (u_front.u_sequencer.meas_t0[35] in place of u_back.u_result.res_data[39]), since the script picks the register nearest the mean clock arrival; the budgets themselves are unchanged.
-- The GDS, the Verilog and CDL netlists (174 cells added, 108 removed), the SPEF, the enable and broadcast report and the reference model change. The supply feed points and the input transitions are unchanged.
+- The Liberty views keep every pin and arc. ``make views-diff`` against release 1.3's views found 1,295 of 1,355 arcs changed, by at most 2.46 ps: core_clk's insertion delay rose by at most 2.46 ps at the slow corner, res_valid's clock-to-output by at most 0.90 ps and the input hold checks by at most 0.56 ps.
+- The SDC views take a different reference register for the port budgets (u_back.u_result.res_data[40] in place of res_data[39]), since the script picks the register nearest the mean clock arrival; the budgets themselves are unchanged.
+- The GDS, the Verilog and CDL netlists (17 cells added, none removed), the SPEF, the enable and broadcast report (by at most 1 ps) and the reference model change. The supply feed points and the input transitions are unchanged.
 
 Placement and pins
 ------------------

@@ -90,6 +90,7 @@ ECO 1 (eco/README.rst) is verified in a patched copy of the sources (``make eco-
 
 - All twelve runs pass in the copy, through signoff's bench check (``make eco-bench``, in CI). test=saturated takes about 1.4 s.
 - Coverage on the copy was 100% of lines and 97.8% of branches, and the mutants 29 of 30 and 20 of 20, with no mutant on the changed lines. These were run before the measurement with E_max at 2^31 - 1 was added and have not been repeated since. A second draw (seed 2) left four survivors, none on the changed lines.
-- In the ECO configuration's whole sign-off run on the routed ECO (run eco-3) the bench, gatesim on the final netlist, equivalence and rtl against the patched RTL passed, with coverage of 100% of lines and 97.8% of branches and mutants 29 of 30 and 19 of 20. The ECO's own scripts passed there too: scan shift through every chain, the four-state run of the RTL and the final netlist, and the gating share.
+- The routed ECO keeps release 1.3's next-state logic and adds a 17-cell fix behind it (eco/saturated_fix.sv). The fix is not simulated on its own: sign-off's equivalence and rtl checks compare the ECO's final netlist, old logic and fix together, with the patched RTL and its synthesized netlist, and gatesim runs the bench on that netlist. A fix mapped to the wrong registers stops the plan (tried once with the timestamp register in place of code).
+- In the ECO configuration's whole sign-off run on the routed ECO (run eco-7) the bench, gatesim on the final netlist, equivalence and rtl against the patched RTL passed, with coverage of 100% of lines and 97.8% of branches and mutants 29 of 30 and 19 of 20. The ECO's own scripts passed there too: scan shift through every chain, the four-state run of the RTL and the final netlist, and the gating share. Run eco-3, with the copied cones, had passed the same checks.
 - A decision that ignores bit 31 of the peak fails the case saturated's measurement 4, and one that ignores bit 0 its measurement 1. Removing the SATURATED branch, or moving it before NO_PATH or SAMPLE_LOST or after UNOBSERVABLE, SPREAD or EARLY_ENERGY, fails test=saturated. These were tried on scratch copies of the RTL, which were not committed.
 - Not covered: the other 30 bits of the peak one by one, and a lane accumulator that clips without saturating ENG (design review DR23), which the change does not address.

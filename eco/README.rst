@@ -86,10 +86,12 @@ old next state, which gain loads). sign-off's equivalence and rtl checks compare
 logic and fix together, with the patched RTL's synthesized netlist.
 
 flow/eco.tcl adds the fix's cells by register name, puts the cells on the old next state's way at the code
-registers and the rest between them and the peak register, and places each in the nearest room that decap
-and fill give up where every pin has a via landing free of other nets' wires. It routes the nets whose pins
+registers and the rest between them and the peak register, gives a cell a larger size where a placement
+estimate finds its net too long for it, and places each in the nearest room that decap and fill give up
+where every pin has a via landing free of other nets' wires. It routes the nets whose pins
 changed, gives every other net its start wire back, routes again where those wires collide with the new
 ones, fills and writes the ECO's database. Its sign-off configuration is signoff/srr_rx_eco1.toml.
 
 The first stage runs copied the patched RTL's whole fan-in cones instead (174 cells, 108 removed, 412 nets),
-and the router then moved 41 other nets for them (runs/eco_stage.rst).
+and the router then moved 41 other nets for them. With the fix, run eco-7 moved none and met every target
+(runs/eco_stage.rst).

@@ -133,7 +133,7 @@ views-diff:
 # ECO PICTURE
 # The fix's cells and nets over the ECO's database, full size in the build folder and at 640 pixels for the
 # documents. FIGURE_ECO_RUN names the run whose database it is.
-FIGURE_ECO_RUN ?= eco-6
+FIGURE_ECO_RUN ?= eco-7
 .PHONY: figure-eco
 
 figure-eco: $(ECO_RESULTS)/6_final.odb flow/eco_picture.tcl

@@ -20,16 +20,16 @@ srr_rx-eco1,bench_cycles,14516
 srr_rx-eco1,bench_fold_cycles,53
 srr_rx-eco1,bench_msps,548.02
 srr_rx-eco1,bench_result_latency_cycles,243
-srr_rx-eco1,cell_area_um2,550761
+srr_rx-eco1,cell_area_um2,550549
 srr_rx-eco1,core_area_um2,1.66415e+06
 srr_rx-eco1,die_area_um2,1.70471e+06
 srr_rx-eco1,excepted_endpoints,7834
 srr_rx-eco1,exceptions,10
-srr_rx-eco1,hold_slack_ns,0.044485
+srr_rx-eco1,hold_slack_ns,0.044193
 srr_rx-eco1,max_delays_ns,7.299
 srr_rx-eco1,period_ns,7.299
-srr_rx-eco1,power_mw,19.6656
-srr_rx-eco1,setup_slack_ns,0.391359
+srr_rx-eco1,power_mw,19.6652
+srr_rx-eco1,setup_slack_ns,0.374512
 srr_rx-eco1,synth_cells,35574
 srr_rx-eco1,timed_endpoints,24501
-srr_rx-eco1,wire_length_um,1.62063e+06
+srr_rx-eco1,wire_length_um,1.6193e+06

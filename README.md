@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: release 1.3 is signed off. Release 1.4, an ECO on it that rejects a saturated energy peak, is built and judged but not signed off (below).** The whole sign-off run of run tree-balance (commit 4cfa519) gave SIGNOFF PASS on the filled GDS with the workload's power at 19.66 mW against the 23.0 mW goal, and recorded its figures in runs/signoff.csv. Run release-1.3 rebuilt that database byte for byte from a clean checkout of the commit, gave SIGNOFF PASS with the release bars, and the project's own scripts passed there (floorplan targets, scan shift, four-state reset on the RTL and on the final netlist, gating share, enable and broadcast report, port bound). Release 1.2 (commit 7ba29a1) drew 27.05 mW.
+**Status: release 1.3 is signed off. Release 1.4, an ECO on it that rejects a saturated energy peak, gave SIGNOFF PASS in run eco-7, and its run from a clean checkout is not recorded yet (below).** The whole sign-off run of run tree-balance (commit 4cfa519) gave SIGNOFF PASS on the filled GDS with the workload's power at 19.66 mW against the 23.0 mW goal, and recorded its figures in runs/signoff.csv. Run release-1.3 rebuilt that database byte for byte from a clean checkout of the commit, gave SIGNOFF PASS with the release bars, and the project's own scripts passed there (floorplan targets, scan shift, four-state reset on the RTL and on the final netlist, gating share, enable and broadcast report, port bound). Release 1.2 (commit 7ba29a1) drew 27.05 mW.
 
 | Placement by unit | Routed |
 |---|---|
@@ -63,38 +63,42 @@ Later commits change only documents, run records, own checks outside the block's
 
 ## Release 1.4: ECO 1, a saturated peak rejected
 
-Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit fdecec9 (release commit 54a9fe0), and run eco-3 built and judged it (runs/eco_stage.rst). **It is not signed off**: its sign-off run gives SIGNOFF OPEN, with every check passed and one of its own goals missed, so release 1.3 stays the signed-off release.
+Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit 6c1cec1. Run eco-7 built it and its whole sign-off run gave SIGNOFF PASS with its figures recorded (runs/eco_stage.rst).
 
-| Target | Requirement or bound | eco-3 (tree-balance) |
+| Target | Requirement or bound | eco-7 (tree-balance) |
 |---|---|---|
-| Cells added, removed | the plan's cone: 174 and 108 | 174 and 108 |
+| Cells added, removed | the plan's fix: 17 and none | 17 and none |
 | Start cells moved or resized | none | none |
-| Nets rerouted | the plan's 412: the nets whose pins change and those removed | **453, open**: the router moved 41 other nets around the new cells (signoff/pending) |
+| Nets rerouted | the plan's 52: the 17 new nets and the 35 that gain loads | 52 |
 | Ports, pins, pin order, outline, clock tree, placement | kept | kept (sign-off's frozen check) |
-| Setup, slow corner, both modes | met | +0.391 ns func, +3.623 ns shift (+0.375, +3.655) |
-| Hold, slow and fast, both modes | met | +0.044 ns fast, +0.144 ns slow (+0.044, +0.135) |
-| Enable, broadcast and lane broadcast groups, no exception | reported | setup +2.175, +5.546, +1.888 ns at slow; hold +0.182, +0.231, +0.256 ns at fast (+2.175, +5.544, +1.888; +0.182, +0.230, +0.253) |
+| Setup, slow corner, both modes | met | +0.375 ns func, +3.652 ns shift (+0.375, +3.655) |
+| Hold, slow and fast, both modes | met | +0.044 ns fast, +0.138 ns slow (+0.044, +0.135) |
+| Enable, broadcast and lane broadcast groups, no exception | reported | setup +2.175, +5.544, +1.888 ns at slow; hold +0.182, +0.230, +0.253 ns at fast (the same) |
 | Flops behind clock gates | at least 85% | 97.4% (3,906 of 4,009), synthesized and final netlist; no register added |
-| Workload power | at most 23.0 mW | 19.666 mW (19.663) |
+| Workload power | at most 23.0 mW | 19.665 mW (19.663) |
 | Static IR drop | at most 3% per rail | 0.058% (0.058%) |
 | DRC and LVS | clean | 0 markers, LVS clean |
-| Fill estimate (make fill-estimate) | setup not negative | +0.094 ns setup, +0.043 ns hold (+0.093, +0.043) |
-| Placed cells | about 31,000 | 34,117 (34,051) |
+| Fill estimate (make fill-estimate) | setup not negative | +0.089 ns setup, +0.043 ns hold (+0.093, +0.043) |
+| Placed cells | about 31,000 | 34,068 (34,051) |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.8% branches; 29 of 30, 19 of 20 (the same) |
 | Scan | 8 chains, every flop | 8 chains shifted through, four-state run of the final netlist passed |
-| Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF OPEN (nets_rerouted); every check and every own script passed |
+| Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS; every own script passed |
 
 Figures in brackets are tree-balance's, and runs/eco_stage.rst has the comparison in full.
 
-Run release-1.4 (runs/release_1_4.rst) rebuilt both databases from a clean clone of fdecec9 with an empty build folder: ``make signoff`` gave SIGNOFF PASS for release 1.3 and SIGNOFF OPEN for the ECO with the same figures as eco-3, the ECO's database and GDS byte-identical to eco-3's, and every own script passed on both. On commit 54a9fe0, which keeps those scripts and fixes the include of the hand-off rules, ``make handoff`` wrote the views and its checks passed, ``make handoff-bad`` rejected every bad input, ``make views-diff`` found the LEF and pin order equal to release 1.3's, and ``.ci/run`` passed on a second clean clone. Release 1.4 is commit 54a9fe0; it is not signed off while nets_rerouted is open.
+![The ECO's cells and nets](doc/figures/eco.png)
 
-The hand-off views of eco-3 (``make -j4 handoff``) passed their four checks. Against release 1.3's views (``make handoff-1.3``, ``make views-diff``) the LEF and the pin order are byte-identical and the Liberty views keep every pin and arc, with arcs moved by at most 1.23 ps; the integration notes list what changes for the SoC.
+Run eco-7: the fix's NAND4 cells beside the peak register under the SRAMs, its NOR cells on the way, and the cells that take the old next state beside the code registers in the middle of the block.
+
+Run release-1.4 (runs/release_1_4.rst) rebuilt the first form of the ECO, with the copied cones (scripts of fdecec9), from a clean clone. No run from a clean checkout of 6c1cec1 is recorded yet, so release 1.3 stays the signed-off release until one gives SIGNOFF PASS.
+
+The hand-off views of eco-7 (``make -j4 handoff HANDOFF_RUN=eco-7``) passed their four checks. Against release 1.3's views (``make handoff-1.3``, ``make views-diff``) the LEF and the pin order are byte-identical and the Liberty views keep every pin and arc, with arcs moved by at most 2.46 ps; the integration notes list what changes for the SoC.
 
 - The frozen RTL, testbench, cases and scripts are as in 1.3, and main still builds 1.3's database. The change is the patch eco/saturated.patch (specification, interface, RTL, model, generator, bench), which ``make eco-copy`` applies to a copy in build/eco1/src before it writes the cases there. CI applies it, runs the model tests and the ECO configuration's lock, design and bench on the copy.
 - The review (doc/design_review.rst, DR23 to DR26) found one fault that the change does not cover and that 1.3 has too: a lane accumulator that clips at its rail lowers its tap's ENG without saturating it, which can move fp_p ahead of the true first path (DR23, high, open).
-- The ECO stage (``make eco-gds``: flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from 1.3's final database. The plan finds the changed registers (code[0] to code[2]) by comparing the two RTL trees and derives the targets. The stage puts the cone's 174 cells into decap gaps beside the check's registers, removes the 108 cells of the old logic, routes the 304 nets whose pins change, gives every other net its start wire back, keeps clock_trunk from the router, and fills. Eight stage runs before eco-3 found the traps on the way (runs/eco_stage.rst).
-- ``make eco-signoff`` runs the ECO's whole sign-off (signoff/srr_rx_eco1.toml, with its [frozen] table and goals) with --record and the own scripts on the ECO's database. ``make signoff`` runs both levels.
-- Open: nets_rerouted (453 against 412), listed in signoff/pending after three different attempts, and DR23. The new nets may pass a clock net at single spacing, because the trunk rule's spacing is relaxed for the router (sign-off's DRC passes them).
+- The ECO stage (``make eco-gds``: flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from 1.3's final database. The plan finds the changed registers (code[0] to code[2]) by comparing the two RTL trees, synthesizes the fix module eco/saturated_fix.sv, which takes 1.3's next code and the peak register, and derives the targets. The stage sizes the fix's cells for their nets, places them where every pin can be reached without moving another net's wire, routes the 52 nets whose pins change, gives every other net its start wire back, keeps clock_trunk from the router, and fills. Equivalence and rtl judge the old logic and the fix together against the patched RTL. The first ECO runs copied the patched RTL's whole cones (174 cells added, 108 removed) and missed nets_rerouted with three different methods (453 against 412 at best); runs/eco_stage.rst records every stage run.
+- ``make eco-signoff`` runs the ECO's whole sign-off (signoff/srr_rx_eco1.toml, with its [frozen] table and goals) with --record and the own scripts on the ECO's database. ``make signoff`` runs both levels. ``make figure-eco`` draws the picture above.
+- Open: DR23. The new nets may pass a clock net at single spacing, because the trunk rule's spacing is relaxed for the router (sign-off's DRC passes them). Not run on the ECO: the density and extra DRC rules, make power-report.
 
 ## Using it
 
