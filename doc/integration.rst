@@ -10,7 +10,7 @@ Release 1.2 (run chain-end, commit 7ba29a1) and release 1.0 (run release-1.0, co
 Release 1.4 (ECO 1)
 -------------------
 
-Release 1.4 is an ECO on release 1.3's routed database (run eco-7, scripts of commit 6c1cec1), which gave SIGNOFF PASS on its own configuration. For the SoC it changes the following.
+Release 1.4 is an ECO on release 1.3's routed database (run eco-7, scripts of commit 6c1cec1), which gave SIGNOFF PASS on its own configuration and was rebuilt byte for byte from a clean checkout in run release-1.4b. For the SoC it changes the following.
 
 - A measurement whose energy peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, which last_status carries too (interface specification, result codes). Software that decodes the result word or the ring's last_status must know the code. A measurement that 1.3 accepted with a saturated peak is rejected in 1.4.
 - The LEF and the pin order file are byte-identical to release 1.3's, so the macro is placed and connected as before. Outline, pins, ports and the clock tree are unchanged (sign-off's frozen check).

@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: release 1.3 is signed off. Release 1.4, an ECO on it that rejects a saturated energy peak, gave SIGNOFF PASS in run eco-7, and its run from a clean checkout is not recorded yet (below).** The whole sign-off run of run tree-balance (commit 4cfa519) gave SIGNOFF PASS on the filled GDS with the workload's power at 19.66 mW against the 23.0 mW goal, and recorded its figures in runs/signoff.csv. Run release-1.3 rebuilt that database byte for byte from a clean checkout of the commit, gave SIGNOFF PASS with the release bars, and the project's own scripts passed there (floorplan targets, scan shift, four-state reset on the RTL and on the final netlist, gating share, enable and broadcast report, port bound). Release 1.2 (commit 7ba29a1) drew 27.05 mW.
+**Status: release 1.4, an ECO on release 1.3 that rejects a saturated energy peak, is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS for release 1.3 and for the ECO, and every own script passed on both (run release-1.4b, below).** The whole sign-off run of run tree-balance (commit 4cfa519) gave SIGNOFF PASS on the filled GDS with the workload's power at 19.66 mW against the 23.0 mW goal, and recorded its figures in runs/signoff.csv. Run release-1.3 rebuilt that database byte for byte from a clean checkout of the commit, gave SIGNOFF PASS with the release bars, and the project's own scripts passed there (floorplan targets, scan shift, four-state reset on the RTL and on the final netlist, gating share, enable and broadcast report, port bound). Release 1.2 (commit 7ba29a1) drew 27.05 mW.
 
 | Placement by unit | Routed |
 |---|---|
@@ -63,7 +63,7 @@ Later commits change only documents, run records, own checks outside the block's
 
 ## Release 1.4: ECO 1, a saturated peak rejected
 
-Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit 6c1cec1. Run eco-7 built it and its whole sign-off run gave SIGNOFF PASS with its figures recorded (runs/eco_stage.rst).
+Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit 6c1cec1. Run eco-7 built it and its whole sign-off run gave SIGNOFF PASS with its figures recorded (runs/eco_stage.rst), and run release-1.4b repeated both levels from a clean checkout of 6c1cec1 (runs/release_1_4b.rst).
 
 | Target | Requirement or bound | eco-7 (tree-balance) |
 |---|---|---|
@@ -90,7 +90,7 @@ Figures in brackets are tree-balance's, and runs/eco_stage.rst has the compariso
 
 Run eco-7: the fix's NAND4 cells beside the peak register under the SRAMs, its NOR cells on the way, and the cells that take the old next state beside the code registers in the middle of the block.
 
-Run release-1.4 (runs/release_1_4.rst) rebuilt the first form of the ECO, with the copied cones (scripts of fdecec9), from a clean clone. No run from a clean checkout of 6c1cec1 is recorded yet, so release 1.3 stays the signed-off release until one gives SIGNOFF PASS.
+Run release-1.4b rebuilt both databases from a clean clone of 6c1cec1 with an empty build folder: ``make signoff`` gave SIGNOFF PASS for release 1.3 (record 19 of 19) and for the ECO, with the ECO's netlist, DEF, database and GDS byte-identical to eco-7's and the same recorded figures, and every own script passed on both. In the same clone ``make handoff`` wrote the views and its checks passed, ``make handoff-bad`` rejected every bad input and ``make views-diff`` found the LEF and pin order equal to release 1.3's; ``.ci/run`` passed on a clean clone of the commit that records eco-7. Release 1.4 is the commit that records run release-1.4b, whose scripts are 6c1cec1's. Run release-1.4 (runs/release_1_4.rst) had rebuilt the first form of the ECO, with the copied cones, which was not signed off.
 
 The hand-off views of eco-7 (``make -j4 handoff HANDOFF_RUN=eco-7``) passed their four checks. Against release 1.3's views (``make handoff-1.3``, ``make views-diff``) the LEF and the pin order are byte-identical and the Liberty views keep every pin and arc, with arcs moved by at most 2.46 ps; the integration notes list what changes for the SoC.
 
