@@ -50,7 +50,8 @@
       "+test=readout +seed=5",
       "+test=ring +seed=6",
       "+test=core_reset +seed=7",
-      "+test=ring_reset +seed=8"
+      "+test=ring_reset +seed=8",
+      "+test=saturated +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

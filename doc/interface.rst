@@ -75,6 +75,7 @@ Code         Name                     Meaning
 0x03         UNOBSERVABLE             the early window starts before tap 0
 0x04         SPREAD                   sub-burst first paths spread beyond spread_max
 0x05         EARLY_ENERGY             energy found in the early window
+0x06         SATURATED                the energy profile's peak reached 2^32 - 1
 ============ ======================== ============================================
 
 Configuration ring

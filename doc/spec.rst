@@ -126,11 +126,14 @@ Code  Name              Condition
 ===== ================= ==============================================================
 0x01  SAMPLE_LOST       a sample group was lost during the sampling phase
 0x02  NO_PATH           no sub-burst had a first path fp_j
+0x06  SATURATED         E_max = 2^32 - 1
 0x03  UNOBSERVABLE      fp_p < early: part of the early window lies before tap 0
 0x04  SPREAD            ``max(abs(fp_max - fp_p), abs(fp_min - fp_p)) > spread_max``
 0x05  EARLY_ENERGY      E_early > ET
 0x00  ACCEPT            none of the above
 ===== ================= ==============================================================
+
+ENG saturates at 2^32 - 1, so a saturated peak is clipped and the threshold of step 2 lies below the one that the true peak would give. fp_p may then fall on a tap ahead of the true first path, which shortens the measured distance. SATURATED therefore comes before every condition that uses fp_p. ENG cannot tell a sum that ends exactly at 2^32 - 1 from a clipped one, so both are rejected. SATURATED is decided on E_max alone and does not change which early-window reads are made, so a SATURATED reject leaves the check at the same cycle as the measurement would have without it. Because e is at most 2^27, E_max can reach 2^32 - 1 only when N is at least 32. The lane accumulators clip too, at -8192 and 8191. A clipped lane lowers its tap's ENG without saturating it, and SATURATED does not detect that.
 
 Taps below 0 or at LANES and above are never read. An accepted result carries the timestamp::
 

@@ -22,6 +22,7 @@ NO_PATH = 0x02
 UNOBSERVABLE = 0x03
 SPREAD = 0x04
 EARLY_ENERGY = 0x05
+SATURATED = 0x06
 
 CODE_NAMES = {
     ACCEPT: "ACCEPT",
@@ -30,6 +31,7 @@ CODE_NAMES = {
     UNOBSERVABLE: "UNOBSERVABLE",
     SPREAD: "SPREAD",
     EARLY_ENERGY: "EARLY_ENERGY",
+    SATURATED: "SATURATED",
 }
 
 
@@ -351,6 +353,9 @@ def check(config, memories, first_paths, lost=False):
         code = SAMPLE_LOST
     elif not paths:
         code = NO_PATH
+    elif e_max == WORD_MAX:
+        # A clipped peak lowers the level of step 2, so nothing that uses fp_p is decided.
+        code = SATURATED
     elif not observable:
         code = UNOBSERVABLE
     elif max(abs(fp_max - fp_p), abs(fp_min - fp_p)) > config.spread_max:

@@ -257,6 +257,77 @@ class Check(unittest.TestCase):
             model.check(config, memories, [10, 12, 10])
 
 
+class Saturated(unittest.TestCase):
+    # ENG peak at the word limit on tap 12, first path 2^30 at tap 10 (level (2^32 - 1) >> 2 = 2^30 - 1),
+    # ET = (2^30 >> 1) // 2 = 2^28, early window taps 6 to 8. (12000, 12000) at tap 7 is above ET.
+
+    eng = {10: 1 << 30, 12: model.WORD_MAX}
+
+    def decide(self, peak=model.WORD_MAX, raw_tap7=(0, 0), first_paths=(10, 12), lost=False, **fields):
+        memories = profile_memories({10: 1 << 30, 12: peak}, [{7: raw_tap7}, {}])
+        return model.check(tiny_config(**fields), memories, list(first_paths), lost)
+
+    def test_word_limit_is_saturated(self):
+        decision = self.decide()
+        self.assertEqual((decision.e_max, decision.fp_p, decision.et), (model.WORD_MAX, 10, 1 << 28))
+        self.assertEqual(decision.code, model.SATURATED)
+
+    def test_one_below_limit_is_not(self):
+        decision = self.decide(peak=model.WORD_MAX - 1)
+        self.assertEqual((decision.fp_p, decision.et), (10, 1 << 28))
+        self.assertEqual(decision.code, model.ACCEPT)
+
+    def test_one_below_limit_keeps_early_energy(self):
+        self.assertEqual(self.decide(peak=model.WORD_MAX - 1, raw_tap7=(12000, 12000)).code,
+                         model.EARLY_ENERGY)
+
+    def test_before_early_energy(self):
+        decision = self.decide(raw_tap7=(12000, 12000))
+        self.assertGreater(decision.e_early, decision.et)
+        self.assertEqual(decision.code, model.SATURATED)
+
+    def test_before_spread(self):
+        decision = self.decide(first_paths=(10, 20))
+        self.assertEqual(self.decide(peak=model.WORD_MAX - 1, first_paths=(10, 20)).code, model.SPREAD)
+        self.assertEqual(decision.code, model.SATURATED)
+
+    def test_before_unobservable(self):
+        decision = self.decide(early=11, guard=0)
+        self.assertEqual(self.decide(peak=model.WORD_MAX - 1, early=11, guard=0).code, model.UNOBSERVABLE)
+        self.assertIsNone(decision.e_early)
+        self.assertEqual(decision.code, model.SATURATED)
+
+    def test_before_every_later_code_at_once(self):
+        decision = self.decide(raw_tap7=(12000, 12000), first_paths=(10, 20), early=11, guard=0)
+        self.assertEqual(decision.code, model.SATURATED)
+
+    def test_no_path_wins(self):
+        self.assertEqual(self.decide(first_paths=(None, None)).code, model.NO_PATH)
+
+    def test_sample_lost_wins(self):
+        self.assertEqual(self.decide(first_paths=(None, None), lost=True).code, model.SAMPLE_LOST)
+        self.assertEqual(self.decide(lost=True).code, model.SAMPLE_LOST)
+
+    def test_reject_hides_timestamp(self):
+        decision = self.decide()
+        self.assertEqual(model.result_word(tiny_config(), decision, t0=777), 0x0600000000000000)
+
+    def test_folded_sum_at_and_below_limit(self):
+        # 31 x 2^27 + 2 x 8191^2 + 181^2 + 2^2 is 2^32 - 1 with no clipping, and
+        # 8190 and (211, 68) in place of the last two lanes give 2^32 - 2.
+        config = model.Config(nseg_m1=1, nsb_m1=16, fp_thresh=1 << 26, fp_shift=1, early=1)
+        for last, limit in (([(8191, 8191), (181, 2)], model.WORD_MAX),
+                            ([(8191, 8190), (211, 68)], model.WORD_MAX - 1)):
+            memories = model.Memories()
+            first_paths = []
+            lanes = [(-8192, -8192)] * 31 + last + [(0, 0)]
+            for j, lane in enumerate(lanes):
+                first_paths.append(model.fold(config, memories, j, [(0, 0)] * 5 + [lane] * 19))
+            decision = model.check(config, memories, first_paths)
+            self.assertEqual(memories.eng[5], limit)
+            self.assertEqual(decision.code, model.SATURATED if limit == model.WORD_MAX else model.ACCEPT)
+
+
 class Result(unittest.TestCase):
 
     def test_timestamp_wraps_below_zero(self):

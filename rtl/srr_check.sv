@@ -437,7 +437,11 @@ module srr_check
   // DECISION
   logic [7:0]           code;
   logic [55:0]          timestamp;
+  logic                 saturated;
   logic                 decide_clk;
+
+  // A clipped peak lowers the profile threshold, so fp_p may lie ahead of the true first path.
+  assign saturated = &peak;
 
   srr_clock_gate u_decide_gate (
     .clk     (clk),
@@ -455,6 +459,8 @@ module srr_check
         code <= CODE_SAMPLE_LOST;
       end else if (!fp_found) begin
         code <= CODE_NO_PATH;
+      end else if (saturated) begin
+        code <= CODE_SATURATED;
       end else if (unobservable) begin
         code <= CODE_UNOBSERVABLE;
       end else if (spread) begin

@@ -46,5 +46,6 @@ package srr_pkg;
   localparam logic [7:0] CODE_UNOBSERVABLE = 8'h03;
   localparam logic [7:0] CODE_SPREAD       = 8'h04;
   localparam logic [7:0] CODE_EARLY_ENERGY = 8'h05;
+  localparam logic [7:0] CODE_SATURATED    = 8'h06;
 
 endpackage

@@ -79,6 +79,7 @@ module srr_rx_tb;
 
   // RUN SETTINGS
   string       test_name;
+  string       cases_dir;               // replaces tests/cases when the bench runs against a copy
   int          seed;
   real         core_period;
   int          period_ps;
@@ -86,9 +87,11 @@ module srr_rx_tb;
 
   initial begin
     test_name = "workload";
+    cases_dir = "tests/cases";
     seed = 1;
     core_period = 7.299;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     period_ps = int'(core_period * 1000.0 + 0.5);
@@ -217,7 +220,7 @@ module srr_rx_tb;
 
   task automatic read_case_cfg(input string name, output logic [CFG_BITS-1:0] value);
     string path;
-    path = $sformatf("tests/cases/%s/cfg.hex", name);
+    path = $sformatf("%s/%s/cfg.hex", cases_dir, name);
     if (!file_exists(path)) begin
       fail($sformatf("test case file %s is missing", path));
     end
@@ -235,7 +238,7 @@ module srr_rx_tb;
     int      total_words;
     int      total_groups;
     int      total_beats;
-    folder = $sformatf("tests/cases/%s", name);
+    folder = $sformatf("%s/%s", cases_dir, name);
     foreach (case_files[i]) begin
       if (!file_exists($sformatf("%s/%s", folder, case_files[i]))) begin
         fail($sformatf("test case file %s/%s is missing", folder, case_files[i]));
@@ -294,6 +297,7 @@ module srr_rx_tb;
   longint last_group_cycle  [PLAN_MAX];
   longint lastg_cycle       [PLAN_MAX];
   bit     lastg_seen [PLAN_MAX];
+  longint latency    [PLAN_MAX];     // group LASTG at the pins to the result beat
   bit     tail_gap   [PLAN_MAX];     // a valid gap after group LASTG, so no latency figure
   bit     entry_done [PLAN_MAX];
   bit     groups_done [PLAN_MAX];    // the last group is on the pins, so the sampling phase is over
@@ -316,6 +320,7 @@ module srr_rx_tb;
   int smp_entry;
   int smp_group;
   int smp_extra;
+  int smp_lead;                      // cycles from an entry's first word to its first group, before smp_extra
   int smp_extra_min;
   int smp_extra_max;
   int gap_mode;
@@ -645,7 +650,7 @@ module srr_rx_tb;
     smp_data = {drive_word(), drive_word()};
     case (smp_state)
       SMP_WAIT: begin
-        if (smp_entry < plan_len && word_taken[smp_entry] && cycle >= word_cycle[smp_entry] + 5 + smp_extra) begin
+        if (smp_entry < plan_len && word_taken[smp_entry] && cycle >= word_cycle[smp_entry] + smp_lead + smp_extra) begin
           smp_state = SMP_RUN;
           gap_decided = 1'b0;
           present_group();
@@ -691,6 +696,7 @@ module srr_rx_tb;
       end
       entry_code[res_entry] = expected[63:56];
       if (lastg_seen[res_entry] && !tail_gap[res_entry] && plan_kind[res_entry] == ENTRY_NORMAL) begin
+        latency[res_entry] = cycle - lastg_cycle[res_entry];
         if (cycle - lastg_cycle[res_entry] > max_latency) begin
           max_latency = cycle - lastg_cycle[res_entry];
         end
@@ -1510,6 +1516,101 @@ module srr_rx_tb;
     run_case("smoke after ring resets in mid-handshake");
   endtask
 
+  task automatic wait_last_group(input int entry);
+    longint limit;
+    limit = cycle + entry_timeout(entry);
+    while (!lastg_seen[entry]) begin
+      core_sync();
+      if (cycle > limit) begin
+        fail("time-out waiting for the last group that reaches a lane");
+      end
+    end
+  endtask
+
+  // SATURATED against the codes around it, over the ring, across SAMPLE_LOST and across a core reset in the check
+  task automatic test_saturated();
+    string                names [$];
+    logic [RING_BITS-1:0] status;
+    int                   at_limit;
+    int                   below_limit;
+    int                   clipped;
+    longint               reset_delay;
+
+    // each case ends on its last code: NO_PATH, then SATURATED twice
+    names = '{"saturated_no_path", "saturated_long", "saturated"};
+    set_pacing(PACE_RANDOM, GAP_RANDOM, READY_RANDOM, 20);
+    run_cases(names, 1'b1);
+
+    // The peak tap has saturated before the stall in the final sub-burst, so only SAMPLE_LOST hides it.
+    at_limit = 0;
+    below_limit = 1;
+    clipped = 2;
+    set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 0);
+    core_sync();
+    plan_clear();
+    plan_add(clipped, ENTRY_LOST);
+    ks_stall_entry = 0;
+    ks_stall_word = meas_words[clipped] - 1;
+    ks_stall_left = 150;
+    wait_plan();
+    read_idle_status(CODE_SAMPLE_LOST, "saturated peak with a lost group");
+    $display("saturated peak with a lost group gave SAMPLE_LOST");
+
+    // once through, to time the check
+    core_sync();
+    plan_clear();
+    plan_add(at_limit, ENTRY_NORMAL);
+    wait_plan();
+    read_idle_status(CODE_SATURATED, "peak at the word limit");
+
+    // Reset 40 cycles before the result would leave. The decision and the result register take about
+    // 8 of them, so the reset lands in the early-window reads.
+    reset_delay = latency[0] - 40;
+    if (reset_delay <= max_fold + 2 * LANES) begin
+      fail($sformatf("a core reset %0d cycles after the last group may come before the check", reset_delay));
+    end
+    core_sync();
+    plan_clear();
+    plan_add(at_limit, ENTRY_NORMAL);
+    wait_last_group(0);
+    while (cycle < lastg_cycle[0] + reset_delay) begin
+      core_sync();
+    end
+    if (res_valid) begin
+      fail("the result left before the core reset in the check");
+    end
+    core_reset_pulse(3);
+    $display("core reset %0d cycles after the last group, in the check of a saturated measurement", reset_delay);
+
+    // The words wait with ks_valid high and groups arrive in every cycle, so the first word is taken in the
+    // first cycle of ks_ready, and the measurement must start on the group that follows it at once.
+    expect_ks_low = 1'b1;
+    smp_lead = 1;
+    ks_active = 1'b1;
+    plan_add(below_limit, ENTRY_NORMAL);
+    plan_add(at_limit, ENTRY_NORMAL);
+    idle_groups = 1'b1;
+    repeat (200) begin
+      core_sync();
+    end
+    ring_read(status, 1'b0);
+    check_status(status, 0, 0, 0, 0, "after a core reset in the check");
+    if (status_code(status) != CODE_ACCEPT || status_fold(status) != 0) begin
+      fail($sformatf("after a core reset in the check: last_status %h fold_max %0d, expected 0",
+                     status_code(status), status_fold(status)));
+    end
+    if (word_taken[0]) begin
+      fail("a keystream word was taken after the core reset");
+    end
+    load_config(case_cfg, 1'b1);
+    wait_plan();
+    idle_groups = 1'b0;
+    smp_lead = 5;
+    read_idle_status(CODE_SATURATED, "saturated measurement after a core reset");
+    $display("measurements from the first accepted cycle after a core reset passed (T0 %0d)", t0[0]);
+    print_figures(1'b0);
+  endtask
+
   // SEQUENCE
   initial begin
     drive_rng = 32'h9e37_79b9 ^ 32'(seed);
@@ -1544,6 +1645,7 @@ module srr_rx_tb;
     ks_pace = PACE_FULL;
     gap_mode = GAP_NONE;
     ready_mode = READY_ALWAYS;
+    smp_lead = 5;
     smp_extra_min = 0;
     smp_extra_max = 0;
     stretch_left = 0;
@@ -1571,6 +1673,7 @@ module srr_rx_tb;
       "ring":       test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "saturated":  test_saturated();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) begin

@@ -185,7 +185,7 @@ def saturation():
                           early=8, guard=3, early_shift=1, ant_delay=0x0040, readout=1)
     rotation = cmath.exp(-2j * math.pi * config.nco_phase / 65536)
     channel = Channel([Ray(16, -40 * (1 + 1j) * rotation)])
-    return Case("saturation", config, [channel], [(model.ACCEPT, 16)], check_saturation)
+    return Case("saturation", config, [channel], [(model.SATURATED, 16)], check_saturation)
 
 
 def check_saturation(results):
@@ -330,6 +330,203 @@ def exact_early_channel(config, rng, offset, path_tap, early_tap, subburst):
     raise SystemExit(f"no channel gives an early-window energy of ET + {offset}")
 
 
+# SATURATED PEAKS
+CLIPPED = -40 * (1 + 1j)           # every pulse clips at the pins, so the lane at the ray's tap ends at (-8192, -8192)
+LANE_ENERGY_MAX = 1 << 27
+HALF_WORD_MAX = (1 << 31) - 1     # bits 30 to 0 set, so a peak test that leaves out bit 31 calls it saturated
+
+
+def saturated_config(**fields):
+    # The longest window at the shortest period, so that a clipped pulse train fills the lane.
+    period = 8 * 15 + 2 * model.LANES + 2
+    config = model.Config(nseg_m1=1, nsb_m1=16, sb_period=period, sb_words=15,
+                          nco_freq=0x0000, nco_phase=0x0000,
+                          fp_thresh=1 << 26, fp_shift=1, spread_max=2,
+                          early=8, guard=3, early_shift=3, ant_delay=0x0123, readout=1)
+    for name, value in fields.items():
+        setattr(config, name, value)
+    return config
+
+
+def pulse_lane(chips, gain):
+    # Lane of a noiseless ray at its own tap with zero NCO phase and frequency
+    pulse = (int(gain.real), int(gain.imag))
+    positive = model.derotate(pulse, 0)
+    negative = model.derotate((-pulse[0], -pulse[1]), 0)
+    plus = chips.count(1)
+    minus = chips.count(-1)
+    return (plus * positive[0] - minus * negative[0], plus * positive[1] - minus * negative[1])
+
+
+def energy(lane):
+    return lane[0] * lane[0] + lane[1] * lane[1]
+
+
+def lane_pairs(first, second, total, reach):
+    # Lanes within reach of first and second whose energies add up to total, nearest first. Only
+    # even moves are tried, because a raw step moves a derotated component by two at most gains.
+    moves = [(dx, dy) for dx in range(-reach, reach + 1, 2) for dy in range(-reach, reach + 1, 2)]
+    norms = {}
+    for dx, dy in moves:
+        point = (second[0] + dx, second[1] + dy)
+        norms.setdefault(energy(point), []).append(point)
+    found = []
+    for dx, dy in moves:
+        point = (first[0] + dx, first[1] + dy)
+        for other in norms.get(total - energy(point), ()):
+            distance = abs(dx) + abs(dy) + abs(other[0] - second[0]) + abs(other[1] - second[1])
+            found.append((distance, point, other))
+    found.sort()
+    return [(point, other) for _, point, other in found]
+
+
+def exact_peak_channel(config, rng, tap, target):
+    """A noiseless channel whose ENG word at tap adds up to exactly target, with no clipping.
+
+    A clipped ray fills the lane in as many leading sub-bursts as the target leaves room
+    for. A weaker ray in the next three brings the sum near the target, and single raw steps
+    in two of them then set it. Later sub-bursts carry no ray. A keystream whose templates
+    leave the lanes the wrong parities is drawn again.
+    """
+    if config.nco_phase or config.nco_freq:
+        raise SystemExit("exact peaks need zero NCO phase and frequency")
+    for _ in range(20):
+        words = [rng.getrandbits(32) for _ in range(config.words)]
+        channel = weak_peak_channel(config, words, tap, target)
+        if channel is not None:
+            return channel
+    raise SystemExit(f"no channel gives an ENG word of exactly {target}")
+
+
+def weak_peak_channel(config, words, tap, target):
+    clipped = (target - 1) // LANE_ENERGY_MAX
+    if not 0 <= clipped <= config.subbursts - 3:
+        raise SystemExit(f"{config.subbursts} sub-bursts cannot reach an ENG word of exactly {target}")
+    weak = range(clipped, clipped + 3)
+    remainder = target - clipped * LANE_ENERGY_MAX
+    chips = {j: model.expand_template(words[j * config.sb_words:(j + 1) * config.sb_words]) for j in weak}
+
+    # Integer gains land every pulse on the raw grid, so the pulse values are known exactly. Even
+    # moves keep every lane energy modulo 4, so the sum must already agree with the target there.
+    gains = []
+    for re in range(6, 25):
+        for im in range(6, 25):
+            gain = complex(re, im)
+            weak_energy = sum(energy(pulse_lane(chips[j], gain)) for j in weak)
+            if (weak_energy - remainder) % 4 == 0:
+                gains.append((abs(weak_energy - remainder), gain))
+    gains.sort(key=lambda item: item[0])
+
+    for _, gain in gains[:8]:
+        channel = Channel([Ray(tap, CLIPPED, range(clipped)), Ray(tap, gain, weak)], noise=0, words=words)
+        samples = raw_samples(config, words, channel, random.Random(0))
+        lanes = {j: lane_value(config, words, samples, j, tap) for j in weak}
+
+        # Any two of the three may take the edits.
+        for kept in weak:
+            first, second = (j for j in weak if j != kept)
+            total = remainder - energy(lanes[kept])
+            for lane_first, lane_second in lane_pairs(lanes[first], lanes[second], total, 80)[:20]:
+                edits = {}
+                for j, lane in ((first, lane_first), (second, lane_second)):
+                    start = 4 * j * config.sb_period + model.OFF + tap
+                    free = [n for n, chip in enumerate(chips[j]) if chip]
+                    more = lane_edits(config, samples, chips[j], start, free, lanes[j], lane)
+                    if more is None:
+                        break
+                    edits.update(more)
+                else:
+                    channel.edits = edits
+                    result = model.measure(config, words, synthesize(config, words, channel, random.Random(0)))
+                    peak = sum(energy(subburst_lanes[tap]) for subburst_lanes in result.lanes)
+                    if peak == target == result.memories.eng[tap]:
+                        return channel
+    return None
+
+
+def saturated():
+    # Two exact peaks, at the word limit and one below it, then a clipped peak together with
+    # the conditions of UNOBSERVABLE, SPREAD and EARLY_ENERGY, which it must hide. The peak
+    # with bits 30 to 0 set and bit 31 clear sits before the last measurement, because the
+    # case must end on SATURATED.
+    config = saturated_config()
+    rng = random.Random(3306)
+    count = config.subbursts
+    channels = [
+        exact_peak_channel(config, rng, 16, model.WORD_MAX),
+        exact_peak_channel(config, rng, 16, model.WORD_MAX - 1),
+        Channel([Ray(5, CLIPPED)]),
+        Channel([Ray(12, CLIPPED, range(0, 32)), Ray(18, CLIPPED, range(32, count))]),
+        exact_peak_channel(config, rng, 16, HALF_WORD_MAX),
+        Channel([Ray(16, CLIPPED), Ray(10, polar(25, 135), (20,))]),
+    ]
+    expect = [
+        (model.SATURATED, 16),
+        (model.ACCEPT, 16),
+        (model.SATURATED, 5),
+        (model.SATURATED, 12),
+        (model.ACCEPT, 16),
+        (model.SATURATED, 16),
+    ]
+    return Case("saturated", config, channels, expect, check_saturated)
+
+
+def check_saturated(results):
+    at, below, unobservable, spread, half, early = (result.decision for result in results)
+    config = results[0].config
+    for result in (results[0], results[1], results[4]):
+        peak = sum(energy(subburst_lanes[16]) for subburst_lanes in result.lanes)
+        assert peak == result.decision.e_max, "the exact peak is clipped"
+    assert at.e_max == model.WORD_MAX, "peak is not at the word limit"
+    assert below.e_max == model.WORD_MAX - 1, "peak is not one below the word limit"
+    assert half.e_max == HALF_WORD_MAX, "peak is not 2^31 - 1"
+    for decision in (unobservable, spread, early):
+        assert decision.e_max == model.WORD_MAX, "peak does not saturate"
+    assert unobservable.fp_p < config.early, "the early window is observable"
+    assert spread.fp_p >= config.early, "spread measurement is unobservable"
+    assert max(abs(spread.fp_max - spread.fp_p), abs(spread.fp_min - spread.fp_p)) > config.spread_max, \
+        "first paths do not spread"
+    assert early.fp_p >= config.early and early.fp_min == early.fp_max == early.fp_p, \
+        "early-energy measurement rejects for another reason"
+    assert early.e_early > early.et, "no early energy above ET"
+
+
+def saturated_no_path():
+    # fp_thresh lies above the largest lane energy, so no sub-burst has a first path.
+    config = saturated_config(fp_thresh=(1 << 28) - 1, readout=0)
+    channel = Channel([Ray(16, CLIPPED)])
+    return Case("saturated_no_path", config, [channel], [(model.NO_PATH, None)], check_saturated_no_path)
+
+
+def check_saturated_no_path(results):
+    decision = results[0].decision
+    assert decision.e_max == model.WORD_MAX, "peak does not saturate"
+    assert decision.fp_min is None
+
+
+def saturated_long():
+    # N = 256 at the shortest period. The peak tap's sum passes 2^32 after about 150 sub-bursts,
+    # and COH saturates in every segment.
+    config = model.Config(nseg_m1=7, nsb_m1=31, sb_period=137, sb_words=8,
+                          nco_freq=0x0155, nco_phase=0x7000,
+                          fp_thresh=1 << 23, fp_shift=2, spread_max=2,
+                          early=6, guard=2, early_shift=2, ant_delay=0x0200, readout=1)
+    channel = Channel([Ray(9, polar(28, 60)), Ray(14, polar(12, -30))])
+    return Case("saturated_long", config, [channel], [(model.SATURATED, 9)], check_saturated_long)
+
+
+def check_saturated_long(results):
+    result = results[0]
+    partial = 0
+    for index, subburst_lanes in enumerate(result.lanes):
+        partial += energy(subburst_lanes[9])
+        if partial > model.WORD_MAX:
+            break
+    assert result.config.subbursts == 256
+    assert 32 < index < 255, "the peak saturates too early or not at all"
+    assert result.decision.e_max == model.WORD_MAX
+
+
 RANDOM_SHAPES = {                  # seed, nseg, nsb, longest period, measurements, read-out
     "random0": (1100, (1, 2), (1, 6), 300, 2, 0),
     "random1": (1207, (2, 2), (17, 20), 170, 2, 0),
@@ -369,7 +566,7 @@ def random_case(name):
 
 BUILDERS = {builder.__name__: builder
             for builder in (smoke, workload, rejects, edges, order, stale, saturation, readout,
-                            threshold)}
+                            threshold, saturated, saturated_no_path, saturated_long)}
 for random_name in RANDOM_SHAPES:
     BUILDERS[random_name] = (lambda name=random_name: random_case(name))
 
