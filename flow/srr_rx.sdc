@@ -99,8 +99,8 @@ if {$mode ne "shift"} {
 # The flow swaps flops for scan flops after reading this file, which would leave groups bound to the old
 # flops empty. Its reports read the file afresh, so the groups are left out of the flow's own copy.
 if {$mode ne "flow"} {
-  # The lockstep enable: from the two registers that form en to every clock gate and register it reaches.
-  group_path -name enable -from [get_cells {u_front.*smp_valid_q* u_front.*fifo_ne_q*}]
+  # The lockstep enable: from the three registers that form en to every clock gate and register it reaches.
+  group_path -name enable -from [get_cells {u_front.*smp_valid_q* u_front.*fifo_ne_q* u_front.*flush_q*}]
 
   # The template broadcast: from the expander's tmpl_q into each lane group's tmpl_q.
   set group_template [get_cells u_front.*g_group*tmpl_q*]

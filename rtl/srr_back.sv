@@ -21,6 +21,7 @@ module srr_back
   // FRONT END
   output logic [TAP_BITS-1:0]          drain_sel,
   input  logic [GROUPS*2*ACC_BITS-1:0] group_data,
+  input  logic [GROUPS-1:0]            group_clip,
   input  logic                         sb_done,
   input  logic [2:0]                   sb_seg,
   input  logic [4:0]                   sb_index,
@@ -44,6 +45,7 @@ module srr_back
 
   // DRAIN
   logic [2*ACC_BITS-1:0] drain_word;
+  logic                  drain_clip;
 
   srr_drain u_drain (
     .clk        (clk),
@@ -51,8 +53,10 @@ module srr_back
     .test_en    (test_en),
     .sb_done    (sb_done),
     .group_data (group_data),
+    .group_clip (group_clip),
     .drain_sel  (drain_sel),
-    .word       (drain_word)
+    .word       (drain_word),
+    .word_clip  (drain_clip)
   );
 
   // FOLD
@@ -80,6 +84,7 @@ module srr_back
   logic [TAP_BITS-1:0]   fp_min;
   logic [TAP_BITS-1:0]   fp_max;
   logic [6:0]            fold_longest;
+  logic                  clipped;
 
   // sb_index is not needed: sb_seg, sb_first_seg and sb_global[4:0] give every address.
   srr_fold u_fold (
@@ -94,6 +99,7 @@ module srr_back
     .sb_first_meas (sb_first_meas),
     .sb_last       (sb_last),
     .word          (drain_word),
+    .word_clip     (drain_clip),
     .coh_rdata     (coh_rdata),
     .eng_rdata     (eng_rdata),
     .coh_enable    (fold_coh_enable),
@@ -116,7 +122,8 @@ module srr_back
     .fp_found      (fp_found),
     .fp_min        (fp_min),
     .fp_max        (fp_max),
-    .fold_longest  (fold_longest)
+    .fold_longest  (fold_longest),
+    .clipped       (clipped)
   );
 
   // CHECK
@@ -146,6 +153,7 @@ module srr_back
     .fp_found           (fp_found),
     .fp_min             (fp_min),
     .fp_max             (fp_max),
+    .clipped            (clipped),
     .eng_rdata          (eng_rdata),
     .raw_rdata          (raw_rdata),
     .eng_enable         (check_eng_enable),

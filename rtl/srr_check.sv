@@ -23,6 +23,7 @@ module srr_check
   input  logic                  fp_found,
   input  logic [TAP_BITS-1:0]   fp_min,
   input  logic [TAP_BITS-1:0]   fp_max,
+  input  logic                  clipped,          // a lane clipped in the measurement
 
   // MEMORIES
   input  logic [31:0]           eng_rdata,
@@ -440,8 +441,9 @@ module srr_check
   logic                 saturated;
   logic                 decide_clk;
 
-  // A clipped peak lowers the profile threshold, so fp_p may lie ahead of the true first path.
-  assign saturated = &peak;
+  // A clipped peak, or a tap lowered by a clipped lane, moves the profile threshold, so fp_p may lie
+  // ahead of the true first path.
+  assign saturated = (&peak) | clipped;
 
   srr_clock_gate u_decide_gate (
     .clk     (clk),

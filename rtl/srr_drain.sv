@@ -7,8 +7,10 @@ module srr_drain
   input  logic                           test_en,
   input  logic                           sb_done,
   input  logic [GROUPS*2*ACC_BITS-1:0]   group_data,
+  input  logic [GROUPS-1:0]              group_clip,
   output logic [TAP_BITS-1:0]            drain_sel,
-  output logic [2*ACC_BITS-1:0]          word         // {Q, I} of the tap drained two cycles earlier
+  output logic [2*ACC_BITS-1:0]          word,        // {Q, I} of the tap drained two cycles earlier
+  output logic                           word_clip    // its lane clipped in this sub-burst
 );
 
   // TAP SEQUENCE
@@ -67,9 +69,11 @@ module srr_drain
 
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word <= '0;
+      word      <= '0;
+      word_clip <= 1'b0;
     end else begin
-      word <= group_word[group_sel];
+      word      <= group_word[group_sel];
+      word_clip <= group_clip[group_sel];
     end
   end
 

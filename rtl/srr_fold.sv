@@ -15,6 +15,7 @@ module srr_fold
   input  logic                  sb_first_meas,
   input  logic                  sb_last,
   input  logic [2*ACC_BITS-1:0] word,             // drain register, {Q, I}
+  input  logic                  word_clip,
 
   // MEMORIES
   input  logic [31:0]           coh_rdata,
@@ -43,7 +44,8 @@ module srr_fold
   output logic                  fp_found,
   output logic [TAP_BITS-1:0]   fp_min,
   output logic [TAP_BITS-1:0]   fp_max,
-  output logic [6:0]            fold_longest      // longest fold of the measurement, cycles
+  output logic [6:0]            fold_longest,     // longest fold of the measurement, cycles
+  output logic                  clipped           // a lane clipped in a sub-burst of the measurement
 );
 
   // Step s of the fold is the s-th cycle after sb_done. The drain delivers tap k at step 2k+2
@@ -275,6 +277,27 @@ module srr_fold
       if (!fp_found || sum_tap > fp_max) begin
         fp_max <= sum_tap;
       end
+    end
+  end
+
+  // CLIPPED LANE
+  logic clip_hit;
+  logic clip_clk;
+
+  assign clip_hit = word_step & word_clip;
+
+  srr_clock_gate u_clip_gate (
+    .clk     (clk),
+    .enable  ((sb_done & sb_first_meas) | clip_hit),
+    .test_en (test_en),
+    .gclk    (clip_clk)
+  );
+
+  always_ff @(posedge clip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else begin
+      clipped <= !sb_done;
     end
   end
 

@@ -29,6 +29,7 @@ module srr_front
   input  logic [TAP_BITS-1:0]          drain_sel,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [GROUPS*2*ACC_BITS-1:0] group_data,
+  output logic [GROUPS-1:0]            group_clip,
 
   // SUB-BURST AND MEASUREMENT STATUS
   output logic                         sb_done,
@@ -41,17 +42,21 @@ module srr_front
   output logic [TIME_BITS-1:0]         meas_t0,
   output logic                         meas_lost,
   input  logic                         back_idle,
-  output logic                         busy
+  output logic                         busy,
+  output logic                         done_toggle
 );
 
   localparam int SAMPLE_BITS = 2 * SMP_BITS;
 
   // LOCKSTEP ENABLE
+  // Flush advances the pipeline without sample groups too, so that a gap after the last group
+  // that reaches a lane cannot hold the final window, and with it the result, in the pipeline.
   logic smp_valid_q;
   logic fifo_ne_q;
+  logic flush_q;
   logic en;
 
-  assign en = smp_valid_q & fifo_ne_q;
+  assign en = (smp_valid_q | flush_q) & fifo_ne_q;
 
   // INPUT CONDITIONING
   logic                     idle;
@@ -120,6 +125,7 @@ module srr_front
     .take           (take),
     .back_idle      (back_idle),
     .fifo_ne_q      (fifo_ne_q),
+    .flush_q        (flush_q),
     .idle           (idle),
     .idle_next      (idle_next),
     .sample_span_q  (sample_span),
@@ -137,7 +143,8 @@ module srr_front
     .sb_last        (sb_last),
     .meas_t0        (meas_t0),
     .meas_lost      (meas_lost),
-    .busy           (busy)
+    .busy           (busy),
+    .done_toggle    (done_toggle)
   );
 
   // TEMPLATE
@@ -180,7 +187,8 @@ module srr_front
       .tmpl         (tmpl),
       .taps         (taps[(LANES-4-4*group)*SAMPLE_BITS +: 7*SAMPLE_BITS]),
       .drain_sel    (drain_sel[1:0]),
-      .drain_q      (group_data[group*2*ACC_BITS +: 2*ACC_BITS])
+      .drain_q      (group_data[group*2*ACC_BITS +: 2*ACC_BITS]),
+      .drain_clip_q (group_clip[group])
     );
   end
 

@@ -10,7 +10,8 @@ module srr_lane
   input  logic                    acc_first,
   input  logic [7:0]              chips,     // chip i at [2i +: 2] as {minus, plus}
   input  logic [4*2*SMP_BITS-1:0] samples,   // term i at [14(3-i) +: 14] as {Q, I}
-  output logic [2*ACC_BITS-1:0]   acc        // {Q, I}
+  output logic [2*ACC_BITS-1:0]   acc,       // {Q, I}
+  output logic                    clip       // an add of this sub-burst passed a rail
 );
 
   // The expander sets at most one chip of a group to +1 and at most one to -1, so each side of
@@ -48,6 +49,13 @@ module srr_lane
     return wide[ACC_BITS-1:0];
   endfunction
 
+  function automatic logic overflows(input logic [ACC_BITS-1:0] total,
+                                     input logic [SUM_BITS-1:0] addend);
+    logic [ACC_BITS:0] wide;
+    wide = {total[ACC_BITS-1], total} + (ACC_BITS+1)'(signed'(addend));
+    return wide[ACC_BITS] != wide[ACC_BITS-1];
+  endfunction
+
   // SPLIT INTO I AND Q
   logic [4*SMP_BITS-1:0] samples_i;
   logic [4*SMP_BITS-1:0] samples_q;
@@ -80,9 +88,12 @@ module srr_lane
   end
 
   // STAGE 2: ACCUMULATE WITH CLEAR
+  // A clamped accumulator lowers its tap's energy without saturating ENG, so the clip is kept
+  // beside it and drained with it, and the check rejects the measurement.
   logic                acc_clk;
   logic [ACC_BITS-1:0] acc_i_q;
   logic [ACC_BITS-1:0] acc_q_q;
+  logic                clip_q;
 
   srr_clock_gate u_acc_gate (
     .clk     (clk),
@@ -95,12 +106,15 @@ module srr_lane
     if (!rst_n) begin
       acc_i_q <= '0;
       acc_q_q <= '0;
+      clip_q  <= 1'b0;
     end else begin
       acc_i_q <= acc_first ? ACC_BITS'(signed'(sum_i_q)) : accumulate(acc_i_q, sum_i_q);
       acc_q_q <= acc_first ? ACC_BITS'(signed'(sum_q_q)) : accumulate(acc_q_q, sum_q_q);
+      clip_q  <= !acc_first && (clip_q || overflows(acc_i_q, sum_i_q) || overflows(acc_q_q, sum_q_q));
     end
   end
 
-  assign acc = {acc_q_q, acc_i_q};
+  assign acc  = {acc_q_q, acc_i_q};
+  assign clip = clip_q;
 
 endmodule

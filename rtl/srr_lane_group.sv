@@ -10,7 +10,8 @@ module srr_lane_group
   input  logic [9:0]              tmpl,           // {first, add, chips} from srr_template
   input  logic [7*2*SMP_BITS-1:0] taps,           // seven delay-line positions, lowest first
   input  logic [1:0]              drain_sel,
-  output logic [2*ACC_BITS-1:0]   drain_q         // {Q, I} of the selected lane
+  output logic [2*ACC_BITS-1:0]   drain_q,        // {Q, I} of the selected lane
+  output logic                    drain_clip_q    // its clip flag
 );
 
   // BROADCAST REGISTER
@@ -45,6 +46,7 @@ module srr_lane_group
   logic                  sum_en;
   logic                  acc_en;
   logic [2*ACC_BITS-1:0] acc [4];
+  logic [3:0]            clip;
 
   assign sum_en = en & tmpl_q[8];
   assign acc_en = en & acc_add_q;
@@ -59,7 +61,8 @@ module srr_lane_group
       .acc_first (acc_first_q),
       .chips     (tmpl_q[7:0]),
       .samples   (taps[(3-lane)*2*SMP_BITS +: 4*2*SMP_BITS]),
-      .acc       (acc[lane])
+      .acc       (acc[lane]),
+      .clip      (clip[lane])
     );
   end
 
@@ -75,9 +78,11 @@ module srr_lane_group
 
   always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_q <= '0;
+      drain_q      <= '0;
+      drain_clip_q <= 1'b0;
     end else begin
-      drain_q <= acc[drain_sel];
+      drain_q      <= acc[drain_sel];
+      drain_clip_q <= clip[drain_sel];
     end
   end
 

@@ -21,6 +21,7 @@ module srr_ring
   // CORE STATUS
   input  logic                cfg_ok,
   input  logic                busy,
+  input  logic                done_toggle,
   input  logic [7:0]          last_status,
   input  logic [6:0]          fold_max
 );
@@ -51,6 +52,7 @@ module srr_ring
   logic ack_sync;
   logic cfg_ok_sync;
   logic busy_sync;
+  logic done_sync;
 
   srr_sync u_ack_sync (
     .clk   (clk),
@@ -74,6 +76,13 @@ module srr_ring
     .rst_n (rst_n),
     .d     (busy),
     .q     (busy_sync)
+  );
+
+  srr_sync u_done_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (done_toggle),
+    .q     (done_sync)
   );
 
   // HANDSHAKE
@@ -122,6 +131,27 @@ module srr_ring
     upd_q <= ring_q[CFG_BITS-1:0];
   end
 
+  // END OF A MEASUREMENT
+  // The core flips done_toggle when busy falls, and holds the status pair from then until the next
+  // measurement's result, so a copy made on the change is stable. The change is counted from the
+  // third cycle after a ring reset, when the synchronizer and done_seen_q hold the core's value,
+  // because the pair must read 0 after the reset until the core has been seen idle.
+  logic       done_seen_q;
+  logic [2:0] settle_q;
+  logic       done_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seen_q <= 1'b0;
+      settle_q    <= '0;
+    end else begin
+      done_seen_q <= done_sync;
+      settle_q    <= {settle_q[1:0], 1'b1};
+    end
+  end
+
+  assign done_changed = settle_q[2] & (done_sync ^ done_seen_q);
+
   // STATUS COPY
   logic       copy_gclk;
   logic [7:0] last_status_q;
@@ -129,7 +159,7 @@ module srr_ring
 
   srr_clock_gate u_copy_gate (
     .clk     (clk),
-    .enable  (~busy_sync),
+    .enable  (~busy_sync | done_changed),
     .test_en (test_en),
     .gclk    (copy_gclk)
   );

@@ -62,6 +62,7 @@ module srr_rx (
   logic                cfg_ok;
   logic                cfg_pending;
   logic                busy;
+  logic                done_toggle;
   logic [7:0]          last_status;
   logic [6:0]          fold_max;
 
@@ -79,6 +80,7 @@ module srr_rx (
     .ack          (upd_ack),
     .cfg_ok       (cfg_ok),
     .busy         (busy),
+    .done_toggle  (done_toggle),
     .last_status  (last_status),
     .fold_max     (fold_max)
   );
@@ -98,6 +100,7 @@ module srr_rx (
 
   // FRONT END
   logic [GROUPS*2*ACC_BITS-1:0] group_data;
+  logic [GROUPS-1:0]            group_clip;
   logic [TAP_BITS-1:0]          drain_sel;
   logic                         sb_done;
   logic [2:0]                   sb_seg;
@@ -129,6 +132,7 @@ module srr_rx (
     .cfg_nco_phase (cfg[CFG_NCO_PHASE +: 16]),
     .drain_sel     (drain_sel),
     .group_data    (group_data),
+    .group_clip    (group_clip),
     .sb_done       (sb_done),
     .sb_seg        (sb_seg),
     .sb_index      (sb_index),
@@ -139,7 +143,8 @@ module srr_rx (
     .meas_t0       (meas_t0),
     .meas_lost     (meas_lost),
     .back_idle     (back_idle),
-    .busy          (busy)
+    .busy          (busy),
+    .done_toggle   (done_toggle)
   );
 
   // BACK END
@@ -159,6 +164,7 @@ module srr_rx (
     .cfg_readout     (cfg[CFG_READOUT]),
     .drain_sel       (drain_sel),
     .group_data      (group_data),
+    .group_clip      (group_clip),
     .sb_done         (sb_done),
     .sb_seg          (sb_seg),
     .sb_index        (sb_index),

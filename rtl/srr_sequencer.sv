@@ -5,7 +5,7 @@ module srr_sequencer
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_en,
-  input  logic                 en,
+  input  logic                 en,              // pipeline enable, also high in every flush cycle
   input  logic                 smp_valid_q,
   input  logic                 cfg_ok,
   input  logic [2:0]           cfg_nseg_m1,
@@ -16,6 +16,7 @@ module srr_sequencer
   input  logic                 take,            // a keystream word transfers at this edge
   input  logic                 back_idle,
   output logic                 fifo_ne_q,
+  output logic                 flush_q,
   output logic                 idle,
   output logic                 idle_next,
   output logic                 sample_span_q,
@@ -33,7 +34,8 @@ module srr_sequencer
   output logic                 sb_last,
   output logic [TIME_BITS-1:0] meas_t0,
   output logic                 meas_lost,
-  output logic                 busy
+  output logic                 busy,
+  output logic                 done_toggle      // flips when busy falls
 );
 
   typedef enum logic [2:0] {
@@ -51,12 +53,17 @@ module srr_sequencer
 
   state_t state_q;
   state_t state_next;
+  logic   group;
   logic   run;
   logic   flush;
   logic   tail;
   logic   start;
   logic   finish;
   logic   add_done;
+
+  // A sample group advances the pipeline. In flush en also runs without one, and the counters
+  // count only groups, so that the final period's count-out is the same with and without gaps.
+  assign group = en & smp_valid_q;
 
   assign idle = state_q == IDLE;
   assign run = state_q == RUN;
@@ -88,7 +95,7 @@ module srr_sequencer
 
   srr_clock_gate u_count_gate (
     .clk     (clk),
-    .enable  (start | (en & (run | flush)) | finish),
+    .enable  (start | (group & (run | flush)) | finish),
     .test_en (test_en),
     .gclk    (count_clk)
   );
@@ -144,31 +151,42 @@ module srr_sequencer
       IDLE:    if (start) state_next = RUN;
       RUN:     if (en && window_end && last_sb) state_next = FLUSH;
       FLUSH:   if (add_done) state_next = TAIL;
-      TAIL:    if (en && tail_left_q == 10'd0) state_next = WAIT;
+      TAIL:    if (group && tail_left_q == 10'd0) state_next = WAIT;
       default: if (finish) state_next = IDLE;
     endcase
   end
 
   assign idle_next = state_next == IDLE;
 
+  // BUSY AND ITS END
+  // The ring copies the status pair when it sees the toggle change, because busy may be low for
+  // only a few core cycles between two measurements, too briefly for the ring's synchronizer.
+  logic busy_next;
+
+  assign busy_next = state_next == RUN || state_next == FLUSH || add_done || filled_next || take
+                  || !back_idle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q   <= IDLE;
-      fifo_ne_q <= 1'b0;
-      busy      <= 1'b0;
+      state_q     <= IDLE;
+      fifo_ne_q   <= 1'b0;
+      flush_q     <= 1'b0;
+      busy        <= 1'b0;
+      done_toggle <= 1'b0;
     end else begin
-      state_q   <= state_next;
-      fifo_ne_q <= filled_next || state_next == FLUSH || state_next == TAIL;
-      busy      <= state_next == RUN || state_next == FLUSH || add_done || filled_next || take
-                || !back_idle;
+      state_q     <= state_next;
+      fifo_ne_q   <= filled_next || state_next == FLUSH || state_next == TAIL;
+      flush_q     <= state_next == FLUSH;
+      busy        <= busy_next;
+      done_toggle <= done_toggle ^ (busy & !busy_next);
     end
   end
 
   // The tail length is taken while busy holds the configuration, because a new one may be
-  // loaded during the tail.
+  // loaded during the tail. A last add without a group leaves the current group still to count.
   srr_clock_gate u_tail_gate (
     .clk     (clk),
-    .enable  ((flush & add_done) | (en & tail)),
+    .enable  ((flush & add_done) | (group & tail)),
     .test_en (test_en),
     .gclk    (tail_clk)
   );
@@ -177,7 +195,7 @@ module srr_sequencer
     if (!rst_n) begin
       tail_left_q <= '0;
     end else if (flush) begin
-      tail_left_q <= cfg_sb_period - 10'd2 - sb_cycle_q;
+      tail_left_q <= cfg_sb_period - 10'd2 - sb_cycle_q + {9'd0, !smp_valid_q};
     end else begin
       tail_left_q <= tail_left_q - 10'd1;
     end
@@ -221,7 +239,7 @@ module srr_sequencer
   logic span_open;
   logic span_close;
 
-  assign span_open = finish || (en && (run || flush) && last_cycle);
+  assign span_open = finish || (group && (run || flush) && last_cycle);
   assign span_close = en && mark_q[2];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -53,7 +53,7 @@ if {[info exists ::env(ENABLE_SPEF_SLOW)] && [info exists ::env(ENABLE_SPEF_FAST
 # PATH GROUPS
 # Each startpoint is timed on its own, so that an exception on one of several startpoints of an
 # endpoint cannot hide behind the worst path.
-set enable_from [get_cells {u_front.u_input.smp_valid_q* u_front.u_sequencer.fifo_ne_q*}]
+set enable_from [get_cells {u_front.u_input.smp_valid_q* u_front.u_sequencer.fifo_ne_q* u_front.u_sequencer.flush_q*}]
 set broadcast_from [get_cells u_front.u_template.tmpl_q*]
 set broadcast_to [get_cells u_front.g_group*.u_group.tmpl_q*]
 set groups [dict create enable [list $enable_from {}] broadcast [list $broadcast_from [list -to $broadcast_to]]]
@@ -220,7 +220,7 @@ puts $report "Parasitics   $parasitics"
 puts $report "Clocks       [expr {$clock_tree ? "propagated" : "ideal"}]"
 puts $report ""
 puts $report [format "%-10s %-58s %s" Group From To]
-puts $report [format "%-10s %-58s %s" enable "u_input.smp_valid_q, u_sequencer.fifo_ne_q" "every endpoint"]
+puts $report [format "%-10s %-58s %s" enable "u_input.smp_valid_q, u_sequencer.fifo_ne_q, flush_q" "every endpoint"]
 puts $report [format "%-10s %-58s %s" broadcast "u_template.tmpl_q" "g_group\[*\].u_group.tmpl_q"]
 puts $report [format "%-10s %-58s %s" lanes "g_group\[*\].u_group.tmpl_q, acc_add_q, acc_first_q" \
   "D and GATE pins of the group's own g_lane\[*\]"]

@@ -43,8 +43,8 @@ reason = "in test mode the reset pins drive the internal resets directly"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req", "u_shadow.ack", "u_shadow.cfg_ok", "u_front.u_sequencer.busy"]
-reason = "handshake request and acknowledge, and the cfg_ok and busy status bits, each through a two-stage synchronizer"
+from = ["u_ring.req", "u_shadow.ack", "u_shadow.cfg_ok", "u_front.u_sequencer.busy", "u_front.u_sequencer.done_toggle"]
+reason = "handshake request and acknowledge, the cfg_ok and busy status bits, and the toggle that marks each fall of busy, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -56,7 +56,7 @@ reason = "the update register is held from request to acknowledge, and the shado
 scheme = "qualified"
 from = ["u_back.u_result.last_status", "u_back.u_result.fold_max"]
 to = ["u_ring.last_status_q", "u_ring.fold_max_q"]
-reason = "the core changes the status pair only while busy, and the ring's copy loads only while the synchronized busy is low"
+reason = "the core writes the status pair only with a measurement's result, while busy, and holds it from the fall of busy until the next measurement's result; the ring's copy loads while the synchronized busy is low or on a change of the synchronized done toggle, which follows the fall of busy"
 
 # SCAN
 [[inserted]]

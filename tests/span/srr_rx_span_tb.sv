@@ -8,6 +8,7 @@ module srr_rx_span_tb;
     .rst_n       (bench.dut.u_front.u_sequencer.rst_n),
     .test_en     (bench.dut.u_front.u_sequencer.test_en),
     .en          (bench.dut.u_front.u_sequencer.en),
+    .group       (bench.dut.u_front.u_sequencer.group),
     .idle        (bench.dut.u_front.u_sequencer.idle),
     .state       (bench.dut.u_front.u_sequencer.state_q),
     .sb_cycle    (bench.dut.u_front.u_sequencer.sb_cycle_q),

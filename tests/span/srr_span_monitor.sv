@@ -6,6 +6,7 @@ module srr_span_monitor
   input logic       rst_n,
   input logic       test_en,
   input logic       en,
+  input logic       group,
   input logic       idle,
   input logic [2:0] state,
   input logic [9:0] sb_cycle,
@@ -36,17 +37,21 @@ module srr_span_monitor
 
   // EXPECTED SPAN
   // The last lane sum of a sub-burst reads derotator and delay line loads made up to three en cycles
-  // after the window's last cycle, WDLY + L - 1, so the span stays open through WDLY + L + 2.
+  // after the window's last cycle, WDLY + L - 1, so the span stays open through WDLY + L + 2. The
+  // final window's end moves the sequencer to flush, where en also runs without sample groups and
+  // the sub-burst count stands still, so there the span is open for the first three en cycles.
   logic [10:0] span_end;
+  int          flush_en;
   logic        expected;
 
   assign span_end = 11'(WDLY) + {4'd0, sb_words, 3'd0} + 11'd2;
 
   always_comb begin
     case (state)
-      IDLE:       expected = 1'b1;
-      RUN, FLUSH: expected = {1'b0, sb_cycle} <= span_end;
-      default:    expected = 1'b0;
+      IDLE:    expected = 1'b1;
+      RUN:     expected = {1'b0, sb_cycle} <= span_end;
+      FLUSH:   expected = flush_en < 3;
+      default: expected = 1'b0;
     endcase
   end
 
@@ -69,6 +74,7 @@ module srr_span_monitor
 
   initial begin
     checked = 0;
+    flush_en = 0;
     open_cycles = 0;
     closed_cycles = 0;
     sub_bursts = 0;
@@ -101,8 +107,14 @@ module srr_span_monitor
         end
       end
 
+      if (state != FLUSH) begin
+        flush_en = 0;
+      end else if (en) begin
+        flush_en++;
+      end
+
       // A sub-burst is whole once its period ends, which for the final one is the step to WAIT.
-      if (en && (state == RUN || state == FLUSH) && sb_cycle == sb_period - 10'd1) begin
+      if (group && (state == RUN || state == FLUSH) && sb_cycle == sb_period - 10'd1) begin
         sub_bursts++;
       end
       if (state_last == TAIL && state == WAIT) begin
