@@ -29,18 +29,17 @@ function:
 # LAYOUT
 include flow/flow.mk
 include scripts/checks.mk
-include flow/eco.mk
-
-# The hand-off rules name the ECO's results in their prerequisites, so they come after the ECO's variables.
 include flow/handoff.mk
 
 # SIGN-OFF
-# The routed block first, then the sign-off run, the project's own scripts, and the timing, SRAM pin and port
-# reports on sign-off's parasitics. The ECO follows on that database with its own sign-off run, recorded,
-# and the same scripts and reports. Every step runs, and the target fails if any of them does.
+# The routed block first, then the sign-off run, the project's own scripts, and the timing, SRAM pin, port
+# and fill reports on sign-off's parasitics. Every step runs, and the target fails if any of them does.
+# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv instead of comparing with them.
+SIGNOFF_RECORD ?=
+
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(JOBS) || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_RECORD=build/flow/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
@@ -49,8 +48,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-enable-report ENABLE_DB=$(FLOW_RESULTS)/6_final.odb \
 	  ENABLE_SPEF_SLOW=build/signoff/srr_rx/parasitics/slow_1p08V_125C.spef ENABLE_SPEF_FAST=build/signoff/srr_rx/parasitics/fast_1p32V_m40C.spef \
 	  ENABLE_REPORT=build/reports/enable_broadcast_final.rpt || status=1; \
-	$(MAKE) --no-print-directory paths-report sram-report ports-report || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory paths-report sram-report ports-report fill-estimate || status=1; \
 	exit $$status
 
 test:

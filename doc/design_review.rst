@@ -68,9 +68,9 @@ DR16  low      A ring reset followed at once by a new update could change the Th
                                                                                                                                                the specification and not run
 
 DR17  low      A core reset clears last_status and fold_max asynchronously,   None in the RTL: the pair is status only. The interface          run core_reset (capture at the first
-               so a ring capture at that instant may read a mixed pair.       specification states that a capture after a core reset of at     ring edge after the release reads 0;
-                                                                              least three ring_clk cycles reads 0, and that one during the     the capture during the reset is
-                                                                              reset may read the old pair.                                     printed, not judged)
+               so a ring capture at that instant may read a mixed pair.       specification states that a capture that acts at the fourth      ring edge after the release reads 0;
+                                                                              ring_clk edge after the assertion or later reads 0, and that an  the capture during the reset is
+                                                                              earlier one may read the old pair.                               printed, not judged)
 
 DR18  medium   The result can leave before the final sub-burst's period has   The sequencer counts out the rest of the final period before it  runs random, gaps
                ended; the period's remaining sample groups then find the      returns to idle, and ks_ready stays low until then.

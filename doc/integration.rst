@@ -264,7 +264,7 @@ Known limits
 - Two mutants survive in tree-balance's sign-off run, the same two as in chain-end's and route-read's. Both are argued to change no output, but sign-off's proof did not finish within its time limit, so they stay listed as survivors (verification note, results).
 - Scan capture is neither timed nor simulated, because shift is the only test mode of the sign-off.
 - The handshake's clock ratio was run at the functional ratio only. A slower core_clk is outside the specification (verification note, not covered).
-- A ring capture during a core reset, or after one shorter than three ring_clk cycles, may read the old last_status and fold_max. The status pair is cleared asynchronously and is status only (interface specification, requests that meet).
+- A ring capture that acts before the fourth ring_clk edge after a core reset is asserted may read the old last_status and fold_max, whatever the reset's length. The status pair is cleared asynchronously and is status only (interface specification, requests that meet).
 - The density rules and the kit's extra DRC rules are outside the release bars and ran in a run of their own on tree-balance's GDS. TopMetal2's global minimum fails there by design, since TopMetal2 belongs to the SoC. The SRAMs were checked only at their edges, because DRC and LVS take them as black boxes.
 - Sign-off's timing does not see the density fill. Our estimate (``make fill-estimate``), with the fill counted as grounded, adds 25 pF at the slow corner and takes the worst setup from +0.375 to +0.093 ns, where the worst path ends at lane group 1's drain_q[22]. Hold at the fast corner reads +0.043 ns against sign-off's +0.044 ns (runs/release_1_3.rst). No extraction with the fill was run.
 - IR drop is static, as sign-off computes it. Dynamic drop was not analysed. The decap capacitance above rests on our own simulation.

@@ -37,7 +37,7 @@ scan_out       out  8               scan chain outputs
 Sample bus
 ----------
 
-A sample group transfers at every rising edge of core_clk at which smp_valid is high. There is no back-pressure. A group that arrives while the block is idle with no keystream word held is ignored. During the sampling phase of a measurement a group is lost if no keystream word is held when it is used (the result is then SAMPLE_LOST). Gaps in smp_valid are allowed anywhere: every unit ahead of the accumulators holds through them, so the measurement is the same as without the gap.
+A sample group transfers at every rising edge of core_clk at which smp_valid is high. There is no back-pressure. A group that arrives while the block is idle with no keystream word held is ignored. During the sampling phase of a measurement a group is lost if no keystream word is held when it is used (the result is then SAMPLE_LOST). Gaps in smp_valid are allowed anywhere. Every unit ahead of the accumulators holds through them, except that the final window is carried to the lanes without waiting for sample groups once its last group has arrived, so the measurement, its result and the result latency are the same as without the gap.
 
 Keystream port
 --------------
@@ -50,7 +50,9 @@ A word transfers at every rising edge at which ks_valid and ks_ready are both hi
 - once the running measurement's W words have all been taken, until its result and read-out have been taken and the final sub-burst's period of P enabled cycles has ended (the block counts out that period's remaining sample groups, so they never start a new measurement),
 - while the 4-word FIFO, with the words in flight, is full.
 
-The engine may hold ks_valid high for any time, and may drop it between words. The words of a measurement are taken in order, and the block starts the measurement on the first sample group that finds a word held. The engine must therefore restart its session at a measurement boundary after a core reset.
+Otherwise ks_ready is high, except in a cycle after one with ks_ready high in which a word, had it been taken, would have been the last one owed or would have filled the FIFO. ks_ready is a register that assumes the word it offers is taken, so with W = 1 and no word offered it alternates high and low while the block is idle. Once the final period is over, the first word of the next measurement can transfer at the fourth rising edge after the one that took the last beat.
+
+The engine may hold ks_valid high for any time, and may drop it between words. The words of a measurement are taken in order, and the block starts the measurement on the first sample group captured after the edge at which its first word transfers. The engine must therefore restart its session at a measurement boundary after a core reset.
 
 Result port
 -----------
@@ -75,7 +77,7 @@ Code         Name                     Meaning
 0x03         UNOBSERVABLE             the early window starts before tap 0
 0x04         SPREAD                   sub-burst first paths spread beyond spread_max
 0x05         EARLY_ENERGY             energy found in the early window
-0x06         SATURATED                the energy profile's peak reached 2^32 - 1
+0x06         SATURATED                the energy profile's peak reached 2^32 - 1, or a lane accumulator clipped
 ============ ======================== ============================================
 
 Configuration ring
@@ -87,7 +89,9 @@ The ring is a RING_BITS = 138-bit shift register on ring_clk. Its pins are regis
 - otherwise shift set: the shift register moves one place towards bit 0 and ring_si enters bit 137;
 - update set: when no handshake is pending, the update register loads bits 118 to 0 of the shift register and the request rises; when one is pending, the update is refused and the sticky bit refused is set.
 
-Capture and update in the same cycle both act, capture reading the old update register. A refusal in the same cycle as a capture stays set for the next capture. ring_so is bit 0 of the shift register, so a host writes bit 0 first and reads bit 0 first. The sticky bit refused is cleared by the capture that reads it.
+Capture and update in the same cycle both act, capture reading the old update register and the old pending bit. Shift and update in the same cycle both act, the update copying the shift register as it was before the shift. A refusal in the same cycle as a capture stays set for the next capture. ring_so is bit 0 of the shift register, so a host writes bit 0 first and reads bit 0 first. The sticky bit refused is cleared by the capture that reads it.
+
+ring_clk may stop at any time. The core runs on with the configuration it holds, and a pending handshake completes when ring_clk runs again. With ring_clk idle from power-up the core holds no configuration and takes no keystream word.
 
 Configuration fields
 ~~~~~~~~~~~~~~~~~~~~
@@ -127,7 +131,9 @@ last_status     130:123 code of the last result
 fold_max        137:131 longest fold of the last measurement, in cycles
 =============== ======= ==========================================================
 
-cfg_ok and busy each pass a two-stage synchronizer. last_status and fold_max are copied into the ring domain only while the synchronized busy is low, and the core changes them only while busy is high, so a capture always reads a settled pair. They read as they were at the end of the last measurement, or 0 after a core reset (see below).
+cfg_ok and busy each pass a two-stage synchronizer. The core writes last_status and fold_max with a measurement's result word and flips a toggle (done_toggle) when busy falls after the last beat. The ring copies the pair into its own domain while its synchronized busy is low and whenever its synchronized toggle changes. The core holds the pair from the fall of busy until the next measurement's result, so a capture always reads a settled pair.
+
+The pair reads as it was at the end of the last measurement. Once a measurement's last beat (its result, or its last read-out beat) has transferred, every capture that acts at the sixth rising ring_clk edge after that core edge or later reads that measurement's pair, however soon the next measurement starts, until a later measurement's last beat. A capture that acts earlier may still read the previous pair. After a core reset the pair reads 0 (requests that meet, below).
 
 Update handshake
 ~~~~~~~~~~~~~~~~
@@ -150,8 +156,8 @@ res_ready held low                           The beat stays on res_data; the blo
 FIFO full                                    ks_ready is low; no word is lost.
 FIFO empty during sampling                   en is low, the sampling stalls, and each group that arrives is lost: the result is SAMPLE_LOST.
 FIFO empty while idle                        Sample groups are ignored.
-Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again. last_status and fold_max clear, and the ring's copy follows at the third ring_clk edge after the reset is asserted, once the synchronized busy is low. A capture after a core reset of at least three ring_clk cycles therefore reads 0. A capture during the reset, or after a shorter one, may still read the old pair.
+Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again. last_status and fold_max clear, and the ring's copy follows at the third ring_clk edge after the reset is asserted, once the synchronized busy is low or the synchronized toggle has changed. A capture that acts at the fourth ring_clk edge after the assertion or later therefore reads 0, whatever the reset's length, and an earlier one may still read the old pair. When the assertion meets a ring_clk edge at the synchronizers' first stage, each of these comes one edge later.
 Core reset, first cycle after                 ks_ready is low (cfg_ok is low); a keystream word offered then is not taken. Sample groups are ignored. The ring's next update is loaded and then ks_ready rises.
-Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register. Until the ring has seen the core idle again, a capture reads busy high and last_status and fold_max as 0.
+Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register. After the reset a capture reads busy high until the ring's synchronizer has seen the core idle, and last_status and fold_max as 0 until it has seen the core idle or the end of a measurement (a change of the toggle after the ring's first two cycles, in which its synchronizer settles).
 Ring reset, first cycle after                 The reset synchronizer releases the ring at the second rising edge of ring_clk after ring_rst_n rises, so the third edge is the first that samples the ring pins, and a ring_update sampled there is served. It copies the cleared shift register, an invalid all-zero configuration, unless the host shifted a configuration in first.
 ============================================ ===================================================================

@@ -28,11 +28,13 @@ A measurement has 1 to 8 segments of 1 to 32 sub-bursts each, so N = nseg x nsb 
 
 The sample pin registers load every cycle. smp_valid_q follows smp_valid, and smp_data_q loads when smp_valid is high. Every stage after them, up to the accumulators, advances on one enable::
 
-  en = smp_valid_q & fifo_ne_q
+  en = (smp_valid_q | flush_q) & fifo_ne_q
 
 fifo_ne_q is a register. It is high when the keystream FIFO holds a word or the expander holds a word it has not finished, and it is also high once the running measurement owes no more keystream words. When en is low the NCO, the derotator, the template pipeline, the delay line and the accumulators all hold in that same cycle.
 
-A measurement starts in the first cycle in which en is high while the block is idle with a valid configuration. Its first sample group is the one captured by the pin register at the edge that opened that cycle. The enabled cycles of the measurement are numbered n = 0, 1, 2 and so on, and the samples x[m] with m = 4n + i, where i = 0 to 3 is the sample's place in the group. Sub-burst j occupies enabled cycles n = jP to jP + P - 1. The measurement's sampling ends with the last enabled cycle of sub-burst N-1. Drain, fold, check and result run on their own busy enables, so a gap in the sample stream never delays them.
+flush_q is a register of the sequencer, high while the final window is carried from the pin register to the lanes. That starts after the last sample group that reaches any lane and ends with the last add, five enabled cycles later. In those cycles en is high with or without a sample group, so a gap in smp_valid after that group cannot hold the final window in the pipeline. The enabled cycles that count the measurement's time (n below, the sub-burst cycles and the rest of the final period) are the cycles with a sample group, en & smp_valid_q, in flush as everywhere else. A sample group pushed into the pipeline by a flush cycle without one is never read by a lane.
+
+A measurement starts in the first cycle in which en is high while the block is idle with a valid configuration. Its first sample group is the one captured by the pin register at the edge that opened that cycle. That is the first sample group captured after the edge at which the measurement's first keystream word transfers. The enabled cycles of the measurement are numbered n = 0, 1, 2 and so on, and the samples x[m] with m = 4n + i, where i = 0 to 3 is the sample's place in the group. Sub-burst j occupies enabled cycles n = jP to jP + P - 1. The measurement's sampling ends with the last enabled cycle of sub-burst N-1. Drain, fold, check and result run on their own busy enables, and flush does not wait for sample groups, so a gap in the sample stream never delays them.
 
 Samples that arrive while the block is idle with an empty FIFO are ignored. A sample group that arrives during the sampling phase while fifo_ne_q is low is lost: the measurement goes on and its result is the reject code SAMPLE_LOST. Samples arriving once the sampling phase has ended are ignored.
 
@@ -84,7 +86,7 @@ Lane k, for k = 0 to LANES-1, accumulates the correlation of sub-burst j at tap 
 
 that is, tap k starts at sample 4jP + OFF + k. A path that arrives D samples after the start of the sub-burst peaks at tap k = D - OFF. A higher tap is a later arrival, so the lowest tap above threshold is the earliest path. The window starts WDLY enabled cycles into the sub-burst, so that the oldest sample that lane 0 reads, d[4jP + OFF], belongs to the same measurement (the delay line keeps old samples while the block is idle).
 
-The lane adds one cycle's term, the sum of four ternary-weighted samples, into its 14-bit I and Q accumulators, each clamped to -8192 to 8191 after every add. The first add of a sub-burst replaces the accumulator instead of adding to it. Outside the window the lanes hold, so C_j[k] stays in the accumulators from the end of the window until the next sub-burst's first add, which is at least 2 x LANES + 2 enabled cycles later.
+The lane adds one cycle's term, the sum of four ternary-weighted samples, into its 14-bit I and Q accumulators, each clamped to -8192 to 8191 after every add. The first add of a sub-burst replaces the accumulator instead of adding to it. A lane clips in sub-burst j when one of its later adds gives a sum outside -8192 to 8191 on I or on Q, before the clamp. A sum that ends exactly on -8192 or 8191 is not a clip. The lane keeps a clip flag beside its accumulators, set by such an add and cleared by the first add, and the flag is drained with the tap (check, below). Outside the window the lanes hold, so C_j[k] stays in the accumulators from the end of the window until the next sub-burst's first add, which is at least 2 x LANES + 2 enabled cycles later.
 
 The delay line holds LANES+3 derotated samples and shifts four a cycle. Its newest four positions feed lane LANES-1 and its oldest feed lane 0, so lane 0 stands at the east end of the lane strip, next to the fold.
 
@@ -126,14 +128,14 @@ Code  Name              Condition
 ===== ================= ==============================================================
 0x01  SAMPLE_LOST       a sample group was lost during the sampling phase
 0x02  NO_PATH           no sub-burst had a first path fp_j
-0x06  SATURATED         E_max = 2^32 - 1
+0x06  SATURATED         E_max = 2^32 - 1, or a lane clipped in a sub-burst of the measurement
 0x03  UNOBSERVABLE      fp_p < early: part of the early window lies before tap 0
 0x04  SPREAD            ``max(abs(fp_max - fp_p), abs(fp_min - fp_p)) > spread_max``
 0x05  EARLY_ENERGY      E_early > ET
 0x00  ACCEPT            none of the above
 ===== ================= ==============================================================
 
-ENG saturates at 2^32 - 1, so a saturated peak is clipped and the threshold of step 2 lies below the one that the true peak would give. fp_p may then fall on a tap ahead of the true first path, which shortens the measured distance. SATURATED therefore comes before every condition that uses fp_p. ENG cannot tell a sum that ends exactly at 2^32 - 1 from a clipped one, so both are rejected. SATURATED is decided on E_max alone and does not change which early-window reads are made, so a SATURATED reject leaves the check at the same cycle as the measurement would have without it. Because e is at most 2^27, E_max can reach 2^32 - 1 only when N is at least 32. The lane accumulators clip too, at -8192 and 8191. A clipped lane lowers its tap's ENG without saturating it, and SATURATED does not detect that.
+ENG saturates at 2^32 - 1, so a saturated peak is clipped and the threshold of step 2 lies below the one that the true peak would give. fp_p may then fall on a tap ahead of the true first path, which shortens the measured distance. A clipped lane does the same from below: its tap's ENG is lower than the true sum without reaching 2^32 - 1, so a strong path's tap can fall under an earlier, weaker tap's threshold, or lower E_max and with it the threshold. SATURATED therefore comes before every condition that uses fp_p. ENG cannot tell a sum that ends exactly at 2^32 - 1 from a clipped one, so both are rejected. The lanes' clip flag does tell a clip from a sum that ends on a rail, and only the clip is rejected. SATURATED does not change which early-window reads are made, so a SATURATED reject leaves the check at the same cycle as the measurement would have without it. Because e is at most 2^27, E_max can reach 2^32 - 1 only when N is at least 32, while a lane can clip in any sub-burst whose path gives about 8192 / (4 x L) per sample or more.
 
 Taps below 0 or at LANES and above are never read. An accepted result carries the timestamp::
 
@@ -199,8 +201,8 @@ In func the clocks are asynchronous. Every crossing is a two-stage synchronizer 
 
 - ring request into the core, core acknowledge into the ring;
 - the update register into the shadow, qualified by the synchronized request;
-- cfg_ok and busy into the ring, each through its own synchronizer;
-- last_status and fold_max into the ring's capture, qualified by the synchronized busy flag (the core changes them only while busy).
+- cfg_ok, busy and done_toggle into the ring, each through its own synchronizer;
+- last_status and fold_max into the ring's copy, qualified by the synchronized busy flag and by a change of the synchronized done_toggle. The core writes the pair only with a measurement's result, while busy, and flips done_toggle when busy falls, so the pair is stable from that flip until the next measurement's result, which lies at least N x P cycles later.
 
 The handshake's safety assumes core_clk is at least three times faster than ring_clk, which holds in func (137 against 20 MHz).
 

@@ -7,7 +7,7 @@ FLOW_STAMPS    = $(FLOW_BUILD)/stamps
 FLOW_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD)
 
 FLOW_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL_FILES) flow/config.mk flow/srr_rx.sdc flow/synth_keep.tcl
+FLOW_SYNTH_INPUTS = $(FLOW_RTL_FILES) flow/config.mk flow/srr_rx.sdc flow/synth_keep.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/macros.tcl \
   flow/floorplan.tcl flow/pins.tcl flow/srr_rx.pins flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/clock_domain.tcl flow/place_guide.tcl flow/place_release.tcl flow/place.tcl

@@ -1,18 +1,16 @@
 # HAND-OFF VIEWS
 # The views come from the signed-off database and land in HANDOFF_OUT/views with their manifest. Logs, the
 # checks' results and the sessions' own files go beside them. HANDOFF_RUN names the run in the manifest.
-# The release is 1.4, the ECO on release 1.3's database (flow/eco.mk), so the views come from the ECO's
-# database, its sign-off run and the patched copy's RTL and model. make handoff-1.3 writes release 1.3's.
 HANDOFF_RUN           ?=
-HANDOFF_DB            ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS           ?= $(ECO_RESULTS)/6_final.gds
-HANDOFF_NETLIST       ?= $(ECO_RESULTS)/6_final.v
-HANDOFF_SPEF_DIR      ?= $(ECO_SIGNOFF_OUT)/parasitics
-HANDOFF_SIGNOFF       ?= $(ECO_SIGNOFF_OUT)/report.json
-HANDOFF_ENABLE_REPORT ?= build/reports/enable_broadcast_eco1.rpt
+HANDOFF_DB            ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS           ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_NETLIST       ?= $(FLOW_RESULTS)/6_final.v
+HANDOFF_SPEF_DIR      ?= build/signoff/srr_rx/parasitics
+HANDOFF_SIGNOFF       ?= build/signoff/srr_rx/report.json
+HANDOFF_ENABLE_REPORT ?= build/reports/enable_broadcast_final.rpt
 HANDOFF_OUT           ?= build/handoff
-HANDOFF_DESIGN        ?= $(ECO_DESIGN)
-HANDOFF_MODEL         ?= $(ECO_SRC)/model/srr_model.py
+HANDOFF_DESIGN        ?= design.json
+HANDOFF_MODEL         ?= model/srr_model.py
 
 HANDOFF_VIEWS  = $(HANDOFF_OUT)/views
 HANDOFF_LOGS   = $(HANDOFF_OUT)/logs

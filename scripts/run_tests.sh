@@ -32,11 +32,6 @@ run_step sram_access make check-sram-access
 run_step enable_report make check-enable-report
 run_step decap_capacitance make decap-capacitance
 
-# ECO 1: the patch on a clean copy, its model tests, and its configuration's lock, design and bench.
-run_step eco_patch make eco-copy
-run_step eco_model make eco-model
-run_step eco_bench make eco-bench
-
 # Each -bad target passes only when its check rejects its bad input.
 run_step floorplan_bad make check-floorplan-bad
 run_step xprop_bad make check-xprop-bad
