@@ -224,9 +224,11 @@ def expand_template(words):
 # LANES
 def correlate(chips, samples, start):
     lanes = []
+    clips = []
     for k in range(LANES):
         acc_i = 0
         acc_q = 0
+        clipped = False
         for w in range(len(chips) // 4):
             term_i = 0
             term_q = 0
@@ -242,10 +244,14 @@ def correlate(chips, samples, start):
                 acc_i = term_i
                 acc_q = term_q
             else:
-                acc_i = saturate(acc_i + term_i, 14)
-                acc_q = saturate(acc_q + term_q, 14)
+                sum_i = acc_i + term_i
+                sum_q = acc_q + term_q
+                acc_i = saturate(sum_i, 14)
+                acc_q = saturate(sum_q, 14)
+                clipped = clipped or (acc_i, acc_q) != (sum_i, sum_q)
         lanes.append((acc_i, acc_q))
-    return lanes
+        clips.append(clipped)
+    return lanes, clips
 
 
 # PROFILE FOLD
@@ -317,13 +323,14 @@ class Decision:
     e_early: object                # None when the early window is not observable
     fp_min: object
     fp_max: object
+    clipped: bool = False          # a lane add left the 14-bit range in some sub-burst
 
 
 def stored_subbursts(count):
     return range(max(0, count - RAW_SLOTS), count)
 
 
-def check(config, memories, first_paths, lost=False):
+def check(config, memories, first_paths, lost=False, clipped=False):
     count = config.subbursts
 
     # Peak and profile first path
@@ -353,8 +360,9 @@ def check(config, memories, first_paths, lost=False):
         code = SAMPLE_LOST
     elif not paths:
         code = NO_PATH
-    elif e_max == WORD_MAX:
-        # A clipped peak lowers the level of step 2, so nothing that uses fp_p is decided.
+    elif e_max == WORD_MAX or clipped:
+        # A clipped ENG word or lane lowers the peak against the taps before it, so nothing
+        # that uses fp_p is decided.
         code = SATURATED
     elif not observable:
         code = UNOBSERVABLE
@@ -365,7 +373,7 @@ def check(config, memories, first_paths, lost=False):
     else:
         code = ACCEPT
 
-    return Decision(code, fp_p, e_max, e_fp, et, e_early, fp_min, fp_max)
+    return Decision(code, fp_p, e_max, e_fp, et, e_early, fp_min, fp_max, clipped)
 
 
 def result_word(config, decision, t0=0):
@@ -395,6 +403,7 @@ class Measurement:
     decision: Decision
     first_paths: list              # fp_j of every sub-burst, None without a path
     lanes: list                    # (CI, CQ) of every sub-burst and tap
+    clips: list                    # clip flag of every sub-burst and tap
     samples: list                  # derotated samples up to the last group used
     memories: Memories
 
@@ -420,19 +429,21 @@ def measure(config, words, groups, t0=0, lost=False):
     memories = Memories()
     first_paths = []
     lanes = []
+    clips = []
 
     for j in range(config.subbursts):
         chips = expand_template(words[j * config.sb_words:(j + 1) * config.sb_words])
-        subburst_lanes = correlate(chips, samples, 4 * j * config.sb_period + OFF)
+        subburst_lanes, subburst_clips = correlate(chips, samples, 4 * j * config.sb_period + OFF)
         lanes.append(subburst_lanes)
+        clips.append(subburst_clips)
         first_paths.append(fold(config, memories, j, subburst_lanes))
 
-    decision = check(config, memories, first_paths, lost)
+    decision = check(config, memories, first_paths, lost, any(any(flags) for flags in clips))
     beats = [result_word(config, decision, t0)]
     if config.readout:
         beats += readout_beats(config, memories)
 
-    return Measurement(config, beats, decision, first_paths, lanes, samples, memories)
+    return Measurement(config, beats, decision, first_paths, lanes, clips, samples, memories)
 
 
 def run(config, words, groups, t0=0, lost=False):

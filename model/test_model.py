@@ -1,4 +1,5 @@
 import math
+import random
 import unittest
 
 import srr_model as model
@@ -110,8 +111,9 @@ class Lanes(unittest.TestCase):
         # C[k] = (1 + k) - (6 + k) + (8 + k) = 3 + k
         chips = model.expand_template([0x000000B0])[:8]
         samples = [(m, -m) for m in range(64)]
-        lanes = model.correlate(chips, samples, model.OFF)
+        lanes, clips = model.correlate(chips, samples, model.OFF)
         self.assertEqual(len(lanes), 24)
+        self.assertEqual(clips, [False] * 24)
         self.assertEqual(lanes[0], (3, -3))
         self.assertEqual(lanes[1], (4, -4))
         self.assertEqual(lanes[23], (26, -26))
@@ -123,7 +125,7 @@ class Lanes(unittest.TestCase):
         samples[548] = (50, 50)
         samples[549] = (1, 0)
         samples[603] = (0, 1)
-        lanes = model.correlate([1] * 32, samples, 4 * 137 + model.OFF)
+        lanes, _ = model.correlate([1] * 32, samples, 4 * 137 + model.OFF)
         self.assertEqual(lanes[0], (1, 0))
         self.assertEqual(lanes[23], (0, 1))
         self.assertEqual(lanes[1:23], [(0, 0)] * 22)
@@ -133,8 +135,40 @@ class Lanes(unittest.TestCase):
         # A clamp only at the end would give 8064.
         chips = [1] * (4 * 33) + [-1] * 4
         samples = [(63, -64)] * 200
-        lanes = model.correlate(chips, samples, model.OFF)
+        lanes, clips = model.correlate(chips, samples, model.OFF)
         self.assertEqual(lanes[0], (7939, -7936))
+        self.assertTrue(clips[0])
+
+    def test_clip_stays_on_rail(self):
+        # 40 cycles of (+252, -256): I passes 8191 in cycle 33, Q lands on -8192 in cycle 32
+        # and passes it in cycle 33.
+        lanes, clips = model.correlate([1] * (4 * 40), [(63, -64)] * 200, model.OFF)
+        self.assertEqual(lanes[0], (8191, -8192))
+        self.assertEqual(clips, [True] * 24)
+
+    def test_sums_on_the_rails_do_not_clip(self):
+        # Lane 0 over 33 cycles: I = 130 x 63 + 1 = 8191 and Q = 128 x -64 = -8192 after
+        # cycle 32, so the last add of Q gives -8192 + 0. One more LSB of I passes the rail.
+        samples = [(0, 0)] * 200
+        for n in range(132):
+            sample_i = 63 if n < 130 else (1 if n == 130 else 0)
+            sample_q = -64 if n < 128 else 0
+            samples[model.OFF + n] = (sample_i, sample_q)
+        lanes, clips = model.correlate([1] * 132, samples, model.OFF)
+        self.assertEqual(lanes[0], (8191, -8192))
+        self.assertEqual(clips, [False] * 24)
+
+        samples[model.OFF + 131] = (1, 0)
+        lanes, clips = model.correlate([1] * 132, samples, model.OFF)
+        self.assertEqual(lanes[0], (8191, -8192))
+        self.assertTrue(clips[0])
+        self.assertEqual(clips[1:], [False] * 23)
+
+    def test_first_add_never_clips(self):
+        # The first add replaces the accumulator with at most 4 x 64.
+        lanes, clips = model.correlate([1, 1, 1, 1], [(-64, 63)] * 40, model.OFF)
+        self.assertEqual(lanes[0], (-256, 252))
+        self.assertEqual(clips, [False] * 24)
 
 
 class Fold(unittest.TestCase):
@@ -326,6 +360,173 @@ class Saturated(unittest.TestCase):
             decision = model.check(config, memories, first_paths)
             self.assertEqual(memories.eng[5], limit)
             self.assertEqual(decision.code, model.SATURATED if limit == model.WORD_MAX else model.ACCEPT)
+
+
+class Clipped(unittest.TestCase):
+    # The profile of Check: ENG peak 4000 at tap 12, first path 1000 at tap 10,
+    # ET = 250, early window taps 6 to 8. Only the clip flag differs.
+
+    eng = {10: 1000, 12: 4000}
+
+    def decide(self, clipped, raw_tap7=(0, 0), first_paths=(10, 12), lost=False, **fields):
+        memories = profile_memories(self.eng, [{7: raw_tap7}, {}])
+        return model.check(tiny_config(**fields), memories, list(first_paths), lost, clipped)
+
+    def test_clip_alone_is_saturated(self):
+        self.assertEqual(self.decide(False).code, model.ACCEPT)
+        decision = self.decide(True)
+        self.assertLess(decision.e_max, model.WORD_MAX)
+        self.assertTrue(decision.clipped)
+        self.assertEqual((decision.code, decision.fp_p), (model.SATURATED, 10))
+
+    def test_before_early_energy(self):
+        self.assertEqual(self.decide(False, raw_tap7=(11, 12)).code, model.EARLY_ENERGY)
+        self.assertEqual(self.decide(True, raw_tap7=(11, 12)).code, model.SATURATED)
+
+    def test_before_spread(self):
+        self.assertEqual(self.decide(False, first_paths=(10, 20)).code, model.SPREAD)
+        self.assertEqual(self.decide(True, first_paths=(10, 20)).code, model.SATURATED)
+
+    def test_before_unobservable(self):
+        self.assertEqual(self.decide(False, early=11, guard=0).code, model.UNOBSERVABLE)
+        decision = self.decide(True, early=11, guard=0)
+        self.assertIsNone(decision.e_early)
+        self.assertEqual(decision.code, model.SATURATED)
+
+    def test_no_path_wins(self):
+        self.assertEqual(self.decide(True, first_paths=(None, None)).code, model.NO_PATH)
+
+    def test_sample_lost_wins(self):
+        self.assertEqual(self.decide(True, lost=True).code, model.SAMPLE_LOST)
+        self.assertEqual(self.decide(True, first_paths=(None, None), lost=True).code, model.SAMPLE_LOST)
+
+    def test_reject_hides_timestamp(self):
+        self.assertEqual(model.result_word(tiny_config(), self.decide(True), t0=777), 0x0600000000000000)
+
+
+def raw_groups(config, raw):
+    samples = [(max(-32, min(31, i)), max(-32, min(31, q))) for i, q in raw]
+    return [model.pack_group(samples[4 * g:4 * g + 4]) for g in range(config.groups)]
+
+
+def add_path(config, words, raw, tap, pulse, subbursts=None):
+    # pulse(j, c) gives the raw (I, Q) of the c-th nonzero chip of sub-burst j, before the chip sign
+    for j in subbursts if subbursts is not None else range(config.subbursts):
+        chips = model.expand_template(words[j * config.sb_words:(j + 1) * config.sb_words])
+        nonzero = [n for n, chip in enumerate(chips) if chip]
+        for c, n in enumerate(nonzero):
+            m = 4 * j * config.sb_period + model.OFF + tap + n
+            pulse_i, pulse_q = pulse(j, c)
+            raw[m] = (raw[m][0] + chips[n] * pulse_i, raw[m][1] + chips[n] * pulse_q)
+
+
+class ClippedMeasurement(unittest.TestCase):
+    # Word 0x9A3C51E7 has 12 nonzero chips, so 15 of them give 180 chips. At zero NCO phase a raw
+    # 15, 23, 24 or 31 derotates to 30, 45, 47 or 61 for either chip sign, and every chip of the
+    # path at tap 12 adds with the same sign, so its lane only passes a rail by clipping.
+    #   I = 30 + 53 x 47 + 126 x 45 = 8191, and one more 47 in place of a 45 gives 8193
+    #   Q = -(46 x 47 + 134 x 45) = -8192
+    #   ENG = 8191^2 + 8192^2 = 134,201,345 for each sub-burst, above fp_thresh 2^26
+
+    tap = 12
+    word = 0x9A3C51E7
+
+    def config(self, **fields):
+        config = model.Config(sb_period=170, sb_words=15, fp_thresh=1 << 26, fp_shift=1,
+                              spread_max=2, early=8, guard=2, early_shift=1)
+        for name, value in fields.items():
+            setattr(config, name, value)
+        return config
+
+    @staticmethod
+    def rail_i(c, more=0):
+        return 15 if c == 0 else (24 if c <= 53 + more else 23)
+
+    @staticmethod
+    def rail_q(c):
+        return -24 if c < 46 else -23
+
+    def run_paths(self, config, pulses):
+        # pulses holds one pulse function per sub-burst
+        words = [self.word] * config.words
+        raw = [(0, 0)] * (4 * config.groups)
+        for j, pulse in enumerate(pulses):
+            add_path(config, words, raw, self.tap, pulse, (j,))
+        return model.measure(config, words, raw_groups(config, raw))
+
+    def exact(self, j, c):
+        return self.rail_i(c), self.rail_q(c)
+
+    def one_over(self, j, c):
+        return self.rail_i(c, more=1), self.rail_q(c)
+
+    def clipped_taps(self, result):
+        return [(j, k) for j, flags in enumerate(result.clips) for k, flag in enumerate(flags) if flag]
+
+    def test_rails_reached_exactly(self):
+        result = self.run_paths(self.config(), [self.exact])
+        self.assertEqual(result.lanes[0][self.tap], (8191, -8192))
+        self.assertEqual(result.memories.eng[self.tap], 134201345)
+        self.assertEqual(self.clipped_taps(result), [])
+        self.assertEqual((result.decision.code, result.decision.fp_p), (model.ACCEPT, self.tap))
+
+    def test_clip_in_the_last_add(self):
+        # The drained word is the same as above, only the clip differs.
+        result = self.run_paths(self.config(), [self.one_over])
+        self.assertEqual(result.lanes[0][self.tap], (8191, -8192))
+        self.assertEqual(self.clipped_taps(result), [(0, self.tap)])
+        self.assertEqual((result.decision.code, result.decision.fp_p), (model.SATURATED, self.tap))
+
+    def test_clip_that_stays_on_rail(self):
+        # 61 per chip passes 8191 in word 12 (11 x 12 x 61 = 8052) and the lane holds the rail.
+        result = self.run_paths(self.config(), [lambda j, c: (31, self.rail_q(c))])
+        self.assertEqual(result.lanes[0][self.tap], (8191, -8192))
+        self.assertIn((0, self.tap), self.clipped_taps(result))
+        self.assertEqual(result.decision.code, model.SATURATED)
+
+    def test_clip_that_leaves_rail(self):
+        # 13 words of +61 per chip clip I (156 x 61 = 9516), and the last 2 words arrive
+        # inverted: 8191 - 24 x 61 = 6727. Q = 180 x -45 = -8100 never reaches its rail.
+        result = self.run_paths(self.config(), [lambda j, c: (31 if c < 156 else -31, -23)])
+        self.assertEqual(result.lanes[0][self.tap], (6727, -8100))
+        self.assertIn((0, self.tap), self.clipped_taps(result))
+        self.assertFalse(any(part in (-8192, 8191) for lane in result.lanes[0] for part in lane))
+        self.assertLess(result.decision.e_max, model.WORD_MAX)
+        self.assertEqual((result.decision.code, result.decision.fp_p), (model.SATURATED, self.tap))
+        before = model.check(result.config, result.memories, result.first_paths)
+        self.assertEqual(before.code, model.ACCEPT)
+
+    def test_clip_in_one_subburst_of_three(self):
+        # E_max = 3 x 134,201,345 = 402,604,035
+        config = self.config(nsb_m1=2)
+        result = self.run_paths(config, [self.exact, self.one_over, self.exact])
+        self.assertEqual(self.clipped_taps(result), [(1, self.tap)])
+        self.assertEqual(result.decision.e_max, 402604035)
+        self.assertEqual(result.first_paths, [self.tap] * 3)
+        self.assertEqual(result.decision.code, model.SATURATED)
+        self.assertEqual(model.check(config, result.memories, result.first_paths).code, model.ACCEPT)
+
+    def test_review_example(self):
+        # A path at tap 14 with I = Q = 31 and an earlier one at tap 8 with I = Q = 14 in four
+        # sub-bursts. Lane 14 clips to (8191, 8191) in each, so E_max = 4 x 134,184,962 and the
+        # level is 134,184,962. The pins clip where the paths overlap, so ENG at tap 8 depends on the
+        # keystream. This one gives 146,537,118 at tap 8, which passes the level.
+        config = model.Config(nsb_m1=3, sb_period=170, sb_words=15, fp_thresh=1 << 26, fp_shift=2,
+                              spread_max=31, early=3, guard=1, early_shift=1)
+        rng = random.Random(1)
+        words = [rng.getrandbits(32) for _ in range(config.words)]
+        raw = [(0, 0)] * (4 * config.groups)
+        add_path(config, words, raw, 14, lambda j, c: (31, 31))
+        add_path(config, words, raw, 8, lambda j, c: (14, 14))
+        result = model.measure(config, words, raw_groups(config, raw))
+
+        self.assertEqual([lanes[14] for lanes in result.lanes], [(8191, 8191)] * 4)
+        self.assertTrue(all(flags[14] for flags in result.clips))
+        self.assertEqual(result.memories.eng[8], 146537118)
+        self.assertEqual(result.first_paths, [14] * 4)
+        before = model.check(config, result.memories, result.first_paths)
+        self.assertEqual((before.code, before.fp_p), (model.ACCEPT, 8))
+        self.assertEqual((result.decision.code, result.decision.fp_p), (model.SATURATED, 8))
 
 
 class Result(unittest.TestCase):

@@ -194,6 +194,7 @@ def check_saturation(results):
     coh_i, coh_q = model.unpack_pair(result.memories.coh[16])
     partial = sum(i * i + q * q for i, q in (lanes[16] for lanes in result.lanes[:32]))
     assert all(lanes[16] == (-8192, -8192) for lanes in result.lanes), "lane not saturated"
+    assert all(clips[16] for clips in result.clips), "lane 16 does not clip in every sub-burst"
     assert partial == 1 << 32, "ENG does not reach 2^32 exactly"
     assert eng[16] == model.WORD_MAX
     assert (coh_i, coh_q) == (-32768, -32768)
@@ -380,13 +381,64 @@ def lane_pairs(first, second, total, reach):
     return [(point, other) for _, point, other in found]
 
 
+def template(config, words, subburst):
+    return model.expand_template(words[subburst * config.sb_words:(subburst + 1) * config.sb_words])
+
+
+def rail_gain(chips, target):
+    # The largest integer pulse whose lane stays inside target on both parts, so no add can clip
+    parts = []
+    for part in target:
+        sign = 1 if part > 0 else -1
+        size = max(size for size in range(32) if abs(pulse_lane(chips, complex(sign * size, 0))[0]) <= abs(part))
+        parts.append(sign * size)
+    return complex(*parts)
+
+
+def rail_edits(config, samples, chips, start, lane, target):
+    """Raw edits that land a noiseless pulse lane on target exactly, with zero NCO phase.
+
+    A raw step moves a derotated component by two nearly everywhere, so a part with the wrong
+    parity first takes one larger move toward zero on a single sample that changes it by an
+    odd amount.
+    """
+    base = list(samples)
+    lane = list(lane)
+    free = [n for n, chip in enumerate(chips) if chip]
+    m = start + free[0]
+
+    # Parity
+    for axis in (0, 1):
+        if (target[axis] - lane[axis]) % 2 == 0:
+            continue
+        old = model.derotate(base[m], 0)[axis]
+        for value in sorted(range(-32, 32), key=lambda value: abs(value - base[m][axis])):
+            sample = list(base[m])
+            sample[axis] = value
+            step = chips[free[0]] * (model.derotate(tuple(sample), 0)[axis] - old)
+            if step % 2 and (step > 0) == (base[m][axis] * chips[free[0]] < 0):
+                break
+        else:
+            return None
+        base[m] = tuple(sample)
+        lane[axis] += step
+
+    # The moved sample takes no single steps, because a step of one there could undo the parity.
+    more = lane_edits(config, base, chips, start, free[1:], tuple(lane), target)
+    if more is None:
+        return None
+    if base[m] != samples[m]:
+        more[m] = (base[m][0] - samples[m][0], base[m][1] - samples[m][1])
+    return more
+
+
 def exact_peak_channel(config, rng, tap, target):
     """A noiseless channel whose ENG word at tap adds up to exactly target, with no clipping.
 
-    A clipped ray fills the lane in as many leading sub-bursts as the target leaves room
-    for. A weaker ray in the next three brings the sum near the target, and single raw steps
-    in two of them then set it. Later sub-bursts carry no ray. A keystream whose templates
-    leave the lanes the wrong parities is drawn again.
+    As many leading sub-bursts as the target leaves room for carry a pulse whose lane lands
+    on (-8192, -8192) exactly and never passes it. A weaker ray in the next three brings the
+    sum near the target, and single raw steps in two of them then set it. Later sub-bursts
+    carry no ray. A keystream whose templates leave the lanes the wrong parities is drawn again.
     """
     if config.nco_phase or config.nco_freq:
         raise SystemExit("exact peaks need zero NCO phase and frequency")
@@ -399,12 +451,24 @@ def exact_peak_channel(config, rng, tap, target):
 
 
 def weak_peak_channel(config, words, tap, target):
-    clipped = (target - 1) // LANE_ENERGY_MAX
-    if not 0 <= clipped <= config.subbursts - 3:
+    full = (target - 1) // LANE_ENERGY_MAX
+    if not 0 <= full <= config.subbursts - 3:
         raise SystemExit(f"{config.subbursts} sub-bursts cannot reach an ENG word of exactly {target}")
-    weak = range(clipped, clipped + 3)
-    remainder = target - clipped * LANE_ENERGY_MAX
-    chips = {j: model.expand_template(words[j * config.sb_words:(j + 1) * config.sb_words]) for j in weak}
+    weak = range(full, full + 3)
+    remainder = target - full * LANE_ENERGY_MAX
+    chips = {j: template(config, words, j) for j in range(full + 3)}
+
+    # Full sub-bursts
+    rail = (-8192, -8192)
+    rays = [Ray(tap, rail_gain(chips[j], rail), (j,)) for j in range(full)]
+    samples = raw_samples(config, words, Channel(rays, noise=0, words=words), random.Random(0))
+    rail_steps = {}
+    for j in range(full):
+        start = 4 * j * config.sb_period + model.OFF + tap
+        more = rail_edits(config, samples, chips[j], start, lane_value(config, words, samples, j, tap), rail)
+        if more is None:
+            return None
+        rail_steps.update(more)
 
     # Integer gains land every pulse on the raw grid, so the pulse values are known exactly. Even
     # moves keep every lane energy modulo 4, so the sum must already agree with the target there.
@@ -418,7 +482,7 @@ def weak_peak_channel(config, words, tap, target):
     gains.sort(key=lambda item: item[0])
 
     for _, gain in gains[:8]:
-        channel = Channel([Ray(tap, CLIPPED, range(clipped)), Ray(tap, gain, weak)], noise=0, words=words)
+        channel = Channel(rays + [Ray(tap, gain, weak)], noise=0, words=words, edits=dict(rail_steps))
         samples = raw_samples(config, words, channel, random.Random(0))
         lanes = {j: lane_value(config, words, samples, j, tap) for j in weak}
 
@@ -427,7 +491,7 @@ def weak_peak_channel(config, words, tap, target):
             first, second = (j for j in weak if j != kept)
             total = remainder - energy(lanes[kept])
             for lane_first, lane_second in lane_pairs(lanes[first], lanes[second], total, 80)[:20]:
-                edits = {}
+                edits = dict(rail_steps)
                 for j, lane in ((first, lane_first), (second, lane_second)):
                     start = 4 * j * config.sb_period + model.OFF + tap
                     free = [n for n, chip in enumerate(chips[j]) if chip]
@@ -439,14 +503,15 @@ def weak_peak_channel(config, words, tap, target):
                     channel.edits = edits
                     result = model.measure(config, words, synthesize(config, words, channel, random.Random(0)))
                     peak = sum(energy(subburst_lanes[tap]) for subburst_lanes in result.lanes)
-                    if peak == target == result.memories.eng[tap]:
+                    if peak == target == result.memories.eng[tap] and not result.decision.clipped:
                         return channel
     return None
 
 
 def saturated():
-    # Two exact peaks, at the word limit and one below it, then a clipped peak together with
-    # the conditions of UNOBSERVABLE, SPREAD and EARLY_ENERGY, which it must hide. The peak
+    # Two exact peaks without a clipped lane, at the word limit and one below it, then a clipped
+    # peak together with the conditions of UNOBSERVABLE, SPREAD and EARLY_ENERGY, which it must
+    # hide. The clipped peak also clips its lanes, so only the exact peaks test E_max alone. The peak
     # with bits 30 to 0 set and bit 31 clear sits before the last measurement, because the
     # case must end on SATURATED.
     config = saturated_config()
@@ -477,6 +542,9 @@ def check_saturated(results):
     for result in (results[0], results[1], results[4]):
         peak = sum(energy(subburst_lanes[16]) for subburst_lanes in result.lanes)
         assert peak == result.decision.e_max, "the exact peak is clipped"
+        assert not result.decision.clipped, "a lane of an exact peak clips"
+    for decision in (unobservable, spread, early):
+        assert decision.clipped, "the clipped peak does not clip a lane"
     assert at.e_max == model.WORD_MAX, "peak is not at the word limit"
     assert below.e_max == model.WORD_MAX - 1, "peak is not one below the word limit"
     assert half.e_max == HALF_WORD_MAX, "peak is not 2^31 - 1"
@@ -527,6 +595,124 @@ def check_saturated_long(results):
     assert result.decision.e_max == model.WORD_MAX
 
 
+# CLIPPED LANES
+def clipped():
+    # One sub-burst at the longest window. The first measurement is a full-scale path at tap 16 with a
+    # copy of about half its amplitude at tap 10. Lane 16 clips on both parts, so its energy no longer
+    # keeps tap 10 below the profile level. The second lands lane 16 on (8191, -8192) without a clip,
+    # and the third clips lane 16 and then brings it back off the rail before the window ends.
+    config = model.Config(nseg_m1=0, nsb_m1=0, sb_period=170, sb_words=15,
+                          nco_freq=0x0000, nco_phase=0x0000,
+                          fp_thresh=34810000, fp_shift=1, spread_max=2,
+                          early=8, guard=2, early_shift=1, ant_delay=0, readout=0)
+    rng = random.Random(2316)
+    channels = [
+        early_copy_channel(config, rng, path_tap=16, copy_tap=10, target=(5900, 5900)),
+        rail_channel(config, rng, 16, (8191, -8192)),
+        returning_channel(config, rng, 16, inverted_words=3),
+    ]
+    expect = [(model.SATURATED, 10), (model.ACCEPT, 16), (model.SATURATED, 16)]
+    return Case("clipped", config, channels, expect, lambda results: check_clipped(channels, results))
+
+
+def early_copy_channel(config, rng, path_tap, copy_tap, target):
+    """A noiseless full-scale path and an earlier copy whose lane lands on target exactly.
+
+    The steps only touch samples that the path's lane multiplies by a zero chip, so the
+    path's lane clips as it would without them.
+    """
+    lag = path_tap - copy_tap
+    for _ in range(40):
+        words = [rng.getrandbits(32) for _ in range(config.words)]
+        chips = template(config, words, 0)
+        free = [n for n, chip in enumerate(chips)
+                if chip and not (0 <= n - lag < len(chips) and chips[n - lag])]
+        for amplitude in (16, 15, 17):
+            channel = Channel([Ray(path_tap, complex(31, 31)), Ray(copy_tap, complex(amplitude, amplitude))],
+                              noise=0, words=words)
+            samples = raw_samples(config, words, channel, random.Random(0))
+            lane = lane_value(config, words, samples, 0, copy_tap)
+            edits = lane_edits(config, samples, chips, model.OFF + copy_tap, free, lane, target)
+            if edits is None:
+                continue
+            channel.edits = edits
+            result = model.measure(config, words, synthesize(config, words, channel, random.Random(0)))
+            if result.lanes[0][copy_tap] == target and result.decision.fp_p == copy_tap:
+                return channel
+    raise SystemExit(f"no channel puts the lane at tap {copy_tap} on {target}")
+
+
+def rail_channel(config, rng, tap, target):
+    # A noiseless path whose lane lands on target exactly without passing it
+    for _ in range(20):
+        words = [rng.getrandbits(32) for _ in range(config.words)]
+        chips = template(config, words, 0)
+        channel = Channel([Ray(tap, rail_gain(chips, target))], noise=0, words=words)
+        samples = raw_samples(config, words, channel, random.Random(0))
+        edits = rail_edits(config, samples, chips, model.OFF + tap, lane_value(config, words, samples, 0, tap), target)
+        if edits is not None:
+            channel.edits = edits
+            return channel
+    raise SystemExit(f"no channel lands the lane at tap {tap} on {target}")
+
+
+def returning_channel(config, rng, tap, inverted_words):
+    # A full-scale path whose pulses in the last template words arrive inverted, so that the lane
+    # leaves the rail again. Each inverted pulse moves from 31 to -31.
+    words = [rng.getrandbits(32) for _ in range(config.words)]
+    chips = template(config, words, 0)
+    first = 32 * (config.sb_words - inverted_words)
+    edits = {}
+    for n in range(first, len(chips)):
+        if chips[n]:
+            edits[model.OFF + tap + n] = (-62 * chips[n], -62 * chips[n])
+    return Channel([Ray(tap, complex(31, 31))], noise=0, words=words, edits=edits)
+
+
+def open_lanes(config, words, result, subburst):
+    # Lanes of one sub-burst as an accumulator without a clamp would end
+    chips = template(config, words, subburst)
+    start = 4 * subburst * config.sb_period + model.OFF
+    lanes = []
+    for k in range(model.LANES):
+        lane_i = sum(chip * result.samples[start + k + n][0] for n, chip in enumerate(chips) if chip)
+        lane_q = sum(chip * result.samples[start + k + n][1] for n, chip in enumerate(chips) if chip)
+        lanes.append((lane_i, lane_q))
+    return lanes
+
+
+def check_clipped(channels, results):
+    copy, rail, returning = results
+    config = copy.config
+    rails = (-8192, 8191)
+
+    # Design review example
+    clipped_taps = [k for k in range(model.LANES) if copy.clips[0][k]]
+    assert clipped_taps == [16], f"lanes {clipped_taps} clip, expected lane 16 alone"
+    assert copy.lanes[0][16] == (8191, 8191), "lane 16 does not end on both upper rails"
+    assert copy.memories.eng[16] == 134184962 == copy.decision.e_max
+    assert copy.memories.eng[10] == 69620000
+    assert copy.decision.fp_p == 10 and copy.first_paths == [10]
+    assert copy.decision.e_max < model.WORD_MAX, "ENG saturates, so E_max alone would reject"
+    before = model.check(config, copy.memories, copy.first_paths)
+    assert (before.code, before.fp_p) == (model.ACCEPT, 10), "without the clip the example is not accepted at tap 10"
+    open_eng = [energy(lane) for lane in open_lanes(config, channels[0].words, copy, 0)]
+    level = max(open_eng) >> config.fp_shift
+    open_fp = next(k for k in range(model.LANES) if open_eng[k] >= level)
+    assert open_fp == 16 and open_fp - copy.first_paths[0] > config.spread_max, \
+        "lanes without a clamp do not give SPREAD at tap 16"
+
+    # Rail reached exactly
+    assert rail.lanes[0][16] == (8191, -8192), "lane 16 does not land on both rails"
+    assert not any(rail.clips[0]), "a lane clips on the way to the rail"
+
+    # Clip left again before the window ends
+    assert returning.clips[0][16], "lane 16 does not clip"
+    assert all(part not in rails for lane in returning.lanes[0] for part in lane), "a lane ends on a rail"
+    before = model.check(config, returning.memories, returning.first_paths)
+    assert (before.code, before.fp_p) == (model.ACCEPT, 16), "without the clip the measurement is not accepted"
+
+
 RANDOM_SHAPES = {                  # seed, nseg, nsb, longest period, measurements, read-out
     "random0": (1100, (1, 2), (1, 6), 300, 2, 0),
     "random1": (1207, (2, 2), (17, 20), 170, 2, 0),
@@ -566,7 +752,7 @@ def random_case(name):
 
 BUILDERS = {builder.__name__: builder
             for builder in (smoke, workload, rejects, edges, order, stale, saturation, readout,
-                            threshold, saturated, saturated_no_path, saturated_long)}
+                            threshold, saturated, saturated_no_path, saturated_long, clipped)}
 for random_name in RANDOM_SHAPES:
     BUILDERS[random_name] = (lambda name=random_name: random_case(name))
 
