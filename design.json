@@ -45,10 +45,10 @@
       "+test=random +seed=2",
       "+test=gaps +seed=3",
       "+test=rejects",
-      "+test=stale",
       "+test=lost +seed=4",
       "+test=readout +seed=5",
       "+test=ring +seed=6",
+      "+test=status_pair +seed=10",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=saturated +seed=9"

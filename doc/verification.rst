@@ -28,19 +28,26 @@ Testbench runs
 =================== ==========================================================================================
 Run                 What it checks
 =================== ==========================================================================================
-workload            the worst-case latency configuration (N = 40, early = 8, guard = 0) twice, sustained. It prints FIGURE msps, fold_cycles (read from the ring's fold_max) and result_latency_cycles, and its activity gives the power figure
-random (seeds 1, 2) random configurations back to back, with random valid gaps, keystream pacing and res_ready stretches
-gaps                valid gaps of one cycle and longer inside windows, and a measurement fed exactly its W words
-rejects             the threshold case (early energy at ET and ET + 1), every reject code, fp_p at 0, early - 1 and early, two paths of known order. The lower 56 bits must be zero on every reject
-stale               back-to-back measurements where the first one's samples stay in the delay line
+workload            the worst-case latency configuration (N = 40, early = 8, guard = 0) twice, sustained. The second measurement's words are offered throughout and taken as soon as ks_ready rises. Each measurement's last_status and fold_max are read by a capture at the sixth ring edge after its last beat, which falls in the next measurement. It prints FIGURE msps, fold_cycles (read from the ring's fold_max) and result_latency_cycles, and its activity gives the power figure
+random (seeds 1, 2) random configurations back to back, with random valid gaps, keystream pacing and res_ready stretches. About half the measurements get a valid gap of 200 to 599 cycles right after group LASTG
+gaps                valid gaps of one cycle and longer inside windows, and a measurement fed exactly its W words. Then a built measurement (2 segments of 3 sub-bursts, P = 155, L = 16, read-out) with smp_valid low for 776 cycles right after group LASTG
+rejects             the threshold case (early energy at ET and ET + 1), every reject code, fp_p at 0, early - 1 and early, two paths of known order. The lower 56 bits must be zero on every reject. Then the stale case, back to back, whose first measurement's samples stay in the delay line when the second starts
 lost                a starved keystream gives SAMPLE_LOST, and groups offered while idle are ignored
 readout             read-out and saturation cases with res_ready held low for long stretches
 ring                write and read-back, update during a measurement, refusal and the sticky bit, capture and update in one cycle, validity bounds
+status_pair         built measurement A (NO_PATH) alone, then B to E back to back with the keystream offered throughout, each starting about five cycles after the last beat before it (UNOBSERVABLE, UNOBSERVABLE, EARLY_ENERGY, UNOBSERVABLE, read-out on). In each of B to E, one capture early in its sampling (in C to E at exactly the sixth ring edge after the previous last beat) and one while its own result is held must read the previous measurement's pair, with fold_max exactly 53. So must a capture at the sixth edge after E
 core_reset          core reset alone in mid-measurement, a word offered in the first cycle after it, a pending request served after it, a ring capture at the first ring edge after it (status pair 0)
 ring_reset          ring reset alone in mid-measurement and mid-handshake, an update at the first edge that samples the pins, read back
+saturated           the cases clipped (a lane accumulator clips without saturating ENG), saturated_no_path, saturated_long and saturated, SATURATED hidden by SAMPLE_LOST, and a core reset in the check of a saturated measurement followed by a measurement from the first accepted cycle
 =================== ==========================================================================================
 
 Every beat is compared with the model's. In every cycle the bench also checks that a held beat does not change, that no beat appears unless one is due, that ks_ready and res_valid are low in reset, and ring_so wherever the bench's copy of the ring knows the bit.
+
+The built measurements of the gaps and status_pair runs need no case files. Their keystream words are zero, which puts one +1 chip in every group of four, and one path of I = 4 at a chosen tap derotates to 8 with the NCO at rest. The bench then works out every tap's sum, the profile and the decision itself. We compared these expected beats with the model's for all six built measurements once, outside the committed runs, and they agreed.
+
+The bench measures the result latency of every measurement that is not starved of keystream, from the cycle in which group LASTG is on the pins to the first cycle of res_valid. Valid gaps after LASTG count like any others. A latency over the specification's 400 cycles fails the run and prints its figure, and each run prints the largest as FIGURE result_latency_cycles. A starved measurement is not timed, because its groups at the pins no longer follow its enabled cycles.
+
+A capture is judged against the status pair rule of the interface specification by the ring edge at which it acts, counted from the core edge that took a measurement's last beat. The bench counts ring_clk edges itself and drives ring_capture so that the capture acts at the sixth edge.
 
 Results
 -------
@@ -76,7 +83,7 @@ Not covered
 
 - The bench passes whether or not the sample span closes, since closing it only saves power. ``make check-span`` covers that. A span closed one cycle early fails the bench in 7 of its 11 runs (workload, lost, core_reset and ring_reset pass), and one closed a cycle late passes the bench and is caught only by ``make check-span``; both were tried on scratch copies of the RTL, which were not committed.
 - The bench holds scan_en and test_mode low. The scan shift simulation shifts through the chains with both high (project checks, above), and scan capture is neither simulated nor timed.
-- fold_max is checked to be at least 2 x (LANES - 1) + 1, not its exact value.
+- fold_max is checked to be exactly 53 in the status_pair run only. The other runs check that it is at least 2 x (LANES - 1) + 1.
 - res_data while res_valid is low is not checked.
 - ks_ready high is checked only when the block is idle after a confirmed load.
 - A ring capture during a core reset is printed, not judged, since the interface specification allows the old pair there.

@@ -10,6 +10,10 @@ module srr_rx_tb;
   localparam int MEAS_MAX = 64;
   localparam int PLAN_MAX = 64;
   localparam int FOLD_MIN = 2 * (LANES - 1) + 1;   // one tap drained every two cycles
+  localparam int FOLD_CYCLES = 2 * LANES + 5;
+  localparam int LATENCY_MAX = 400;                // group LASTG at the pins to res_valid
+  localparam int PAIR_EDGES  = 6;                  // ring edges after a last beat until the pair is current
+  localparam int LATE_GAP    = 776;                // valid low right after group LASTG
   localparam int EDGE_WORDS  = (MIN_PERIOD - 2 * LANES - 2) / 8 + 1;
   localparam int EDGE_PERIOD = 8 * EDGE_WORDS + 2 * LANES + 2;
 
@@ -19,6 +23,7 @@ module srr_rx_tb;
   localparam int GAP_NONE     = 0;
   localparam int GAP_RANDOM   = 1;
   localparam int GAP_WINDOW   = 2;                 // fixed gaps around every window, plus random ones
+  localparam int GAP_LATE     = 3;                 // one gap of LATE_GAP cycles right after group LASTG
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;                // random, with long low stretches
@@ -286,6 +291,148 @@ module srr_rx_tb;
              name, meas_count, subbursts, cfg_period(case_cfg), words, groups, beats);
   endtask
 
+  // BUILT CASES
+  // Zero keystream words give one +1 chip in every four, and with the NCO at phase 0 a path sample of I = 4
+  // derotates to 8. The bench can then work out every tap's sum itself, for one path per measurement.
+  localparam int PATH_LEVEL = 4;
+  localparam int PATH_GAIN  = 8;
+
+  function automatic int path_overlap(input int tap, input int path, input int window);
+    int distance;
+    distance = tap > path ? tap - path : path - tap;
+    if (distance % 4 != 0 || distance / 4 >= window) begin
+      return 0;
+    end
+    return window - distance / 4;
+  endfunction
+
+  function automatic logic [CFG_BITS-1:0] built_cfg(input int segments, input int per_segment, input int period,
+                                                    input int words, input int threshold, input bit readout);
+    logic [CFG_BITS-1:0] value;
+    value = '0;
+    value[CFG_NSEG +: 3] = 3'(segments - 1);
+    value[CFG_NSB +: 5] = 5'(per_segment - 1);
+    value[CFG_SB_PERIOD +: 10] = 10'(period);
+    value[CFG_SB_WORDS +: 4] = 4'(words);
+    value[CFG_FP_THRESH +: 28] = 28'(threshold);
+    value[CFG_FP_SHIFT +: 3] = 3'd1;
+    value[CFG_SPREAD_MAX +: 5] = 5'd31;
+    value[CFG_EARLY +: 4] = 4'd8;
+    value[CFG_EARLY_SHIFT +: 5] = 5'd31;
+    value[CFG_READOUT] = readout;
+    return value;
+  endfunction
+
+  // the decision of the check for equal sub-bursts with the given tap sums
+  function automatic logic [63:0] built_result(input logic [CFG_BITS-1:0] value, input int sum [LANES]);
+    int     subbursts;
+    int     first;
+    int     profile_first;
+    int     early;
+    int     guard;
+    longint energy;
+    longint energy_max;
+    longint energy_first;
+    longint early_max;
+    longint threshold;
+    subbursts = cfg_subbursts(value);
+    early = int'(value[CFG_EARLY +: 4]);
+    guard = int'(value[CFG_GUARD +: 3]);
+    first = -1;
+    energy_max = 0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      energy = longint'(sum[k]) * sum[k];
+      if (energy >= longint'(value[CFG_FP_THRESH +: 28])) begin
+        first = k;
+      end
+      if (subbursts * energy > energy_max) begin
+        energy_max = subbursts * energy;
+      end
+    end
+    if (first < 0) begin
+      return {CODE_NO_PATH, 56'h0};
+    end
+    for (int k = LANES - 1; k >= 0; k--) begin
+      energy = subbursts * longint'(sum[k]) * sum[k];
+      if (energy >= (energy_max >> value[CFG_FP_SHIFT +: 3])) begin
+        profile_first = k;
+        energy_first = energy;
+      end
+    end
+    if (profile_first < early) begin
+      return {CODE_UNOBSERVABLE, 56'h0};
+    end
+    if ((first > profile_first ? first - profile_first : profile_first - first) > int'(value[CFG_SPREAD_MAX +: 5])) begin
+      return {CODE_SPREAD, 56'h0};
+    end
+    threshold = (energy_first >> value[CFG_EARLY_SHIFT +: 5]) / subbursts;
+    early_max = 0;
+    for (int k = profile_first - early; k < profile_first - guard; k++) begin
+      if (longint'(sum[k]) * sum[k] > early_max) begin
+        early_max = longint'(sum[k]) * sum[k];
+      end
+    end
+    if (early_max > threshold) begin
+      return {CODE_EARLY_ENERGY, 56'h0};
+    end
+    return {CODE_ACCEPT, 56'(OFF + profile_first) - 56'(value[CFG_ANT_DELAY +: 16])};
+  endfunction
+
+  // one measurement for each path tap, played like a case read from files
+  task automatic build_case(input string name, input logic [CFG_BITS-1:0] value, input int paths [$]);
+    int          subbursts;
+    int          period;
+    int          window;
+    int          place;
+    int          sum [LANES];
+    logic [31:0] profile [];
+    subbursts = cfg_subbursts(value);
+    period = cfg_period(value);
+    window = 8 * cfg_words(value);
+    case_cfg = value;
+    case_name = name;
+    meas_count = paths.size();
+    profile = new[(cfg_segments(value) + 1) * LANES];
+    for (int m = 0; m < meas_count; m++) begin
+      meas_words[m] = subbursts * cfg_words(value);
+      meas_groups[m] = subbursts * period;
+      meas_beats[m] = value[CFG_READOUT] ? 1 + profile.size() / 2 : 1;
+      meas_lastg[m] = (subbursts - 1) * period + WDLY + window - 1;
+      ks_base[m] = m == 0 ? 0 : ks_base[m - 1] + meas_words[m - 1];
+      smp_base[m] = m == 0 ? 0 : smp_base[m - 1] + meas_groups[m - 1];
+      exp_base[m] = m == 0 ? 0 : exp_base[m - 1] + meas_beats[m - 1];
+      for (int w = 0; w < meas_words[m]; w++) begin
+        ks_mem[ks_base[m] + w] = '0;
+      end
+
+      // the path arrives OFF + tap samples into every sub-burst
+      place = OFF + paths[m];
+      for (int g = 0; g < meas_groups[m]; g++) begin
+        smp_mem[smp_base[m] + g] = '0;
+      end
+      for (int j = 0; j < subbursts; j++) begin
+        for (int w = 0; w < window; w++) begin
+          smp_mem[smp_base[m] + j * period + place / 4 + w][12 * (place % 4) +: 6] = 6'(PATH_LEVEL);
+        end
+      end
+
+      // result and profile: COH of every segment, then ENG
+      for (int k = 0; k < LANES; k++) begin
+        sum[k] = PATH_GAIN * path_overlap(k, paths[m], window);
+        for (int s = 0; s < cfg_segments(value); s++) begin
+          profile[s * LANES + k] = {16'h0, 16'(sum[k] * subbursts / cfg_segments(value))};
+        end
+        profile[cfg_segments(value) * LANES + k] = 32'(subbursts * sum[k] * sum[k]);
+      end
+      exp_mem[exp_base[m]] = built_result(value, sum);
+      for (int b = 1; b < meas_beats[m]; b++) begin
+        exp_mem[exp_base[m] + b] = {profile[2 * b - 1], profile[2 * b - 2]};
+      end
+    end
+    $display("case %s built: %0d measurements, N %0d, P %0d, W %0d, beats %0d",
+             name, meas_count, subbursts, period, meas_words[0], meas_beats[0]);
+  endtask
+
   // MEASUREMENT PLAN
   int     plan_meas  [PLAN_MAX];     // case measurement of each entry
   int     plan_kind  [PLAN_MAX];
@@ -298,8 +445,11 @@ module srr_rx_tb;
   longint lastg_cycle       [PLAN_MAX];
   bit     lastg_seen [PLAN_MAX];
   longint latency    [PLAN_MAX];     // group LASTG at the pins to the result beat
-  bit     tail_gap   [PLAN_MAX];     // a valid gap after group LASTG, so no latency figure
   bit     entry_done [PLAN_MAX];
+  longint end_cycle  [PLAN_MAX];     // cycle whose closing edge took the entry's last beat
+  longint end_edge   [PLAN_MAX];     // ring_clk rising edges before that core edge
+  bit     end_pending;
+  int     end_entry;
   bit     groups_done [PLAN_MAX];    // the last group is on the pins, so the sampling phase is over
   logic [7:0] entry_code [PLAN_MAX];
 
@@ -310,7 +460,6 @@ module srr_rx_tb;
   bit ks_offer;
   int ks_delay;
   int ks_pace;
-  int ks_gate;                       // entries at and after this one are not offered yet
   int ks_stall_entry;
   int ks_stall_word;
   int ks_stall_left;
@@ -357,7 +506,6 @@ module srr_rx_tb;
     ks_word = 0;
     ks_offer = 1'b0;
     ks_delay = 0;
-    ks_gate = PLAN_MAX;
     ks_stall_entry = -1;
     ks_stall_left = 0;
     smp_state = SMP_WAIT;
@@ -380,7 +528,6 @@ module srr_rx_tb;
     end
     word_taken[plan_len] = 1'b0;
     lastg_seen[plan_len] = 1'b0;
-    tail_gap[plan_len] = 1'b0;
     entry_done[plan_len] = 1'b0;
     groups_done[plan_len] = 1'b0;
     plan_meas[plan_len] = meas;
@@ -522,7 +669,7 @@ module srr_rx_tb;
 
   task automatic drive_keystream();
     int meas;
-    if (!ks_offer && ks_active && ks_entry < plan_len && ks_entry < ks_gate) begin
+    if (!ks_offer && ks_active && ks_entry < plan_len) begin
       if (ks_delay > 0) begin
         ks_delay = ks_delay - 1;
       end else if (ks_entry == ks_stall_entry && ks_word == ks_stall_word && ks_stall_left > 0) begin
@@ -563,6 +710,9 @@ module srr_rx_tb;
     if (group == 0 || gap_mode == GAP_NONE) begin
       return 0;
     end
+    if (gap_mode == GAP_LATE) begin
+      return group == meas_lastg[meas] + 1 ? LATE_GAP : 0;
+    end
     if (gap_mode == GAP_WINDOW) begin
       // single gaps give the pattern 1,1,0,1,1 and 1,0,1 at the pins
       if (place == WDLY || place == WDLY + 2 || place == WDLY + 4 || place == WDLY + window - 1) begin
@@ -584,6 +734,9 @@ module srr_rx_tb;
         return 1;
       end
       return 0;
+    end
+    if (group == meas_lastg[meas] + 1 && drive_below(2) == 0) begin
+      return 200 + drive_below(400);
     end
     case (drive_below(100)) inside
       [0:7]:   return 1;
@@ -613,9 +766,6 @@ module srr_rx_tb;
     end
     if (gap_left > 0) begin
       gap_left = gap_left - 1;
-      if (smp_group > meas_lastg[meas]) begin
-        tail_gap[smp_entry] = 1'b1;
-      end
       return;
     end
     smp_valid = 1'b1;
@@ -683,8 +833,10 @@ module srr_rx_tb;
   task automatic check_beat();
     int          meas;
     logic [63:0] expected;
+    bit          timed;
     meas = plan_meas[res_entry];
     expected = exp_mem[exp_base[meas] + res_beat];
+    timed = 1'b0;
     if (res_beat == 0) begin
       if (res_data[63:56] != CODE_ACCEPT && res_data[55:0] != 56'h0) begin
         fail($sformatf("reject %h carries nonzero lower bits %h", res_data[63:56], res_data[55:0]));
@@ -695,10 +847,11 @@ module srr_rx_tb;
         expected[55:0] = expected[55:0] + 56'(4 * t0[res_entry]);
       end
       entry_code[res_entry] = expected[63:56];
-      if (lastg_seen[res_entry] && !tail_gap[res_entry] && plan_kind[res_entry] == ENTRY_NORMAL) begin
+      if (lastg_seen[res_entry] && plan_kind[res_entry] == ENTRY_NORMAL) begin
+        timed = 1'b1;
         latency[res_entry] = cycle - lastg_cycle[res_entry];
-        if (cycle - lastg_cycle[res_entry] > max_latency) begin
-          max_latency = cycle - lastg_cycle[res_entry];
+        if (latency[res_entry] > max_latency) begin
+          max_latency = latency[res_entry];
         end
         latency_count = latency_count + 1;
       end
@@ -708,6 +861,11 @@ module srr_rx_tb;
     if (res_data != expected) begin
       fail($sformatf("case %s measurement %0d beat %0d: res_data %h, expected %h (T0 %0d)",
                      case_name, meas, res_beat, res_data, expected, t0[res_entry]));
+    end
+    if (timed && latency[res_entry] > LATENCY_MAX) begin
+      $display("FIGURE result_latency_cycles %0d", latency[res_entry]);
+      fail($sformatf("case %s measurement %0d: result latency %0d cycles, over %0d", case_name, meas,
+                     latency[res_entry], LATENCY_MAX));
     end
   endtask
 
@@ -751,6 +909,8 @@ module srr_rx_tb;
         beat_seen = 1'b0;
         if (res_beat == meas_beats[plan_meas[res_entry]]) begin
           entry_done[res_entry] = 1'b1;
+          end_pending = 1'b1;
+          end_entry = res_entry;
           res_entry = res_entry + 1;
           res_beat = 0;
         end
@@ -771,8 +931,23 @@ module srr_rx_tb;
   logic                 capture_q;
   logic                 update_q;
   logic                 refuse_q;
-  bit                   ring_captured;
   bit                   ring_reading;               // a read-out is checked as a whole by its caller
+  longint               ring_edge;                  // ring_clk rising edges since time 0
+  longint               capture_edge;               // the edge at which the last capture acted
+  longint               capture_cycle;              // core cycle in which its ring_capture was driven
+
+  always @(posedge ring_clk) begin
+    ring_edge = ring_edge + 1;
+  end
+
+  // ring edge count at the core edge that takes a measurement's last beat
+  always @(posedge core_clk) begin
+    if (end_pending) begin
+      end_edge[end_entry] = ring_edge;
+      end_cycle[end_entry] = cycle;
+      end_pending = 1'b0;
+    end
+  end
 
   // The ring's logic leaves reset at the second edge after the pin rises.
   logic [1:0] ring_release;
@@ -857,12 +1032,13 @@ module srr_rx_tb;
   task automatic ring_read(output logic [RING_BITS-1:0] value, input logic with_update, input logic refuse = 1'b0);
     ring_cycle(1'b0, 1'b0, 1'b1, with_update);
     refuse_expected = refuse;
+    capture_edge = ring_edge + 2;
+    capture_cycle = cycle;
     ring_cycle(1'b0, 1'b1, 1'b0, 1'b0);
     ring_reading = 1'b1;
     for (int i = 0; i < RING_BITS; i++) begin
       @(negedge ring_clk);
       value[i] = ring_so;
-      ring_captured = 1'b1;
       if (i == RING_BITS - 2) begin
         ring_shift = 1'b0;
       end
@@ -926,10 +1102,11 @@ module srr_rx_tb;
     end
   endtask
 
-  // status after a measurement: idle, its code, and a plausible fold time
-  task automatic check_idle_status(input logic [RING_BITS-1:0] value, input logic [7:0] code, input string where);
+  // status pair of a measurement, with a plausible fold time
+  task automatic check_pair(input logic [RING_BITS-1:0] value, input logic [7:0] code, input int busy,
+                            input string where);
     int fold;
-    check_status(value, -1, 0, 1, 0, where);
+    check_status(value, -1, 0, 1, busy, where);
     if (status_code(value) != code) begin
       fail($sformatf("%s: last_status %h, expected %h", where, status_code(value), code));
     end
@@ -939,6 +1116,29 @@ module srr_rx_tb;
     end
     if (fold > max_fold) begin
       max_fold = fold;
+    end
+  endtask
+
+  task automatic check_idle_status(input logic [RING_BITS-1:0] value, input logic [7:0] code, input string where);
+    check_pair(value, code, 0, where);
+  endtask
+
+  // A capture that acts at the given ring edge after the core edge of an entry's last beat, or later, must
+  // read that entry's pair until the next entry's last beat.
+  task automatic read_after_end(input int entry, input int edges, output logic [RING_BITS-1:0] value);
+    wait (ring_edge >= end_edge[entry] + edges - 2);
+    ring_read(value, 1'b0);
+    if (capture_edge != end_edge[entry] + edges) begin
+      fail($sformatf("capture at ring edge %0d after the last beat, planned at %0d", capture_edge - end_edge[entry], edges));
+    end
+  endtask
+
+  task automatic check_next_running(input int entry, input string where);
+    if (entry + 1 < plan_len && !(word_taken[entry + 1] && word_cycle[entry + 1] < capture_cycle)) begin
+      fail($sformatf("%s: the next measurement had not started at the capture", where));
+    end
+    if (entry + 1 < plan_len && entry_done[entry + 1] && end_edge[entry + 1] < capture_edge) begin
+      fail($sformatf("%s: the next measurement ended before the capture", where));
     end
   endtask
 
@@ -1041,23 +1241,15 @@ module srr_rx_tb;
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 12);
     smp_extra_min = 12;                        // lets the FIFO fill before the first group
     plan_clear();
-    ks_gate = 1;
     plan_case(ENTRY_NORMAL);
     for (int entry = 0; entry < plan_len; entry++) begin
       wait_entry(entry);
+      core_sync();
 
-      // fold_max is copied to the ring only while it sees the core idle, so the next words wait for the capture
-      ring_idle(8);
-      ring_captured = 1'b0;
-      fork
-        ring_read(status, 1'b0);
-        begin
-          wait (ring_captured);
-          core_sync();
-          ks_gate = entry + 2;
-        end
-      join
-      check_idle_status(status, entry_code[entry], $sformatf("workload measurement %0d", entry));
+      // status pair at the sixth ring edge after the last beat, while the next measurement runs
+      read_after_end(entry, PAIR_EDGES, status);
+      check_pair(status, entry_code[entry], -1, $sformatf("workload measurement %0d", entry));
+      check_next_running(entry, $sformatf("workload measurement %0d", entry));
       rate = 4.0 * meas_groups[plan_meas[entry]] * 1000.0
              / (real'(last_group_cycle[entry] - first_group_cycle[entry] + 1) * core_period);
       if (entry == 0 || rate < min_msps) begin
@@ -1097,11 +1289,8 @@ module srr_rx_tb;
     names.push_back("order");
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 20);
     run_cases(names, 1'b1);
-    print_figures(1'b0);
-  endtask
 
-  task automatic test_stale();
-    string names [$];
+    // back to back, with the first measurement's samples still in the delay line
     names = '{"stale"};
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 0);
     run_cases(names, 1'b1);
@@ -1128,6 +1317,100 @@ module srr_rx_tb;
       $display("case %s passed with valid gaps", names[i]);
     end
     tail_groups = 0;
+
+    // valid low for LATE_GAP cycles right after group LASTG, then the rest of the final period
+    build_case("late_gap", late_cfg(), '{11});
+    load_config(case_cfg, 1'b1);
+    set_pacing(PACE_FULL, GAP_LATE, READY_ALWAYS, 10);
+    core_sync();
+    plan_clear();
+    plan_add(0, ENTRY_NORMAL);
+    wait_plan();
+    read_idle_status(entry_code[0], "late gap");
+    $display("gap of %0d cycles after group LASTG: result latency %0d cycles", LATE_GAP, latency[0]);
+    print_figures(1'b0);
+  endtask
+
+  // 2 segments of 3 sub-bursts, P 155, L 16, read-out, and one path at tap 11 that is accepted
+  function automatic logic [CFG_BITS-1:0] late_cfg();
+    logic [CFG_BITS-1:0] value;
+    value = built_cfg(2, 3, 155, 2, 16384, 1'b1);
+    value[CFG_FP_SHIFT +: 3] = 3'd0;
+    value[CFG_EARLY +: 4] = 4'd4;
+    value[CFG_EARLY_SHIFT +: 5] = 5'd0;
+    return value;
+  endfunction
+
+  task automatic check_pair_fold(input logic [RING_BITS-1:0] value, input logic [7:0] code, input int busy,
+                                 input string where);
+    check_pair(value, code, busy, where);
+    if (status_fold(value) != FOLD_CYCLES) begin
+      fail($sformatf("%s: fold_max %0d, expected %0d", where, status_fold(value), FOLD_CYCLES));
+    end
+  endtask
+
+  // A leaves NO_PATH while the block is idle. B to E follow one another with the keystream offered throughout,
+  // and each one's result is held until two captures have been made while it runs.
+  task automatic test_status_pair();
+    logic [RING_BITS-1:0] status;
+    logic [7:0]           code_before;
+    string                names [4];
+    string                where;
+    names = '{"B", "C", "D", "E"};
+
+    // A: no sub-burst reaches fp_thresh
+    set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 0);
+    build_case("pair_a", built_cfg(1, 2, 137, 1, (1 << 28) - 1, 1'b0), '{3});
+    load_config(case_cfg, 1'b1);
+    run_case("pair_a");
+    ring_idle(8);
+    ring_read(status, 1'b0);
+    check_pair_fold(status, CODE_NO_PATH, 0, "A");
+    code_before = CODE_NO_PATH;
+
+    // B, C and E are UNOBSERVABLE, D is EARLY_ENERGY
+    build_case("pair_b_to_e", built_cfg(1, 2, 137, 1, 0, 1'b1), '{3, 3, 19, 3});
+    load_config(case_cfg, 1'b1);
+    smp_lead = 1;
+    core_sync();
+    plan_clear();
+    ready_mode = READY_HOLD;
+    plan_case(ENTRY_NORMAL);
+    for (int entry = 0; entry < plan_len; entry++) begin
+      where = $sformatf("capture during %s", names[entry]);
+      if (entry == 0) begin
+        wait_word_taken();
+        ring_read(status, 1'b0);
+      end else begin
+        read_after_end(entry - 1, PAIR_EDGES, status);
+        where = $sformatf("%s at ring edge %0d after the last beat of %s", where, PAIR_EDGES, names[entry - 1]);
+        check_next_running(entry - 1, where);
+      end
+      check_pair_fold(status, code_before, -1, where);
+      $display("%s: last_status %h fold_max %0d", where, status_code(status), status_fold(status));
+
+      // again with the result held
+      wait_result_valid();
+      ring_read(status, 1'b0);
+      check_pair_fold(status, code_before, 1, $sformatf("capture during %s with its result held", names[entry]));
+      ready_mode = READY_ALWAYS;
+      wait_entry(entry);
+      ready_mode = READY_HOLD;
+      core_sync();
+      if (entry > 0) begin
+        $display("%s started %0d cycles after the last beat of %s", names[entry],
+                 first_group_cycle[entry] - end_cycle[entry - 1], names[entry - 1]);
+      end
+      code_before = entry_code[entry];
+    end
+
+    // after E, with the block idle
+    ready_mode = READY_ALWAYS;
+    read_after_end(plan_len - 1, PAIR_EDGES, status);
+    check_pair_fold(status, code_before, -1, $sformatf("capture at ring edge %0d after the last beat of E", PAIR_EDGES));
+    read_idle_status(code_before, "idle after E");
+    smp_lead = 5;
+    $display("status pair read at ring edge %0d after every last beat", PAIR_EDGES);
     print_figures(1'b0);
   endtask
 
@@ -1536,8 +1819,8 @@ module srr_rx_tb;
     int                   clipped;
     longint               reset_delay;
 
-    // each case ends on its last code: NO_PATH, then SATURATED twice
-    names = '{"saturated_no_path", "saturated_long", "saturated"};
+    // each case ends on its last code: a clipped lane, NO_PATH, then SATURATED twice
+    names = '{"clipped", "saturated_no_path", "saturated_long", "saturated"};
     set_pacing(PACE_RANDOM, GAP_RANDOM, READY_RANDOM, 20);
     run_cases(names, 1'b1);
 
@@ -1620,6 +1903,8 @@ module srr_rx_tb;
     case_files = '{"cfg.hex", "meta.hex", "ks.hex", "smp.hex", "exp.hex"};
     cycle = 0;
     edge_count = 0;
+    ring_edge = 0;
+    end_pending = 1'b0;
     core_live = 1'b0;
     core_reset_q = 1'b0;
     ring_live = 1'b0;
@@ -1636,7 +1921,6 @@ module srr_rx_tb;
     ring_capture = 1'b0;
     ring_update = 1'b0;
     refuse_expected = 1'b0;
-    ring_captured = 1'b0;
     ring_reading = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -1663,18 +1947,18 @@ module srr_rx_tb;
     start_up();
     expect_ks_low = 1'b1;
     case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "rejects":    test_rejects();
-      "stale":      test_stale();
-      "gaps":       test_gaps();
-      "lost":       test_lost();
-      "readout":    test_readout();
-      "ring":       test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "saturated":  test_saturated();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "random":      test_random();
+      "rejects":     test_rejects();
+      "gaps":        test_gaps();
+      "lost":        test_lost();
+      "readout":     test_readout();
+      "ring":        test_ring();
+      "status_pair": test_status_pair();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "saturated":   test_saturated();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) begin
       core_sync();
