@@ -14,7 +14,7 @@ DR1   high     Pin registers on en: valid 1,1,0,1,1 captures the idle word    Pi
                word.
 DR2   high     The last keystream word empties the FIFO, en stays low with    fifo_ne_q counts the expander's word and is forced high once     runs gaps, workload (every run ends
                the final window in the pipeline, and no result ever leaves.   the measurement owes no words.                                   in a result)
-DR3   high     ENG is read-modify-written with no first write, so one         The measurement's first fold writes ENG without reading; the     runs random, stale
+DR3   high     ENG is read-modify-written with no first write, so one         The measurement's first fold writes ENG without reading; the     runs random, rejects (case stale)
                measurement adds to the last; a short measurement reads old    check reads only the min(N, 32) stored sub-bursts.
                RAW slots.
 DR4   medium   fp_p = 3 with early = 8 wraps the early window to taps 27..31. Reads stay in [0, LANES); fp_p < early gives UNOBSERVABLE.        run rejects (case edges)
@@ -37,7 +37,7 @@ Id    Severity Failing case                                                   Fi
 DR9   high     Samples walk east and lane k sat k places along, so a later    Lane k reads delay-line position LANES-1-k: a higher tap is a    run rejects (case order), model
                path peaked at a lower tap; the check timed an echo and        later arrival, lane 0 at the east end.                           unit test
                never examined the real early window.
-DR10  high     The delay line keeps the previous measurement's samples, so    The window opens WDLY enabled cycles (6 at 24 lanes) into each   run stale
+DR10  high     The delay line keeps the previous measurement's samples, so    The window opens WDLY enabled cycles (6 at 24 lanes) into each   run rejects (case stale)
                the first window of a measurement correlates stale data.       sub-burst, when lane 0's oldest sample belongs to the
                                                                               measurement.
 DR11  high     A ring reset clears the update register while the core loads   The update register has no functional reset; ring_rst_n          run ring_reset
@@ -112,21 +112,44 @@ The change (result code 0x06 SATURATED when E_max = 2^32 - 1, in the priority af
 ===== ======== ============================================================== ================================================================ ====================================
 Id    Severity Failing case                                                   Fix                                                              Covered by
 ===== ======== ============================================================== ================================================================ ====================================
-DR23  high     The lane accumulators clip at -8192 and 8191 before ENG does.  None in release 1.4. The release asks for SATURATED on E_max      not covered; listed in the README
-               A path at tap 14 with I = Q = 31 and an earlier one at tap 8    alone, and a fix (a sticky flag set by the fold when a drained   as open
-               with I = Q = 14 (N = 4, fp_shift 2, fp_thresh 2^26,             word sits on a rail, one flop and a comparator pair) changes
-               spread_max 31, early 3, guard 1) clamps tap 14 in every         the rule and adds a register. The specification now states the
-               sub-burst: ENG[14] reads 536,739,848 instead of 790,401,786,    limit.
-               ENG[8] passes the lowered threshold, and the result is
-               ACCEPT at tap 8, 6 samples (10.9 ns) early. N = 31 gives the
-               same. Release 1.3 has the same fault.
-DR24  low      A sum that ends exactly at 2^32 - 1 without clipping (N =      The specification says that ENG cannot tell the two apart, so     model test of the limit, case
+DR23  high     The lane accumulators clip at -8192 and 8191 before ENG does.  From release 1.5 each lane keeps a clip flag beside its          case clipped in run saturated
+               A path at tap 14 with I = Q = 31 and an earlier one at tap 8   accumulators, set by an add whose sum passes a rail and cleared  (measurement 0 is the DR23 input
+               with I = Q = 14 (N = 4, fp_shift 2, fp_thresh 2^26,            by the sub-burst's first add. It is drained with the tap, the    at the ports, 2 clips and leaves
+               spread_max 31, early 3, guard 1) clamps tap 14 in every        fold keeps a flag for the measurement, and the check rejects a   the rail, 1 ends on both rails
+               sub-burst: ENG[14] reads 536,739,848 instead of 790,401,786,   measurement in which any lane clipped as SATURATED, in the       without a clip and is accepted);
+               ENG[8] passes the lowered threshold, and the result is         place of a saturated peak. A flag on a drained word at a rail    model tests of the rule and of
+               ACCEPT at tap 8, 6 samples (10.9 ns) early. N = 31 gives the   was not taken, because an accumulator can clip and leave the     this example
+               same. Releases 1.3 and 1.4 have the same fault. At the ports   rail again before the window ends.
+               (N = 1, L = 120, fp_shift 1, paths of 31 per chip at tap 16
+               and 16 at tap 10) lane 16 clamps, ENG[10] passes
+               floor(E_max / 2), and TS is six taps early.
+DR24  low      A sum that ends exactly at 2^32 - 1 without clipping (N =      The specification says that ENG cannot tell the two apart, so    model test of the limit, case
                128 at tap 12) is rejected, while the documents spoke only     both are rejected, and the code table reads "the peak reached    saturated measurement 0 (exactly
                of a clipped peak.                                             2^32 - 1".                                                       2^32 - 1, no clipping)
 DR25  low      The specification said that the early-window reads still run   It now says that SATURATED does not change which early-window    case saturated measurements 2
                for a SATURATED reject; with UNOBSERVABLE, SPREAD,             reads are made.                                                  and 3 in the bench's run
                SAMPLE_LOST or NO_PATH also true they are skipped, as before.                                                                   test=saturated
-DR26  low      A decision that ignores bit 31 of the peak passed every bench  Case saturated gains a measurement with E_max = 2^31 - 1 exactly, case saturated measurement 4; the
-               run, since no case held E_max at 2^31 - 1.                     accepted.                                                        decision with bit 31 ignored fails
+DR26  low      A decision that ignores bit 31 of the peak passed every bench  Case saturated gains a measurement with E_max = 2^31 - 1         case saturated measurement 4; the
+               run, since no case held E_max at 2^31 - 1.                     exactly, accepted.                                               decision with bit 31 ignored fails
                                                                                                                                                it
+===== ======== ============================================================== ================================================================ ====================================
+
+Release 1.5: three defects at the ports
+---------------------------------------
+
+The change (en kept high in flush without sample groups, the done toggle that copies the status pair, and the lanes' clip flag with SATURATED on a clipped lane) was reviewed against the requirements, the specification, the interface specification and the change. Cases were worked through the RTL by hand, and the bench's runs and one further run at the ports, in which ring_clk stops during a measurement, were simulated. The cases worked without a fault: a gap that starts right after group LASTG and one in the middle of flush (the last add comes five cycles after LASTG either way), the last add with and without a sample group (the tail counts P - 1 - c and P - c groups), a period that would end in flush (the validity rule leaves at least 39 groups after it), the stale groups that flush pushes in (none reaches a lane, and the span still covers LASTG's loads), a keystream word offered in the tail, a core reset in flush, the sixth-edge rule (the copy lands by the fourth ring edge after the last beat), the toggle flipping only in tail, idle or a core reset (monitored in eight bench runs), a ring reset when the toggle changes, two measurement ends within one ring period (impossible, since N x P is at least 137 core cycles), a clip in the last add of a window, the clip flag drained before the next first add clears it (about 48 against at least 51 enabled cycles), a sum that ends on a rail, and the order of SAMPLE_LOST, NO_PATH and SATURATED. Timing of en through flush_q was left to the flow and sign-off.
+
+===== ======== ============================================================== ================================================================ ====================================
+Id    Severity Failing case                                                   Fix                                                              Covered by
+===== ======== ============================================================== ================================================================ ====================================
+DR27  medium   ring_clk stops during measurement B, while B and C end (the    None in the RTL. The interface specification states that the     not covered by the bench; the
+               toggle flips twice), and runs again during D with the core     rule needs ring_clk running from the last beat to the capture,   integration notes list it
+               busy. The ring sees neither a toggle change nor busy low, so a and that after a stop the pair follows at the next measurement
+               capture at the 13th ring edge after C's last beat reads A's    end or idle. Simulated on a scratch copy of the bench, which was
+               last_status 0x02 instead of C's 0x03, until D ends.            not committed.
+DR28  low      The core is idle, so the ring copies at every edge, and        None: the pair is status only. The interface specification       not covered (reasoned only); the
+               core_rst_n is asserted at a ring edge, or ring_clk starts      states that such a capture may read a mix of two pairs.          integration notes list it
+               again at the core edge that writes a result. The copy flops
+               can take a mix of the two pairs, and one capture reads it.
+               Release 1.4's copy enable had the same exposure.
 ===== ======== ============================================================== ================================================================ ====================================

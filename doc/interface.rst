@@ -91,7 +91,7 @@ The ring is a RING_BITS = 138-bit shift register on ring_clk. Its pins are regis
 
 Capture and update in the same cycle both act, capture reading the old update register and the old pending bit. Shift and update in the same cycle both act, the update copying the shift register as it was before the shift. A refusal in the same cycle as a capture stays set for the next capture. ring_so is bit 0 of the shift register, so a host writes bit 0 first and reads bit 0 first. The sticky bit refused is cleared by the capture that reads it.
 
-ring_clk may stop at any time. The core runs on with the configuration it holds, and a pending handshake completes when ring_clk runs again. With ring_clk idle from power-up the core holds no configuration and takes no keystream word.
+ring_clk may stop at any time. The core runs on with the configuration it holds, and a pending handshake completes when ring_clk runs again. The status pair after a stop is described under status fields. With ring_clk idle from power-up the core holds no configuration and takes no keystream word.
 
 Configuration fields
 ~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +135,8 @@ cfg_ok and busy each pass a two-stage synchronizer. The core writes last_status 
 
 The pair reads as it was at the end of the last measurement. Once a measurement's last beat (its result, or its last read-out beat) has transferred, every capture that acts at the sixth rising ring_clk edge after that core edge or later reads that measurement's pair, however soon the next measurement starts, until a later measurement's last beat. A capture that acts earlier may still read the previous pair. After a core reset the pair reads 0 (requests that meet, below).
 
+The rule assumes that ring_clk runs from the last beat to the capture. If ring_clk stops while two or more measurements end, the ring can miss them and keep an older pair after it runs again, until it sees the core idle or the next measurement end. The ring's first two cycles after ring_clk starts again act on synchronizer values from before the stop, so a copy then can meet a result being written, and one capture may read a mix of the two pairs.
+
 Update handshake
 ~~~~~~~~~~~~~~~~
 
@@ -156,7 +158,7 @@ res_ready held low                           The beat stays on res_data; the blo
 FIFO full                                    ks_ready is low; no word is lost.
 FIFO empty during sampling                   en is low, the sampling stalls, and each group that arrives is lost: the result is SAMPLE_LOST.
 FIFO empty while idle                        Sample groups are ignored.
-Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again. last_status and fold_max clear, and the ring's copy follows at the third ring_clk edge after the reset is asserted, once the synchronized busy is low or the synchronized toggle has changed. A capture that acts at the fourth ring_clk edge after the assertion or later therefore reads 0, whatever the reset's length, and an earlier one may still read the old pair. When the assertion meets a ring_clk edge at the synchronizers' first stage, each of these comes one edge later.
+Core reset alone, mid-measurement            The measurement is dropped with no result. res_valid and ks_ready go low within the reset; the FIFO, counters and cfg_ok clear. The ring is untouched. A request that the core had not yet acknowledged is served after the reset. One that it had acknowledged completes at the ring with the shadow invalid, so the host checks cfg_ok once pending falls and updates again. last_status and fold_max clear, and the ring's copy follows at the third ring_clk edge after the reset is asserted, once the synchronized busy is low or the synchronized toggle has changed. A capture that acts at the fourth ring_clk edge after the assertion or later therefore reads 0, whatever the reset's length, and an earlier one may still read the old pair, or a mix of the old pair and 0 when the assertion meets a ring_clk edge at which the ring copies. When the assertion meets a ring_clk edge at the synchronizers' first stage, each of these comes one edge later.
 Core reset, first cycle after                 ks_ready is low (cfg_ok is low); a keystream word offered then is not taken. Sample groups are ignored. The ring's next update is loaded and then ks_ready rises.
 Ring reset alone, mid-traffic                The shift register, req and refused clear. The update register keeps its value. A running measurement and the shadow are untouched. A load that the core makes at that moment reads the settled update register. After the reset a capture reads busy high until the ring's synchronizer has seen the core idle, and last_status and fold_max as 0 until it has seen the core idle or the end of a measurement (a change of the toggle after the ring's first two cycles, in which its synchronizer settles).
 Ring reset, first cycle after                 The reset synchronizer releases the ring at the second rising edge of ring_clk after ring_rst_n rises, so the third edge is the first that samples the ring pins, and a ring_update sampled there is served. It copies the cleared shift register, an invalid all-zero configuration, unless the host shifted a configuration in first.

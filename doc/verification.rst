@@ -1,7 +1,7 @@
 srr_rx verification
 ===================
 
-The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification. The bench drives and checks the block at its ports only, and takes from the RTL's package only the sizes, the configuration field positions and the result codes. The signoff command runs the bench, its coverage and its mutants. Figures below are those of release 1.3 (commit 4cfa519), whose RTL took the sample span and the local idle flag at commit 6bee2df after the freeze at 35cc7f6, unless a line says otherwise.
+The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification. The bench drives and checks the block at its ports only, and takes from the RTL's package only the sizes, the configuration field positions and the result codes. The signoff command runs the bench, its coverage and its mutants. Figures below are those of release 1.5 (run port-mend, RTL of commit 9ddf653), unless a line says otherwise.
 
 Reference model and cases
 -------------------------
@@ -52,52 +52,48 @@ A capture is judged against the status pair rule of the interface specification 
 Results
 -------
 
-- All eleven runs pass in the whole sign-off runs of tree-balance and release-1.3 (release 1.3). The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles.
-- Coverage (signoff, tree-balance and release-1.3): 100% of lines and 97.8% of branches. The run's coverage/uncovered.txt lists the uncovered branches, among them the test_mode arm of srr_reset_sync.sv, which the bench holds low.
-- Mutants: 29 of 30 caught over all modules, and 19 of 20 in control logic (signoff, tree-balance and release-1.3, with the draw of route-margin's and one new control mutant in the sample span, 93, caught). Control mutant 105 (tail_left_q of srr_sequencer.sv never reset) was proved equivalent by signoff and replaced. signoff's own bench runs leave two survivors:
+- All twelve runs pass in the whole sign-off run of port-mend. The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles, which is also the largest over every measurement of the twelve runs. The gaps run's measurement with a 776-cycle gap after group LASTG takes 135 cycles.
+- On release 1.4's RTL (commit 8ea6bc7) with this bench and these cases, status_pair, workload, gaps, random (both seeds), readout and saturated fail, each on the defect that it was written for (runs/port_mend.rst), and rejects, lost, ring, core_reset and ring_reset pass.
+- Coverage (signoff, port-mend): 100% of lines and 97.8% of branches. The run's coverage/uncovered.txt lists the uncovered branches, among them the test_mode arm of srr_reset_sync.sv, which the bench holds low.
+- Mutants: 28 of 30 caught over all modules, and 19 of 20 in control logic (signoff, port-mend). Control mutant 103 was proved equivalent by signoff and replaced. signoff's own bench runs leave three survivors:
 
-  - Mutant 4, a flipped constant in ``state <= READY`` in srr_result.sv, adds ENG reads during a read-out whose data no beat carries. Our own check ``make check-sram-access`` runs the bench's eleven runs with a checker of every SRAM access against the specification's schedule, and rejects the mutant, written as tests/cases/mutant_eng_read/srr_result.patch, in 6 of 11 runs (171 extra ENG reads). signoff's mutant check runs only the locked bench, so the mutant still counts as a survivor there.
-  - Mutant 100 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, which the back end masks with the check's raw_enable. A patched copy and signoff's mutated netlist with the mutant on were simulated against the original over all eleven runs, and every SRAM pin (A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DOUT) and port was equal in all 315,198 cycles, 1,724 RAW reads of the check among them. No test at the pins can catch it, and no proof of our own was run.
+  - Mutant 2 reads group 3's clip flags with drain_sel[0] inverted, which swaps the flags of lanes 12 and 13 and of lanes 14 and 15. The flags reach only the fold's one flag per measurement, and every lane is drained in every sub-burst, so the swap changes no output. No test at the ports can catch it, and signoff's proof did not finish.
+  - Mutant 5, a flipped constant in ``state <= READY`` in srr_result.sv, adds ENG reads during a read-out whose data no beat carries. Our own check ``make check-sram-access`` runs the bench's twelve runs with a checker of every SRAM access against the specification's schedule, and rejects the mutant, written as tests/cases/mutant_eng_read/srr_result.patch, in 8 of 12 runs. signoff's mutant check runs only the locked bench, so the mutant still counts as a survivor there.
+  - Mutant 98 holds the ``WINDOW`` case match of srr_check.sv at 1 in the logic of raw_row, so raw_row follows window_row in every state. raw_row reaches nothing but the RAW address, which the back end masks with the check's raw_enable. In release 1.3 a patched copy and signoff's mutated netlist were simulated against the original over the eleven runs of then, and every SRAM pin and port was equal in all 315,198 cycles. That was not repeated on release 1.5, and no proof of our own was run.
 
 - The threshold case must run first in the rejects run, because only the first ET division after a reset shows a divider that ignores its start. A reorder would let that mutant survive again.
 
 Project checks
 --------------
 
-The project's own scripts cover what the signoff command does not measure. Each has a -bad target that passes only when the check rejects its bad input, and CI runs those. On the release database (runs tree-balance and release-1.3) all of them passed:
+The project's own scripts cover what the signoff command does not measure. Each has a -bad target that passes only when the check rejects its bad input, and CI runs those. On the release database (run port-mend) all of them passed:
 
 ===================== ============================== ============================================================
-Check                 Target                         Result (release 1.3)
+Check                 Target                         Result (release 1.5)
 ===================== ============================== ============================================================
-Scan shift simulation ``make check-scan``            64 bits through each of the 8 chains, 4,009 flops on chains
+Scan shift simulation ``make check-scan``            64 bits through each of the 8 chains, 4,049 flops on chains
 Four-state reset      ``make check-xprop``           ks_ready, res_valid, ring_so and scan_out known in all 428 core cycles, on the RTL and on the final netlist
-Gating share          ``make check-gating``          3,906 of 4,009 flops behind a clock gate (97.4%) in the synthesized netlist, and the same in the final netlist (``make check-gating-final``)
-Enable and broadcast  ``make check-enable-report``   setup +2.175, +5.544 and +1.888 ns (enable, broadcast, lanes) at slow, hold +0.182, +0.230 and +0.253 ns at fast, no exception
+Gating share          ``make check-gating``          3,938 of 4,049 flops behind a clock gate (97.3%) in the synthesized netlist, and the same in the final netlist (``make check-gating-final``)
+Enable and broadcast  ``make check-enable-report``   setup +2.116, +5.340 and +2.033 ns (enable, broadcast, lanes) at slow, hold +0.152, +0.286 and +0.174 ns at fast, no exception
 Floorplan targets     ``make check-floorplan``       passed
-Sample span           ``make check-span``            in every functional cycle of the eleven runs sample_span_q equals the value that the sequencer's state calls for (314,000 cycles checked); a span that never closes is rejected
-SRAM accesses         ``make check-sram-access``     every access of the six SRAMs in the eleven runs is one that the fold, the check or the read-out owes; surviving mutant 4 is rejected
+Sample span           ``make check-span``            in every functional cycle of the twelve runs sample_span_q equals the value that the sequencer's state calls for (about 500,000 cycles checked), counting en cycles in flush, where the sub-burst count stands still; a span that never closes is rejected
+SRAM accesses         ``make check-sram-access``     every access of the six SRAMs in the twelve runs is one that the fold, the check or the read-out owes; surviving mutant 5 is rejected
 ===================== ============================== ============================================================
 
 Not covered
 -----------
 
-- The bench passes whether or not the sample span closes, since closing it only saves power. ``make check-span`` covers that. A span closed one cycle early fails the bench in 7 of its 11 runs (workload, lost, core_reset and ring_reset pass), and one closed a cycle late passes the bench and is caught only by ``make check-span``; both were tried on scratch copies of the RTL, which were not committed.
+- The bench passes whether or not the sample span closes, since closing it only saves power. ``make check-span`` covers that. In release 1.3 a span closed one cycle early failed the bench in 7 of its 11 runs then (workload, lost, core_reset and ring_reset passed), and one closed a cycle late passed the bench and was caught only by ``make check-span``; both were tried on scratch copies of the RTL, which were not committed, and not again on release 1.5.
 - The bench holds scan_en and test_mode low. The scan shift simulation shifts through the chains with both high (project checks, above), and scan capture is neither simulated nor timed.
 - fold_max is checked to be exactly 53 in the status_pair run only. The other runs check that it is at least 2 x (LANES - 1) + 1.
 - res_data while res_valid is low is not checked.
 - ks_ready high is checked only when the block is idle after a confirmed load.
-- A ring capture during a core reset is printed, not judged, since the interface specification allows the old pair there.
+- A ring capture during a core reset is printed, not judged, since the interface specification allows the old pair there. A capture at the fourth ring edge after the assertion of a core reset shorter than three ring cycles, which the interface specification says reads 0, is not run.
+- The status pair is judged with ring_clk running. A stop of ring_clk while measurements end (design review DR27) and a copy that meets a core reset's assertion (DR28) are not in the bench.
 - The handshake's clock-ratio assumption is not run outside func. In an experiment outside the committed runs, the ring_reset run with core_clk slowed to periods of 75, 95, 100, 115 and 125 ns lost the update at once after a ring reset (the core loaded the old request from its synchronizer, and its acknowledge was taken for the new one). Periods of 15 to 60 ns passed. These periods are far outside the specification, which needs core_clk at least three times faster than ring_clk.
 - The model, the cases and the bench run at LANES = 24 only. In work outside the committed runs the model replayed the LANES = 32 cases of the trial, and LANES = 28 passed the generator's own checks.
 
 ECO 1: saturated peak
 ---------------------
 
-ECO 1 (eco/README.rst) is verified in a patched copy of the sources (``make eco-copy``), since the frozen bench and cases stay as in release 1.3. The patch adds the run test=saturated (twelve runs in all) and the cases saturated, saturated_no_path and saturated_long, and changes the expected result of saturation to SATURATED. The bench takes +cases=DIR to read the copy's cases. The model's unit tests cover SATURATED against every other code and the limit at 2^32 - 1 and 2^32 - 2.
-
-- All twelve runs pass in the copy, through signoff's bench check (``make eco-bench``, in CI). test=saturated takes about 1.4 s.
-- Coverage on the copy was 100% of lines and 97.8% of branches, and the mutants 29 of 30 and 20 of 20, with no mutant on the changed lines. These were run before the measurement with E_max at 2^31 - 1 was added and have not been repeated since. A second draw (seed 2) left four survivors, none on the changed lines.
-- The routed ECO keeps release 1.3's next-state logic and adds a 17-cell fix behind it (eco/saturated_fix.sv). The fix is not simulated on its own: sign-off's equivalence and rtl checks compare the ECO's final netlist, old logic and fix together, with the patched RTL and its synthesized netlist, and gatesim runs the bench on that netlist. A fix mapped to the wrong registers stops the plan (tried once with the timestamp register in place of code).
-- In the ECO configuration's whole sign-off run on the routed ECO (run eco-7) the bench, gatesim on the final netlist, equivalence and rtl against the patched RTL passed, with coverage of 100% of lines and 97.8% of branches and mutants 29 of 30 and 19 of 20. The ECO's own scripts passed there too: scan shift through every chain, the four-state run of the RTL and the final netlist, and the gating share. Run eco-3, with the copied cones, had passed the same checks.
-- A decision that ignores bit 31 of the peak fails the case saturated's measurement 4, and one that ignores bit 0 its measurement 1. Removing the SATURATED branch, or moving it before NO_PATH or SAMPLE_LOST or after UNOBSERVABLE, SPREAD or EARLY_ENERGY, fails test=saturated. These were tried on scratch copies of the RTL, which were not committed.
-- Not covered: the other 30 bits of the peak one by one, and a lane accumulator that clips without saturating ENG (design review DR23), which the change does not address.
+Release 1.4 verified ECO 1 in a patched copy of release 1.3's sources (eco/README.rst), with the run test=saturated and the cases saturated, saturated_no_path and saturated_long. From release 1.5 the main sources carry the change, and those cases and the run are part of the bench above. The saturated case's measurements 0, 1 and 4 now reach the rails exactly without a clip, so that E_max = 2^32 - 1 is still tested apart from the clip rule, with their result words unchanged. Release 1.4's own results for the ECO are in runs/eco_stage.rst.

@@ -11,8 +11,15 @@ ACCEPT, so SATURATED comes before every condition that uses fp_p. As for every r
 last_status carries the code and, with readout set, the profile follows. The ports, the ring's fields, the
 result's timing and the pin order do not change.
 
-Release 1.3's RTL and scripts stay as they are, so that make still rebuilds its database. The change is the
-patch saturated.patch, which make applies to a copy of the sources in build/eco1/src (make eco-copy).
+The patch and the ECO's scripts (flow/eco.mk, flow/eco_plan.py, flow/eco.tcl, flow/eco_picture.tcl,
+saturated_fix.sv, saturated_fix.json, design.json here and signoff/srr_rx_eco1.toml) run at commit 1882283,
+where release 1.3's sources and scripts build its database and make applies the patch to a copy of them.
+From release 1.5 on the main sources carry the change, so the patch no longer applies to them, and the
+Makefile and CI leave these files out. They stay in the tree as the record of release 1.4.
+
+At commit 1882283 release 1.3's RTL and scripts stay as they are, so that make still rebuilds its database.
+The change is the patch saturated.patch, which make applies to a copy of the sources in build/eco1/src
+(make eco-copy).
 
 What the patch changes
 ----------------------

@@ -2,103 +2,67 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: release 1.4, an ECO on release 1.3 that rejects a saturated energy peak, is signed off: ``make signoff`` from a clean checkout gave SIGNOFF PASS for release 1.3 and for the ECO, and every own script passed on both (run release-1.4b, below).** The whole sign-off run of run tree-balance (commit 4cfa519) gave SIGNOFF PASS on the filled GDS with the workload's power at 19.66 mW against the 23.0 mW goal, and recorded its figures in runs/signoff.csv. Run release-1.3 rebuilt that database byte for byte from a clean checkout of the commit, gave SIGNOFF PASS with the release bars, and the project's own scripts passed there (floorplan targets, scan shift, four-state reset on the RTL and on the final netlist, gating share, enable and broadcast report, port bound). Release 1.2 (commit 7ba29a1) drew 27.05 mW.
+**Status: release 1.5 is signed off. The whole sign-off run of run port-mend gave SIGNOFF PASS with its figures recorded in runs/signoff.csv, and every own script passed (runs/port_mend.rst).** Release 1.5 mends three defects that releases 1.3 and 1.4 showed at the ports, and carries release 1.4's SATURATED code in its RTL, so it is a new layout from the corrected RTL rather than an ECO.
 
 | Placement by unit | Routed |
 |---|---|
 | ![Placement of srr_rx by unit](doc/figures/placed.png) | ![Routed srr_rx](doc/figures/routed.png) |
 
-Run tree-balance: the six SRAMs in two rows at the north-east with their read registers in the rows below their pins, the six lane groups below them in two rows from group 5 at the west to group 0 at the east, the fold and the check between the lanes and the SRAMs, the configuration ring in a block at the west edge beside its pins, input conditioning around it at the south-west, and the keystream, sequencer and result along the middle of the south edge, where every wide interface sits. Decap cells fill the rows' gaps, which is why the routed picture is blue.
+Run port-mend: the six SRAMs in two rows at the north-east with their read registers in the rows below their pins, the six lane groups below them in two rows from group 5 at the west to group 0 at the east, the fold and the check between the lanes and the SRAMs, the configuration ring in a block at the west edge beside its pins, input conditioning around it at the south-west, and the keystream, sequencer and result along the middle of the south edge, where every wide interface sits. Decap cells fill the rows' gaps, which is why the routed picture is blue.
 
 ## Targets
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sample rate | 548 MS/s in real time | 548.02 MS/s | bench workload in tree-balance's whole run |
-| Drain and fold of a sub-burst | at most 80 cycles | 53 cycles | bench workload (fold_max), tree-balance |
-| Result latency | at most 400 cycles | 243 cycles | bench workload, tree-balance |
-| Workload power (goal of release 1.3) | at most 23.0 mW, typical corner | 19.66 mW (clock network 6.57, registers 8.59, logic 3.76, SRAMs 0.74); 27.05 mW in 1.2 | tree-balance, sign-off |
-| Setup, slow corner, both modes | met | +0.375 ns func, +3.655 ns shift | tree-balance, sign-off |
-| Hold, slow and fast, both modes | met | +0.044 ns (fast, func and shift), +0.135 ns (slow) | tree-balance, sign-off |
-| Enable and broadcast paths, own groups, no exception | reported | enable +2.175 ns, broadcast +5.544 ns, lane broadcast +1.888 ns at slow; hold +0.182, +0.230 and +0.253 ns at fast; no exception covers them | make check-enable-report on tree-balance with sign-off's parasitics |
-| Flops behind clock gates | at least 85% | 97.4% (3,906 of 4,009) on the synthesized and on the final netlist | make check-gating and check-gating-final, tree-balance and release-1.3 |
-| Static IR drop | at most 3% per rail | 0.058% (0.70 mV), fed at rows every 150 um | tree-balance, sign-off |
-| Slew, capacitance, fanout | within limits | met; worst SRAM output 13.2 fF of 64, worst SRAM pin slew 0.498 ns of 0.595 at the slow corner (RAW0's clock pin), worst clock slew at the registers 95 ps of 150 | tree-balance, sign-off |
-| DRC and LVS | clean | 0 markers with the kit's main rules on the filled GDS, LVS clean; density and extra rules (862 rules) in a run of their own on tree-balance's GDS: every rule passes but TopMetal2's global minimum, which belongs to the SoC (Activ 39.1%, Metal1 to Metal5 38.8 to 45.3%, TopMetal1 32.2%) | tree-balance, sign-off |
-| Die area (outline at RTL freeze) | at most 1,705,000 um2 | 1,704,712 um2 (1,645.92 x 1,035.72 um) | tree-balance, sign-off |
-| Placed cells | about 31,000 | 34,051 (27,598 logic cells without buffers and ties), and 49,060 decap cells | tree-balance, sign-off |
-| Utilization | 52% sets the outline | 50.9% of a 1,630.56 x 1,020.60 um core (52.2% in 1.2, whose clock tree was buf_16) | tree-balance, sign-off |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.8% branches; 29 of 30, 19 of 20 (survivor 4 is caught by make check-sram-access, survivor 100 changes no SRAM pin or port) | tree-balance, sign-off |
-| Scan | 8 chains, every flop | 8 chains of 4,009 flops, shifted through, each ending on a register with a reset | make check-scan and check-xprop in tree-balance and release-1.3 |
-| Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS (runs/signoff.csv), the release bars and every own script | tree-balance, repeated by release-1.3 |
+| Sample rate | 548 MS/s in real time | 548.02 MS/s | bench workload, sustained, in port-mend's sign-off run |
+| Drain and fold of a sub-burst | at most 80 cycles | 53 cycles | bench workload (fold_max read through the ring), port-mend |
+| Result latency | at most 400 cycles | 243 cycles, the largest over every measurement of the twelve runs, valid gaps after the last lane group included (the gaps run's 776-cycle gap: 135 cycles) | bench, port-mend |
+| Workload power (goal of release 1.3) | at most 23.0 mW, typical corner | 20.46 mW (clock network 7.20, registers 8.73, logic 3.77, SRAMs 0.75) on the sustained workload; 19.66 mW in release 1.3 on the workload that paused between measurements | port-mend, sign-off |
+| Setup, slow corner, both modes | met | +0.645 ns func, +23.131 ns shift | port-mend, sign-off |
+| Hold, slow and fast, both modes | met | +0.049 ns (fast, func and shift), +0.170 ns (slow) | port-mend, sign-off |
+| Enable and broadcast paths, own groups, no exception | reported | enable (from smp_valid_q, fifo_ne_q and flush_q) +2.116 ns, broadcast +5.340 ns, lane broadcast +2.033 ns at slow; hold +0.152, +0.286 and +0.174 ns at fast; no exception covers them | make check-enable-report on port-mend with sign-off's parasitics |
+| Flops behind clock gates | at least 85% | 97.3% (3,938 of 4,049) on the synthesized and on the final netlist | make check-gating and check-gating-final, port-mend |
+| Static IR drop | at most 3% per rail | 0.067% (0.81 mV), fed at rows every 150 um | port-mend, sign-off |
+| Slew, capacitance, fanout | within limits | met; worst SRAM clock pin slew 0.263 ns of 0.595 at the slow corner (COH), worst capacitance 292.2 fF of 300 on the fold's raw_word[16], worst clock slew at the registers 101 ps of 150 | port-mend, sign-off |
+| DRC and LVS | clean | 0 markers with the kit's main rules on the filled GDS, LVS clean | port-mend, sign-off |
+| Die area (outline at RTL freeze) | at most 1,705,000 um2 | 1,704,712 um2 (1,645.92 x 1,035.72 um) | port-mend, sign-off |
+| Placed cells | about 31,000 | 34,355 (27,809 logic cells without buffers and ties), and 48,561 decap cells | port-mend |
+| Utilization | 52% sets the outline | 51.3% of a 1,630.56 x 1,020.60 um core | port-mend, sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.8% branches; 28 of 30, 19 of 20 (survivors below) | port-mend, sign-off |
+| Scan | 8 chains, every flop | 8 chains of 4,049 flops, shifted through, each ending on a register with a reset | make check-scan and check-xprop, port-mend |
+| Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS, figures recorded, every own script | port-mend |
 
-Power is sign-off's, on the bench's workload at the typical corner, without glitch power, since the activity comes from a simulation without cell delays. The sample span adds two registers and no unregistered logic, so it leaves the glitch estimate where it was. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs. The SRAMs are black boxes to DRC and LVS, which check only their edges.
+Power is sign-off's, on the bench's workload at the typical corner, without glitch power, since the activity comes from a simulation without cell delays. The workload now takes the next measurement's keystream as soon as ks_ready allows, where until release 1.4 it paused about ten ring cycles between measurements, so its activity is denser and its figure is not directly comparable with 19.66 mW. Every figure in this table and in runs/ names the run that made it; runs/README.rst has the table of runs. The SRAMs are black boxes to DRC and LVS, which check only their edges.
 
-## Release 1.3
+## Release 1.5
 
-Release 1.3 is commit 4cfa519. A clean clone of it with an empty build folder was built and judged in run release-1.3 (runs/release_1_3.rst): ``make signoff`` gave SIGNOFF PASS with the record check equal to tree-balance's figures, every own script passed, and its GDS and final netlist are byte-identical to tree-balance's. ``make handoff`` wrote the views and their checks passed, ``make handoff-bad`` rejected every bad input, ``signoff run --release`` passed on the same database, and ``.ci/run`` passed on a second clean clone.
+Release 1.5 is built from the main sources by ``make signoff``. Its RTL differs from release 1.3's in four points, each with a test in the bench that fails on release 1.4's RTL (commit 8ea6bc7) and passes on release 1.5's (doc/verification.rst):
 
-It brings the workload power from 27.05 to 19.66 mW (runs/power_map.rst, runs/tree_balance.rst; the specification's power section has the plan):
+- SATURATED (code 0x06) rejects a measurement whose energy peak E_max has saturated at 2^32 - 1. This is release 1.4's ECO, now in the RTL (case saturated).
+- A clipped lane accumulator (design review DR23). Each lane keeps a clip flag, set by an add whose sum passes -8192 or 8191, which is drained with its tap. A measurement in which any lane clipped is rejected as SATURATED, in the same place of the priority. Case clipped: the review's input at the ports was accepted six taps early by release 1.4 and is now SATURATED.
+- The status pair. The ring copied last_status and fold_max only while it saw the core idle, so a measurement that followed the last one within a few core cycles hid its pair. The core now flips a toggle whenever busy falls, and the ring copies on its change too. Run status_pair.
+- A gap in smp_valid after the last group that reaches a lane held the final window in the pipeline, and a 776-cycle gap delayed the result 911 cycles after that group. en now runs through flush without sample groups, while the counters and the count-out of the final period still count groups only. Runs gaps, random, readout and saturated (gaps of 200 to 599 cycles after that group).
 
-- The clock tree below the trunk is built from sg13g2_buf_8, where the tree builder had chosen sg13g2_buf_16 for all 1,184 nodes, each driving at most 8 clock pins. The clock network fell from 11.58 to 6.57 mW.
-- The derotator's four stages and the delay line load only in the sample span, sub-burst cycles 0 to WDLY + L + 2, the only samples that any lane reads. The NCO phase keeps every enabled cycle. Registers fell from 10.38 to 8.59 mW and logic from 4.34 to 3.76 mW.
-- Input conditioning keeps its own copy of the sequencer's idle state, set down among the NCO registers, so the sequencer's state no longer crosses 750 um ahead of the NCO adder; that path went from +0.572 to +0.987 ns.
-- The clock-tree corrections follow the smaller buffers: the splits of long leaf nets stay buf_16, and a deep gated branch climbs one measured level at a time, with its SRAMs (design review DR19 to DR22). Run span-tree, a buf_4 tree before those fixes, missed hold by 0.223 ns and clock slew by 111 ps (runs/span_tree.rst).
-- Own checks: make power-report (the power map), make power-estimate (a stage's power on a sign-off run's activity), make check-span (the span against the sequencer's state in every cycle of the bench's runs) and make check-sram-access (every SRAM access against the specification's schedule; it catches surviving mutant 4). CI runs the last two with their bad inputs.
+The bench now judges every measurement's latency, gaps after the last lane group included, and the workload no longer waits for a ring capture before the next measurement. The change's review (doc/design_review.rst, release 1.5) found two faults that stay open: with ring_clk stopped while two measurements end, the ring can keep an older pair until the next end (DR27, medium), and a copy at a core reset's assertion or at ring_clk's restart can take a mix of two pairs (DR28, low). The interface specification states both.
 
-Worst setup is now +0.375 ns (the fold's ENG write data) against +0.572 ns in 1.2, and hold +0.044 ns against +0.014 ns. The clock's arrival at sign-off's reference register at the slow corner rose from 1.66 to 1.89 ns, and sign-off's skew from 0.39 to 0.69 ns.
-
-Release 1.2 is commit 7ba29a1 (run release-1.2, runs/release_1_2.rst) and release 1.0 commit 548418b (run release-1.0); both stay buildable from their commits. Release 1.1 (commit d866c24) is withdrawn, because one of its scan outputs was unknown after reset (runs/release_1_1.rst).
+Against release 1.4 (run eco-7), setup rose from +0.375 to +0.645 ns and hold from +0.044 to +0.049 ns, the placed cells from 34,068 to 34,355 and the registers from 4,009 to 4,049. The worst setup path is now the check's state register into early_energy[1], and the fill estimate (``make fill-estimate``, fill counted as grounded) takes it to +0.470 ns and leaves hold at +0.049 ns. The outline, the ports and the pin order file are as in release 1.4, and the hand-off views were written again from port-mend's database (``make -j4 handoff HANDOFF_RUN=port-mend``, four checks passed).
 
 Still open:
 
-- Two buf_8 of the free-running clock tree (clkbuf_leaf_8_clock_tree and clkbuf_leaf_12_clock_tree) drive no load, left by the tree correction's moves; they draw about 20 uW. A run that removed them (tree-trim, commit 4ac71f5, backed out in 1aa87cf) put RAW0's clock pin at 0.3815 ns of slew at the fast corner against its 0.38 ns limit, so 1.3 keeps them.
-- RAW0's clock pin is the SRAM pin nearest its slew limit (0.498 of 0.595 ns at the slow corner), since the tree correction moved it up with its gate onto a longer net.
-- TopMetal2's global density minimum (TM2.c) cannot be met by the block, whose TopMetal2 belongs to the SoC; the SoC must draw it.
-- Sign-off's timing does not see the fill. Our estimate (make fill-estimate), which counts the fill as grounded, takes the worst setup path from +0.375 to +0.093 ns (u_front.g_group[1].u_group.drain_q[22]) and hold from +0.044 to +0.043 ns.
-- What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules and density rules run only outside the release bars, static IR drop only, capture mode not timed, survivor 100 shown equal at every pin by simulation rather than proved, and the decap capacitance resting on our own simulation.
+- DR27 and DR28 above.
+- Surviving mutants: 2 (group 3 reads its lanes' clip flags with drain_sel[0] inverted, which swaps two flags that only reach one OR per measurement, so no port can show it), 5 (extra ENG reads in a read-out, caught by make check-sram-access) and 98 (raw_row, masked by raw_enable). signoff's proof did not finish for 2.
+- The worst capacitance is 292.2 fF of the 300 fF limit, on the fold's raw_word[16], which feeds the RAW SRAMs' inputs and the squarer.
+- TopMetal2's global density minimum (TM2.c) cannot be met by the block, whose TopMetal2 belongs to the SoC; the SoC must draw it. The density and extra DRC rules were not run on port-mend.
+- Sign-off's timing does not see the fill; the estimate above counts the fill as grounded.
+- What no run covers is listed in the verification note (not covered) and the integration notes (known limits): the kit's extra DRC rules and density rules run only outside the release bars, static IR drop only, capture mode not timed, survivor 98 shown equal at every pin by simulation rather than proved, and the decap capacitance resting on our own simulation.
 - Assumptions: the SoC feeds the supplies from TopMetal2 rows every 150 um, draws TopMetal2 fill over the block, drives core_clk at least three times faster than ring_clk, and restarts the keystream at a measurement boundary after a core reset.
 
-Later commits change only documents, run records, own checks outside the block's build, the back-out of tree-trim's change and the ECO below, whose scripts leave release 1.3's build as it was, so main builds the released database. Hand-off views: ``make -j4 handoff-1.3`` on the released database writes into build/handoff_1.3/views, and from ECO 1 on ``make -j4 handoff HANDOFF_RUN=name`` writes the ECO's views into build/handoff/views. Each set holds the GDS with its fill, the abstract LEF, Liberty in func at the slow, typical and fast corners and in shift at the slow and fast corners, the Verilog and CDL netlists, SPEF at three corners, the SDC of each mode, the input transitions, the pin order, the enable and broadcast report, the reference model, the IR-drop feed points and a manifest with every file's sha256, the commit, the run and each check's verdict. It then checks the Liberty views against flat timing and for their pin limits, the LEF against the GDS, the pin order and the clocks, and the netlist against the RTL. The integration notes describe the views. The project needs the `signoff` command and the machine's tools listed under Using it.
+## Earlier releases
 
-## Release 1.4: ECO 1, a saturated peak rejected
+- Release 1.4 (run release-1.4b) is ECO 1 on release 1.3's routed database, which rejects a saturated peak with code 0x06. Its patch and scripts (eco/, flow/eco.mk, flow/eco_plan.py, flow/eco.tcl, flow/eco_picture.tcl and signoff/srr_rx_eco1.toml) stay in the tree outside the build and CI, and run at commit 1882283, where ``make signoff`` builds release 1.3 and the ECO (eco/README.rst, runs/eco_stage.rst, runs/release_1_4b.rst).
+- Release 1.3 is commit 4cfa519 (runs/release_1_3.rst), release 1.2 commit 7ba29a1 (runs/release_1_2.rst) and release 1.0 commit 548418b; each stays buildable from its commit. Release 1.1 (commit d866c24) is withdrawn, because one of its scan outputs was unknown after reset (runs/release_1_1.rst).
 
-Release 1.4 is an ECO on release 1.3 (commit 4cfa519): a measurement whose energy profile peak E_max has saturated at 2^32 - 1 is rejected with the new result code 0x06 SATURATED, after SAMPLE_LOST and NO_PATH and before every condition that uses fp_p (eco/README.rst). Its scripts are those of commit 6c1cec1. Run eco-7 built it and its whole sign-off run gave SIGNOFF PASS with its figures recorded (runs/eco_stage.rst), and run release-1.4b repeated both levels from a clean checkout of 6c1cec1 (runs/release_1_4b.rst).
-
-| Target | Requirement or bound | eco-7 (tree-balance) |
-|---|---|---|
-| Cells added, removed | the plan's fix: 17 and none | 17 and none |
-| Start cells moved or resized | none | none |
-| Nets rerouted | the plan's 52: the 17 new nets and the 35 that gain loads | 52 |
-| Ports, pins, pin order, outline, clock tree, placement | kept | kept (sign-off's frozen check) |
-| Setup, slow corner, both modes | met | +0.375 ns func, +3.652 ns shift (+0.375, +3.655) |
-| Hold, slow and fast, both modes | met | +0.044 ns fast, +0.138 ns slow (+0.044, +0.135) |
-| Enable, broadcast and lane broadcast groups, no exception | reported | setup +2.175, +5.544, +1.888 ns at slow; hold +0.182, +0.230, +0.253 ns at fast (the same) |
-| Flops behind clock gates | at least 85% | 97.4% (3,906 of 4,009), synthesized and final netlist; no register added |
-| Workload power | at most 23.0 mW | 19.665 mW (19.663) |
-| Static IR drop | at most 3% per rail | 0.058% (0.058%) |
-| DRC and LVS | clean | 0 markers, LVS clean |
-| Fill estimate (make fill-estimate) | setup not negative | +0.089 ns setup, +0.043 ns hold (+0.093, +0.043) |
-| Placed cells | about 31,000 | 34,068 (34,051) |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines, 97.8% branches; 29 of 30, 19 of 20 (the same) |
-| Scan | 8 chains, every flop | 8 chains shifted through, four-state run of the final netlist passed |
-| Sign-off | SIGNOFF PASS and the own scripts | SIGNOFF PASS; every own script passed |
-
-Figures in brackets are tree-balance's, and runs/eco_stage.rst has the comparison in full.
-
-![The ECO's cells and nets](doc/figures/eco.png)
-
-Run eco-7: the fix's NAND4 cells beside the peak register under the SRAMs, its NOR cells on the way, and the cells that take the old next state beside the code registers in the middle of the block.
-
-Run release-1.4b rebuilt both databases from a clean clone of 6c1cec1 with an empty build folder: ``make signoff`` gave SIGNOFF PASS for release 1.3 (record 19 of 19) and for the ECO, with the ECO's netlist, DEF, database and GDS byte-identical to eco-7's and the same recorded figures, and every own script passed on both. In the same clone ``make handoff`` wrote the views and its checks passed, ``make handoff-bad`` rejected every bad input and ``make views-diff`` found the LEF and pin order equal to release 1.3's; ``.ci/run`` passed on a clean clone of the commit that records eco-7. Release 1.4 is the commit that records run release-1.4b, whose scripts are 6c1cec1's. Run release-1.4 (runs/release_1_4.rst) had rebuilt the first form of the ECO, with the copied cones, which was not signed off.
-
-The hand-off views of eco-7 (``make -j4 handoff HANDOFF_RUN=eco-7``) passed their four checks. Against release 1.3's views (``make handoff-1.3``, ``make views-diff``) the LEF and the pin order are byte-identical and the Liberty views keep every pin and arc, with arcs moved by at most 2.46 ps; the integration notes list what changes for the SoC.
-
-- The frozen RTL, testbench, cases and scripts are as in 1.3, and main still builds 1.3's database. The change is the patch eco/saturated.patch (specification, interface, RTL, model, generator, bench), which ``make eco-copy`` applies to a copy in build/eco1/src before it writes the cases there. CI applies it, runs the model tests and the ECO configuration's lock, design and bench on the copy.
-- The review (doc/design_review.rst, DR23 to DR26) found one fault that the change does not cover and that 1.3 has too: a lane accumulator that clips at its rail lowers its tap's ENG without saturating it, which can move fp_p ahead of the true first path (DR23, high, open).
-- The ECO stage (``make eco-gds``: flow/eco.mk, flow/eco_plan.py, flow/eco.tcl) starts from 1.3's final database. The plan finds the changed registers (code[0] to code[2]) by comparing the two RTL trees, synthesizes the fix module eco/saturated_fix.sv, which takes 1.3's next code and the peak register, and derives the targets. The stage sizes the fix's cells for their nets, places them where every pin can be reached without moving another net's wire, routes the 52 nets whose pins change, gives every other net its start wire back, keeps clock_trunk from the router, and fills. Equivalence and rtl judge the old logic and the fix together against the patched RTL. The first ECO runs copied the patched RTL's whole cones (174 cells added, 108 removed) and missed nets_rerouted with three different methods (453 against 412 at best); runs/eco_stage.rst records every stage run.
-- ``make eco-signoff`` runs the ECO's whole sign-off (signoff/srr_rx_eco1.toml, with its [frozen] table and goals) with --record and the own scripts on the ECO's database. ``make signoff`` runs both levels. ``make figure-eco`` draws the picture above.
-- Open: DR23. The new nets may pass a clock net at single spacing, because the trunk rule's spacing is relaxed for the router (sign-off's DRC passes them). Not run on the ECO: the density and extra DRC rules, make power-report.
+The hand-off views (``make -j4 handoff HANDOFF_RUN=name``, into build/handoff/views) hold the GDS with its fill, the abstract LEF, Liberty in func at the slow, typical and fast corners and in shift at the slow and fast corners, the Verilog and CDL netlists, SPEF at three corners, the SDC of each mode, the input transitions, the pin order, the enable and broadcast report, the reference model, the IR-drop feed points and a manifest with every file's sha256, the commit, the run and each check's verdict. make then checks the Liberty views against flat timing and for their pin limits, the LEF against the GDS, the pin order and the clocks, and the netlist against the RTL. The integration notes describe the views. The project needs the `signoff` command and the machine's tools listed under Using it.
 
 ## Using it
 
@@ -109,6 +73,7 @@ make bench             # the testbench runs through signoff
 make place             # synthesis, floorplan and placement into build/flow
 make gds               # clock tree, routing, final database and the GDS with its density fill
 make signoff           # the block to GDS, the whole sign-off run, the own scripts and the reports
+                       # (SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv)
 make -j4 handoff HANDOFF_RUN=name   # hand-off views, their manifest and their checks into build/handoff
 make -j4 handoff-bad   # each check of the views fed its bad input, after make handoff
 make paths-report      # worst paths and the setup-slack histogram on sign-off's parasitics
@@ -117,10 +82,6 @@ make ports-report      # each port's first cell, its distance from the pin and t
 make fill-estimate     # the density fill's capacitance added to sign-off's SPEF, and the slack with it
 make power-report      # power map of a sign-off run by group, unit, clock gate, tree part and SRAM
 make power-estimate    # a flow stage's power on a sign-off run's activity (POWER_STAGE, POWER_ACTIVITY)
-make eco-copy          # ECO 1: the patch applied to a copy of the sources in build/eco1/src
-make eco-bench         # the ECO configuration's lock, design and bench on the copy
-make eco-gds           # the patched RTL's synthesis, the plan and the ECO stage on release 1.3's database
-make eco-signoff       # the ECO's whole sign-off run, recorded, with the own scripts and reports
 make check-span        # the sample span against the sequencer's state in the bench's runs
 make check-sram-access # every SRAM access against the specification's schedule in the bench's runs
 make check-scan        # scan shift simulation on the final netlist
@@ -143,4 +104,5 @@ The project needs the machine's tools: the `signoff` command (the sign-off), Ope
 | scripts/ | the project's own checks and the test entry |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, verification |
+| eco/ | ECO 1 of release 1.4 (patch, fix module and notes), outside the build from release 1.5 on |
 | runs/ | the table of runs, a record of each, and the recorded sign-off figures |
