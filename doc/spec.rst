@@ -270,7 +270,7 @@ Run tree-balance, released as 1.3, drew 19.66 mW in sign-off, with 6.57 mW in th
 RTL freeze
 ----------
 
-The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The power change of release 1.3 (commit 6bee2df, the sample span and the local idle flag) took its reason from the power map of release 1.2 (power, above).
+The RTL is frozen at commit 35cc7f6 (LANES = 24), after the first routed runs and the whole sign-off run called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The power change of release 1.3 (commit 6bee2df, the sample span and the local idle flag) took its reason from the power map of release 1.2 (power, above). The change of release 1.5 (commit 9ddf653: flush without sample groups, the done toggle of the status pair, the lanes' clip flag, and the SATURATED code of release 1.4's ECO) took its reasons from three failing cases at the ports and from design review DR23.
 
 At freeze the routed block's placed standard-cell area is 567,247 um2 (run route-margin), and the six SRAMs take 296,931 um2. 52% utilization then asks for a core of (567,247 + 296,931) / 0.52 = 1,661,880 um2, which at 1.6:1 is 1,631 x 1,019 um. On the site grid and whole rows the core is 1,630.56 x 1,020.60 um and the die 1,645.92 x 1,035.72 um. The flow uses this outline from run route-outline on; the estimate's core of 1,566 x 979 um, in which the routed block filled 56.4%, is no longer used.
 
@@ -295,10 +295,10 @@ srr_sequencer             measurement state, sub-burst counters, en, window flag
 srr_template              nibble expansion and the template register
 srr_delay_line            LANES+3 derotated samples
 srr_lane_group            broadcast register stage, four lanes, first drain mux stage
-srr_lane                  four-term sum and saturating accumulator
+srr_lane                  four-term sum, saturating accumulator and its clip flag
 srr_back                  drain, fold, check, result and the six SRAMs
 srr_drain                 second drain mux stage
-srr_fold                  COH, ENG and RAW updates, sub-burst first path
+srr_fold                  COH, ENG and RAW updates, sub-burst first path, clip flag of the measurement
 srr_check                 peak, first path, early window, decision
 srr_divider               ET division
 srr_energy                squarer pair, I^2 + Q^2 in three stages
