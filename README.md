@@ -18,7 +18,7 @@ Run port-mend: the six SRAMs in two rows at the north-east with their read regis
 | Drain and fold of a sub-burst | at most 80 cycles | 53 cycles | bench workload (fold_max read through the ring), port-mend |
 | Result latency | at most 400 cycles | 243 cycles, the largest over every measurement of the twelve runs, valid gaps after the last lane group included (the gaps run's 776-cycle gap: 135 cycles) | bench, port-mend |
 | Workload power (goal of release 1.3) | at most 23.0 mW, typical corner | 20.46 mW (clock network 7.20, registers 8.73, logic 3.77, SRAMs 0.75) on the sustained workload; 19.66 mW in release 1.3 on the workload that paused between measurements | port-mend, sign-off |
-| Setup, slow corner, both modes | met | +0.645 ns func, +23.131 ns shift | port-mend, sign-off |
+| Setup, slow corner, both modes | met | +0.645 ns func, +23.131 ns shift (the reset pins' recovery in shift +4.195 ns) | port-mend, sign-off |
 | Hold, slow and fast, both modes | met | +0.049 ns (fast, func and shift), +0.170 ns (slow) | port-mend, sign-off |
 | Enable and broadcast paths, own groups, no exception | reported | enable (from smp_valid_q, fifo_ne_q and flush_q) +2.116 ns, broadcast +5.340 ns, lane broadcast +2.033 ns at slow; hold +0.152, +0.286 and +0.174 ns at fast; no exception covers them | make check-enable-report on port-mend with sign-off's parasitics |
 | Flops behind clock gates | at least 85% | 97.3% (3,938 of 4,049) on the synthesized and on the final netlist | make check-gating and check-gating-final, port-mend |
@@ -36,7 +36,7 @@ Power is sign-off's, on the bench's workload at the typical corner, without glit
 
 ## Release 1.5
 
-Release 1.5 is built from the main sources by ``make signoff``. Its RTL differs from release 1.3's in four points, each with a test in the bench that fails on release 1.4's RTL (commit 8ea6bc7) and passes on release 1.5's (doc/verification.rst):
+Release 1.5 is built from the main sources by ``make signoff``. Its RTL differs from release 1.3's in four points. The first is release 1.4's change, and each of the other three mends a defect, with a test in the bench that fails on release 1.4's RTL (commit 8ea6bc7) and passes on release 1.5's (doc/verification.rst):
 
 - SATURATED (code 0x06) rejects a measurement whose energy peak E_max has saturated at 2^32 - 1. This is release 1.4's ECO, now in the RTL (case saturated).
 - A clipped lane accumulator (design review DR23). Each lane keeps a clip flag, set by an add whose sum passes -8192 or 8191, which is drained with its tap. A measurement in which any lane clipped is rejected as SATURATED, in the same place of the priority. Case clipped: the review's input at the ports was accepted six taps early by release 1.4 and is now SATURATED.
