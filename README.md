@@ -2,7 +2,7 @@
 
 srr_rx is the 802.15.4z LRP secure-ranging receiver baseband of a UWB access-control SoC. It derotates four complex samples a cycle from the AFE front end with an NCO, correlates them in 24 lanes against a ternary template expanded from the chip's keystream, folds each sub-burst into six 256x32 SRAMs, and releases a timestamp only when its consistency check finds no early-energy injection or timing spread; otherwise a reject code leaves. It is hardened flat on IHP SG13G2 at 137.0 MHz, with a configuration ring on its own 20 MHz clock.
 
-**Status: release 1.5 is signed off. The whole sign-off run of run port-mend gave SIGNOFF PASS with its figures recorded in runs/signoff.csv, and every own script passed (runs/port_mend.rst).** Release 1.5 mends three defects that releases 1.3 and 1.4 showed at the ports, and carries release 1.4's SATURATED code in its RTL, so it is a new layout from the corrected RTL rather than an ECO.
+**Status: release 1.5 is signed off. The whole sign-off run of run port-mend gave SIGNOFF PASS with its figures recorded in runs/signoff.csv, and every own script passed (runs/port_mend.rst). Run release-1.5 rebuilt the same database byte for byte with ``make signoff`` from a clean checkout of commit 1187e38, which gave SIGNOFF PASS with the record check, every own script, ``signoff run --release``, the hand-off views and their checks (runs/release_1_5.rst).** Release 1.5 mends three defects that releases 1.3 and 1.4 showed at the ports, and carries release 1.4's SATURATED code in its RTL, so it is a new layout from the corrected RTL rather than an ECO.
 
 | Placement by unit | Routed |
 |---|---|
