@@ -3,7 +3,7 @@
 SIGNOFF_CFG := signoff/srr_rx.toml
 JOBS        ?= 8
 
-.PHONY: all test model cases check-cases bench function signoff early
+.PHONY: all test model cases check-cases bench function bench-ring-length-bad signoff early
 
 all: test
 
@@ -25,6 +25,18 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The patch lengthens the configuration by one bit, so the ring is 139 bits long and its status fields move up
+# by one. The bench types the ring's layout itself, so it must fail on this copy.
+RING_LENGTH_BAD = build/ring_length_bad
+RING_LENGTH_RUN = (cd $(RING_LENGTH_BAD)/design && signoff run $(SIGNOFF_CFG) -j $(JOBS) --only design,bench --out ../bench)
+
+bench-ring-length-bad:
+	rm -rf $(RING_LENGTH_BAD)
+	mkdir -p $(RING_LENGTH_BAD)/design
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(RING_LENGTH_BAD)/design
+	patch -d $(RING_LENGTH_BAD)/design -p1 < tests/cases/ring_length/srr_pkg.patch
+	$(call expect_failure,$(RING_LENGTH_RUN),$(CHECKS_OUT)/ring_length_bad.log,BENCH FAIL .*ring)
 
 # LAYOUT
 include flow/flow.mk

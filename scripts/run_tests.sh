@@ -40,6 +40,7 @@ run_step span_bad make check-span-bad
 run_step sram_access_bad make check-sram-access-bad
 run_step enable_report_bad make check-enable-report-bad
 run_step scan_bad make check-scan-bad
+run_step ring_length_bad make bench-ring-length-bad
 run_step decap_capacitance_bad make decap-capacitance-bad
 
 for name in "${failures[@]}"; do

@@ -17,6 +17,19 @@ module srr_rx_tb;
   localparam int EDGE_WORDS  = (MIN_PERIOD - 2 * LANES - 2) / 8 + 1;
   localparam int EDGE_PERIOD = 8 * EDGE_WORDS + 2 * LANES + 2;
 
+  // RING LAYOUT
+  // The bench keeps its own ring layout instead of the package's, so that a ring of the wrong length or with
+  // its status fields moved fails at ring_si and ring_so.
+  localparam int RING_LENGTH     = 138;
+  localparam int CONFIG_LENGTH   = 119;
+  localparam int STATUS_LENGTH   = RING_LENGTH - CONFIG_LENGTH;
+  localparam int REFUSED_BIT     = 119;
+  localparam int PENDING_BIT     = 120;
+  localparam int CFG_OK_BIT      = 121;
+  localparam int BUSY_BIT        = 122;
+  localparam int LAST_STATUS_BIT = 123;
+  localparam int FOLD_MAX_BIT    = 131;
+
   // MODES
   localparam int PACE_FULL    = 0;                 // a word offered in every cycle
   localparam int PACE_RANDOM  = 1;                 // 0 to 3 idle cycles between words
@@ -180,36 +193,36 @@ module srr_rx_tb;
   endtask
 
   // TEST CASES
-  logic [31:0]         ks_mem   [KS_MAX];
-  logic [47:0]         smp_mem  [SMP_MAX];
-  logic [63:0]         exp_mem  [EXP_MAX];
-  logic [63:0]         meta_mem [MEAS_MAX + 1];
-  logic [CFG_BITS-1:0] cfg_mem  [1];
-  logic [CFG_BITS-1:0] case_cfg;
-  string               case_name;
-  int                  meas_count;
-  int                  meas_words  [MEAS_MAX];
-  int                  meas_groups [MEAS_MAX];
-  int                  meas_beats  [MEAS_MAX];
-  int                  meas_lastg  [MEAS_MAX];
-  int                  ks_base     [MEAS_MAX];
-  int                  smp_base    [MEAS_MAX];
-  int                  exp_base    [MEAS_MAX];
-  string               case_files [5];
+  logic [31:0]              ks_mem   [KS_MAX];
+  logic [47:0]              smp_mem  [SMP_MAX];
+  logic [63:0]              exp_mem  [EXP_MAX];
+  logic [63:0]              meta_mem [MEAS_MAX + 1];
+  logic [CONFIG_LENGTH-1:0] cfg_mem  [1];
+  logic [CONFIG_LENGTH-1:0] case_cfg;
+  string                    case_name;
+  int                       meas_count;
+  int                       meas_words  [MEAS_MAX];
+  int                       meas_groups [MEAS_MAX];
+  int                       meas_beats  [MEAS_MAX];
+  int                       meas_lastg  [MEAS_MAX];
+  int                       ks_base     [MEAS_MAX];
+  int                       smp_base    [MEAS_MAX];
+  int                       exp_base    [MEAS_MAX];
+  string                    case_files [5];
 
-  function automatic int cfg_segments(input logic [CFG_BITS-1:0] value);
+  function automatic int cfg_segments(input logic [CONFIG_LENGTH-1:0] value);
     return int'(value[CFG_NSEG +: 3]) + 1;
   endfunction
 
-  function automatic int cfg_subbursts(input logic [CFG_BITS-1:0] value);
+  function automatic int cfg_subbursts(input logic [CONFIG_LENGTH-1:0] value);
     return cfg_segments(value) * (int'(value[CFG_NSB +: 5]) + 1);
   endfunction
 
-  function automatic int cfg_period(input logic [CFG_BITS-1:0] value);
+  function automatic int cfg_period(input logic [CONFIG_LENGTH-1:0] value);
     return int'(value[CFG_SB_PERIOD +: 10]);
   endfunction
 
-  function automatic int cfg_words(input logic [CFG_BITS-1:0] value);
+  function automatic int cfg_words(input logic [CONFIG_LENGTH-1:0] value);
     return int'(value[CFG_SB_WORDS +: 4]);
   endfunction
 
@@ -223,7 +236,7 @@ module srr_rx_tb;
     return 1'b1;
   endfunction
 
-  task automatic read_case_cfg(input string name, output logic [CFG_BITS-1:0] value);
+  task automatic read_case_cfg(input string name, output logic [CONFIG_LENGTH-1:0] value);
     string path;
     path = $sformatf("%s/%s/cfg.hex", cases_dir, name);
     if (!file_exists(path)) begin
@@ -306,9 +319,9 @@ module srr_rx_tb;
     return window - distance / 4;
   endfunction
 
-  function automatic logic [CFG_BITS-1:0] built_cfg(input int segments, input int per_segment, input int period,
-                                                    input int words, input int threshold, input bit readout);
-    logic [CFG_BITS-1:0] value;
+  function automatic logic [CONFIG_LENGTH-1:0] built_cfg(input int segments, input int per_segment, input int period,
+                                                         input int words, input int threshold, input bit readout);
+    logic [CONFIG_LENGTH-1:0] value;
     value = '0;
     value[CFG_NSEG +: 3] = 3'(segments - 1);
     value[CFG_NSB +: 5] = 5'(per_segment - 1);
@@ -324,7 +337,7 @@ module srr_rx_tb;
   endfunction
 
   // the decision of the check for equal sub-bursts with the given tap sums
-  function automatic logic [63:0] built_result(input logic [CFG_BITS-1:0] value, input int sum [LANES]);
+  function automatic logic [63:0] built_result(input logic [CONFIG_LENGTH-1:0] value, input int sum [LANES]);
     int     subbursts;
     int     first;
     int     profile_first;
@@ -379,7 +392,7 @@ module srr_rx_tb;
   endfunction
 
   // one measurement for each path tap, played like a case read from files
-  task automatic build_case(input string name, input logic [CFG_BITS-1:0] value, input int paths [$]);
+  task automatic build_case(input string name, input logic [CONFIG_LENGTH-1:0] value, input int paths [$]);
     int          subbursts;
     int          period;
     int          window;
@@ -920,21 +933,21 @@ module srr_rx_tb;
 
   // CONFIGURATION RING
   // The bench keeps its own copy of the shift register and compares ring_so with every bit that it knows.
-  logic [RING_BITS-1:0] ring_model;
-  logic [RING_BITS-1:0] ring_known;
-  logic [CFG_BITS-1:0]  update_model;
-  logic                 update_known;
-  logic                 ring_live;
-  logic                 refuse_expected;
-  logic                 si_q;
-  logic                 shift_q;
-  logic                 capture_q;
-  logic                 update_q;
-  logic                 refuse_q;
-  bit                   ring_reading;               // a read-out is checked as a whole by its caller
-  longint               ring_edge;                  // ring_clk rising edges since time 0
-  longint               capture_edge;               // the edge at which the last capture acted
-  longint               capture_cycle;              // core cycle in which its ring_capture was driven
+  logic [RING_LENGTH-1:0]   ring_model;
+  logic [RING_LENGTH-1:0]   ring_known;
+  logic [CONFIG_LENGTH-1:0] update_model;
+  logic                     update_known;
+  logic                     ring_live;
+  logic                     refuse_expected;
+  logic                     si_q;
+  logic                     shift_q;
+  logic                     capture_q;
+  logic                     update_q;
+  logic                     refuse_q;
+  bit                       ring_reading;               // a read-out is checked as a whole by its caller
+  longint                   ring_edge;                  // ring_clk rising edges since time 0
+  longint                   capture_edge;               // the edge at which the last capture acted
+  longint                   capture_cycle;              // core cycle in which its ring_capture was driven
 
   always @(posedge ring_clk) begin
     ring_edge = ring_edge + 1;
@@ -974,15 +987,15 @@ module srr_rx_tb;
       refuse_q <= 1'b0;
     end else begin
       if (capture_q) begin
-        ring_model <= {{STATUS_BITS{1'b0}}, update_model};
-        ring_known <= {{STATUS_BITS{1'b0}}, {CFG_BITS{update_known}}};
+        ring_model <= {{STATUS_LENGTH{1'b0}}, update_model};
+        ring_known <= {{STATUS_LENGTH{1'b0}}, {CONFIG_LENGTH{update_known}}};
       end else if (shift_q) begin
-        ring_model <= {si_q, ring_model[RING_BITS-1:1]};
-        ring_known <= {1'b1, ring_known[RING_BITS-1:1]};
+        ring_model <= {si_q, ring_model[RING_LENGTH-1:1]};
+        ring_known <= {1'b1, ring_known[RING_LENGTH-1:1]};
       end
       if (update_q && !refuse_q) begin
-        update_model <= ring_model[CFG_BITS-1:0];
-        update_known <= &ring_known[CFG_BITS-1:0];
+        update_model <= ring_model[CONFIG_LENGTH-1:0];
+        update_known <= &ring_known[CONFIG_LENGTH-1:0];
       end
       si_q <= ring_si;
       shift_q <= ring_shift;
@@ -1013,10 +1026,10 @@ module srr_rx_tb;
     end
   endtask
 
-  task automatic ring_write(input logic [CFG_BITS-1:0] value);
-    logic [RING_BITS-1:0] bits;
-    bits = {STATUS_BITS'(seq_below(1 << STATUS_BITS)), value};
-    for (int i = 0; i < RING_BITS; i++) begin
+  task automatic ring_write(input logic [CONFIG_LENGTH-1:0] value);
+    logic [RING_LENGTH-1:0] bits;
+    bits = {STATUS_LENGTH'(seq_below(1 << STATUS_LENGTH)), value};
+    for (int i = 0; i < RING_LENGTH; i++) begin
       ring_cycle(bits[i], 1'b1, 1'b0, 1'b0);
     end
     ring_idle(1);
@@ -1029,56 +1042,56 @@ module srr_rx_tb;
   endtask
 
   // capture, optionally with an update in the same cycle, and shift the whole ring out
-  task automatic ring_read(output logic [RING_BITS-1:0] value, input logic with_update, input logic refuse = 1'b0);
+  task automatic ring_read(output logic [RING_LENGTH-1:0] value, input logic with_update, input logic refuse = 1'b0);
     ring_cycle(1'b0, 1'b0, 1'b1, with_update);
     refuse_expected = refuse;
     capture_edge = ring_edge + 2;
     capture_cycle = cycle;
     ring_cycle(1'b0, 1'b1, 1'b0, 1'b0);
     ring_reading = 1'b1;
-    for (int i = 0; i < RING_BITS; i++) begin
+    for (int i = 0; i < RING_LENGTH; i++) begin
       @(negedge ring_clk);
       value[i] = ring_so;
-      if (i == RING_BITS - 2) begin
+      if (i == RING_LENGTH - 2) begin
         ring_shift = 1'b0;
       end
     end
     ring_reading = 1'b0;
   endtask
 
-  function automatic logic [7:0] status_code(input logic [RING_BITS-1:0] value);
-    return value[CFG_BITS + ST_LAST_STATUS +: 8];
+  function automatic logic [7:0] status_code(input logic [RING_LENGTH-1:0] value);
+    return value[LAST_STATUS_BIT +: 8];
   endfunction
 
-  function automatic int status_fold(input logic [RING_BITS-1:0] value);
-    return int'(value[CFG_BITS + ST_FOLD_MAX +: 7]);
+  function automatic int status_fold(input logic [RING_LENGTH-1:0] value);
+    return int'(value[FOLD_MAX_BIT +: 7]);
   endfunction
 
   // expected flag values, or -1 where the bench does not judge the flag
-  task automatic check_status(input logic [RING_BITS-1:0] value, input int refused, input int pending,
+  task automatic check_status(input logic [RING_LENGTH-1:0] value, input int refused, input int pending,
                               input int config_ok, input int busy, input string where);
     int expected [4];
     int position [4];
     string name [4];
     expected = '{refused, pending, config_ok, busy};
-    position = '{ST_REFUSED, ST_PENDING, ST_CFG_OK, ST_BUSY};
+    position = '{REFUSED_BIT, PENDING_BIT, CFG_OK_BIT, BUSY_BIT};
     name = '{"refused", "pending", "cfg_ok", "busy"};
     for (int i = 0; i < 4; i++) begin
-      if (expected[i] >= 0 && value[CFG_BITS + position[i]] != expected[i][0]) begin
-        fail($sformatf("%s: ring status %s is %b", where, name[i], value[CFG_BITS + position[i]]));
+      if (expected[i] >= 0 && value[position[i]] != expected[i][0]) begin
+        fail($sformatf("%s: ring status %s is %b", where, name[i], value[position[i]]));
       end
     end
-    if (update_known && value[CFG_BITS-1:0] != update_model) begin
-      fail($sformatf("%s: update register reads %h, expected %h", where, value[CFG_BITS-1:0], update_model));
+    if (update_known && value[CONFIG_LENGTH-1:0] != update_model) begin
+      fail($sformatf("%s: update register reads %h, expected %h", where, value[CONFIG_LENGTH-1:0], update_model));
     end
   endtask
 
   // wait until the handshake is over, and return the status read then
-  task automatic ring_settle(output logic [RING_BITS-1:0] value);
+  task automatic ring_settle(output logic [RING_LENGTH-1:0] value);
     ring_idle(12);
     for (int tries = 0; tries < 12; tries++) begin
       ring_read(value, 1'b0);
-      if (!value[CFG_BITS + ST_PENDING]) begin
+      if (!value[PENDING_BIT]) begin
         return;
       end
       ring_idle(4);
@@ -1086,8 +1099,8 @@ module srr_rx_tb;
     fail("the update handshake never completed");
   endtask
 
-  task automatic load_config(input logic [CFG_BITS-1:0] value, input bit valid);
-    logic [RING_BITS-1:0] status;
+  task automatic load_config(input logic [CONFIG_LENGTH-1:0] value, input bit valid);
+    logic [RING_LENGTH-1:0] status;
     ring_write(value);
     core_sync();
     expect_ks_low = 1'b0;
@@ -1103,7 +1116,7 @@ module srr_rx_tb;
   endtask
 
   // status pair of a measurement, with a plausible fold time
-  task automatic check_pair(input logic [RING_BITS-1:0] value, input logic [7:0] code, input int busy,
+  task automatic check_pair(input logic [RING_LENGTH-1:0] value, input logic [7:0] code, input int busy,
                             input string where);
     int fold;
     check_status(value, -1, 0, 1, busy, where);
@@ -1119,13 +1132,13 @@ module srr_rx_tb;
     end
   endtask
 
-  task automatic check_idle_status(input logic [RING_BITS-1:0] value, input logic [7:0] code, input string where);
+  task automatic check_idle_status(input logic [RING_LENGTH-1:0] value, input logic [7:0] code, input string where);
     check_pair(value, code, 0, where);
   endtask
 
   // A capture that acts at the given ring edge after the core edge of an entry's last beat, or later, must
   // read that entry's pair until the next entry's last beat.
-  task automatic read_after_end(input int entry, input int edges, output logic [RING_BITS-1:0] value);
+  task automatic read_after_end(input int entry, input int edges, output logic [RING_LENGTH-1:0] value);
     wait (ring_edge >= end_edge[entry] + edges - 2);
     ring_read(value, 1'b0);
     if (capture_edge != end_edge[entry] + edges) begin
@@ -1143,7 +1156,7 @@ module srr_rx_tb;
   endtask
 
   task automatic read_idle_status(input logic [7:0] code, input string where);
-    logic [RING_BITS-1:0] status;
+    logic [RING_LENGTH-1:0] status;
     ring_idle(8);
     ring_read(status, 1'b0);
     check_idle_status(status, code, where);
@@ -1233,7 +1246,7 @@ module srr_rx_tb;
 
   // TESTS
   task automatic test_workload();
-    logic [RING_BITS-1:0] status;
+    logic [RING_LENGTH-1:0] status;
     real                  rate;
     load_case("workload");
     load_config(case_cfg, 1'b1);
@@ -1332,8 +1345,8 @@ module srr_rx_tb;
   endtask
 
   // 2 segments of 3 sub-bursts, P 155, L 16, read-out, and one path at tap 11 that is accepted
-  function automatic logic [CFG_BITS-1:0] late_cfg();
-    logic [CFG_BITS-1:0] value;
+  function automatic logic [CONFIG_LENGTH-1:0] late_cfg();
+    logic [CONFIG_LENGTH-1:0] value;
     value = built_cfg(2, 3, 155, 2, 16384, 1'b1);
     value[CFG_FP_SHIFT +: 3] = 3'd0;
     value[CFG_EARLY +: 4] = 4'd4;
@@ -1341,7 +1354,7 @@ module srr_rx_tb;
     return value;
   endfunction
 
-  task automatic check_pair_fold(input logic [RING_BITS-1:0] value, input logic [7:0] code, input int busy,
+  task automatic check_pair_fold(input logic [RING_LENGTH-1:0] value, input logic [7:0] code, input int busy,
                                  input string where);
     check_pair(value, code, busy, where);
     if (status_fold(value) != FOLD_CYCLES) begin
@@ -1352,7 +1365,7 @@ module srr_rx_tb;
   // A leaves NO_PATH while the block is idle. B to E follow one another with the keystream offered throughout,
   // and each one's result is held until two captures have been made while it runs.
   task automatic test_status_pair();
-    logic [RING_BITS-1:0] status;
+    logic [RING_LENGTH-1:0] status;
     logic [7:0]           code_before;
     string                names [4];
     string                where;
@@ -1415,7 +1428,7 @@ module srr_rx_tb;
   endtask
 
   task automatic test_lost();
-    logic [RING_BITS-1:0] status;
+    logic [RING_LENGTH-1:0] status;
     int                   words;
     load_case("smoke");
     load_config(case_cfg, 1'b1);
@@ -1471,9 +1484,9 @@ module srr_rx_tb;
   endtask
 
   // configuration variants around the validity bounds
-  function automatic logic [CFG_BITS-1:0] variant_cfg(input logic [CFG_BITS-1:0] base, input int words,
-                                                      input int period, input int early, input int guard);
-    logic [CFG_BITS-1:0] value;
+  function automatic logic [CONFIG_LENGTH-1:0] variant_cfg(input logic [CONFIG_LENGTH-1:0] base, input int words,
+                                                           input int period, input int early, input int guard);
+    logic [CONFIG_LENGTH-1:0] value;
     value = base;
     value[CFG_SB_WORDS +: 4] = 4'(words);
     value[CFG_SB_PERIOD +: 10] = 10'(period);
@@ -1483,9 +1496,9 @@ module srr_rx_tb;
   endfunction
 
   task automatic test_ring();
-    logic [RING_BITS-1:0] status;
-    logic [CFG_BITS-1:0]  smoke_cfg;
-    logic [CFG_BITS-1:0]  next_cfg;
+    logic [RING_LENGTH-1:0] status;
+    logic [CONFIG_LENGTH-1:0]  smoke_cfg;
+    logic [CONFIG_LENGTH-1:0]  next_cfg;
     logic [7:0]           code_before;
     int                   fold_before;
     int                   variants [10][5];
@@ -1505,8 +1518,8 @@ module srr_rx_tb;
     load_case("readout");
     ring_write(case_cfg);
     ring_read(status, 1'b1);
-    if (status[CFG_BITS-1:0] != smoke_cfg) begin
-      fail($sformatf("capture with update read %h, expected the old %h", status[CFG_BITS-1:0], smoke_cfg));
+    if (status[CONFIG_LENGTH-1:0] != smoke_cfg) begin
+      fail($sformatf("capture with update read %h, expected the old %h", status[CONFIG_LENGTH-1:0], smoke_cfg));
     end
     ring_settle(status);
     check_status(status, 0, 0, 1, 0, "after capture with update");
@@ -1588,8 +1601,8 @@ module srr_rx_tb;
   endtask
 
   task automatic test_core_reset();
-    logic [RING_BITS-1:0] status;
-    logic [CFG_BITS-1:0]  order_cfg;
+    logic [RING_LENGTH-1:0] status;
+    logic [CONFIG_LENGTH-1:0]  order_cfg;
     logic [7:0]           code_before;
     int                   fold_before;
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 4);
@@ -1730,10 +1743,10 @@ module srr_rx_tb;
   endtask
 
   task automatic test_ring_reset();
-    logic [RING_BITS-1:0] status;
-    logic [CFG_BITS-1:0]  smoke_cfg;
-    logic [CFG_BITS-1:0]  invalid_cfg;
-    logic [CFG_BITS-1:0]  order_cfg;
+    logic [RING_LENGTH-1:0] status;
+    logic [CONFIG_LENGTH-1:0]  smoke_cfg;
+    logic [CONFIG_LENGTH-1:0]  invalid_cfg;
+    logic [CONFIG_LENGTH-1:0]  order_cfg;
     int                   delays [3];
     set_pacing(PACE_FULL, GAP_NONE, READY_ALWAYS, 4);
     load_case("smoke");
@@ -1788,7 +1801,7 @@ module srr_rx_tb;
       ring_settle(status);
       check_status(status, 0, 0, 0, 0, $sformatf("update at the first edge that samples the ring pins after a ring reset (handshake delay %0d)", delays[i]));
       $display("update at once after a ring reset (handshake delay %0d): update register %h, cfg_ok %b",
-               delays[i], status[CFG_BITS-1:0], status[CFG_BITS + ST_CFG_OK]);
+               delays[i], status[CONFIG_LENGTH-1:0], status[CFG_OK_BIT]);
       core_sync();
       expect_ks_low = 1'b1;
       repeat (40) begin
@@ -1813,7 +1826,7 @@ module srr_rx_tb;
   // SATURATED against the codes around it, over the ring, across SAMPLE_LOST and across a core reset in the check
   task automatic test_saturated();
     string                names [$];
-    logic [RING_BITS-1:0] status;
+    logic [RING_LENGTH-1:0] status;
     int                   at_limit;
     int                   below_limit;
     int                   clipped;
