@@ -3,7 +3,7 @@
 SIGNOFF_CFG := signoff/srr_rx.toml
 JOBS        ?= 8
 
-.PHONY: all test model cases check-cases bench function bench-ring-length-bad signoff early
+.PHONY: all test model cases check-cases bench function bench-ring-length-bad bench-sample-lost-code-bad signoff early
 
 all: test
 
@@ -26,17 +26,26 @@ bench:
 function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The patch lengthens the configuration by one bit, so the ring is 139 bits long and its status fields move up
-# by one. The bench types the ring's layout itself, so it must fail on this copy.
-RING_LENGTH_BAD = build/ring_length_bad
-RING_LENGTH_RUN = (cd $(RING_LENGTH_BAD)/design && signoff run $(SIGNOFF_CFG) -j $(JOBS) --only design,bench --out ../bench)
+# BENCH ON A FAULTY PACKAGE
+# Each patch in tests/cases moves one figure of the RTL's package that the interface specification states. The
+# bench types that figure itself, so it must fail on the patched copy, with the given pattern in its log.
+# ring_length: the configuration one bit longer, so the ring is 139 bits long and its status fields move up.
+# sample_lost_code: SAMPLE_LOST reported as code 0x07.
+comma := ,
+
+define bench_bad
+rm -rf build/$(1)_bad
+mkdir -p build/$(1)_bad/design
+tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C build/$(1)_bad/design
+patch -d build/$(1)_bad/design -p1 < tests/cases/$(1)/srr_pkg.patch
+$(call expect_failure,(cd build/$(1)_bad/design && signoff run $(SIGNOFF_CFG) -j $(JOBS) --only design$(comma)bench --out ../bench),$(CHECKS_OUT)/$(1)_bad.log,$(2))
+endef
 
 bench-ring-length-bad:
-	rm -rf $(RING_LENGTH_BAD)
-	mkdir -p $(RING_LENGTH_BAD)/design
-	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(RING_LENGTH_BAD)/design
-	patch -d $(RING_LENGTH_BAD)/design -p1 < tests/cases/ring_length/srr_pkg.patch
-	$(call expect_failure,$(RING_LENGTH_RUN),$(CHECKS_OUT)/ring_length_bad.log,BENCH FAIL .*ring)
+	$(call bench_bad,ring_length,BENCH FAIL .*ring)
+
+bench-sample-lost-code-bad:
+	$(call bench_bad,sample_lost_code,BENCH FAIL .*res_data 0700000000000000$(comma) expected 0100000000000000)
 
 # LAYOUT
 include flow/flow.mk

@@ -1,7 +1,7 @@
 srr_rx verification
 ===================
 
-The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification. The bench drives and checks the block at its ports only, and takes from the RTL's package only the sizes, the configuration field positions and the result codes. The ring's length (138 bits), the configuration's length (119 bits) and the status field positions are typed into the bench from the interface specification, so that a ring of another length or with its status fields moved fails at ring_si and ring_so. The signoff command runs the bench, its coverage and its mutants. Figures below are those of release 1.5 (run port-mend, RTL of commit 9ddf653), unless a line says otherwise.
+The block is verified by a self-checking top-level testbench (tb/srr_rx_tb.sv) against the bit-exact reference model (model/srr_model.py). Both were written from the specification and the interface specification. The bench drives and checks the block at its ports only. From the RTL's package it takes only LANES, the specification's one size parameter, and WDLY and OFF, which follow from it. The ring's length (138 bits), the configuration's length (119 bits), the status field positions, the configuration field positions, the result codes and the least sb_period (137) are typed into the bench from the interface specification and the specification, so that a package constant that moves makes the block and the bench disagree. The SRAM access checker types the configuration field positions and result codes that it reads in the same way. The signoff command runs the bench, its coverage and its mutants. Figures below are those of release 1.5 (run port-mend, RTL of commit 9ddf653), unless a line says otherwise.
 
 Reference model and cases
 -------------------------
@@ -54,7 +54,7 @@ Results
 
 - All twelve runs pass in the whole sign-off run of port-mend. The workload run gives 548.02 MS/s, a fold of 53 cycles and a result latency of 243 cycles, which is also the largest over every measurement of the twelve runs. The gaps run's measurement with a 776-cycle gap after group LASTG takes 135 cycles.
 - On release 1.4's RTL (commit 8ea6bc7) with this bench and these cases, status_pair, workload, gaps, random (both seeds), readout and saturated fail, each on the defect that it was written for (runs/port_mend.rst), and rejects, lost, ring, core_reset and ring_reset pass.
-- ``make bench-ring-length-bad`` runs the bench on a copy of the sources whose package makes the configuration one bit longer (CFG_BITS = 120, so the ring is 139 bits long and the status fields sit one bit higher; tests/cases/ring_length/srr_pkg.patch). All twelve runs fail: the workload run on ring_so, the other eleven on the status read after the first configuration load. CI requires that failure. The target was seen to fail once, when run with the bench of commit 068b64f, which takes the ring's layout from the package and passes all twelve runs on that copy.
+- Two targets run the bench on a copy of the sources with one constant of the RTL's package moved, and require it to fail (runs/bench_faults.rst); CI runs both. ``make bench-ring-length-bad`` makes the configuration one bit longer (CFG_BITS = 120, so the ring is 139 bits long and the status fields sit one bit higher; tests/cases/ring_length/srr_pkg.patch): all twelve runs fail, the workload run on ring_so and the other eleven on the status read after the first configuration load. ``make bench-sample-lost-code-bad`` reports SAMPLE_LOST as code 0x07 (tests/cases/sample_lost_code/srr_pkg.patch): the lost and saturated runs fail at the result of their first measurement whose keystream stalls (res_data 0x07 where 0x01 is expected), and the ten runs that have no such measurement pass.
 - Coverage (signoff, port-mend): 100% of lines and 97.8% of branches. The run's coverage/uncovered.txt lists the uncovered branches, among them the test_mode arm of srr_reset_sync.sv, which the bench holds low.
 - Mutants: 28 of 30 caught over all modules, and 19 of 20 in control logic (signoff, port-mend). Control mutant 103 was proved equivalent by signoff and replaced. signoff's own bench runs leave three survivors:
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap, chain-end, span-tree, tree-balance and tree-trim were judged by the whole run, fill-read, fill-decap's, chain-end's and tree-balance's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1, release-1.2, release-1.3, release-1.4, release-1.4b and release-1.5 are ``make signoff`` on a clean checkout (release-1.4's of fdecec9, whose scripts 54a9fe0 keeps, and release-1.4b's of 6c1cec1). power-map (runs/power_map.rst) is no run of the flow but the power map of chain-end's sign-off outputs. The eco runs are ECO 1's stage on tree-balance's database. eco-decap to eco-spacing, eco-hold and eco-keep were stopped at the flow's final report or judged by the router alone (N drt: the detailed router's own count), so they carry no sign-off figure. eco-1 was judged by a whole run on a saved copy of its results, eco-2 by a whole run stopped after LVS had failed, before it wrote its figures (its slack checks passed), and eco-3 by the ECO configuration's whole run with --record. From eco-4 on the stage adds the 17-cell fix in place of the copied cones. eco-4 was judged by sign-off's equivalence, frozen, electrical and slack checks on a saved copy (sign-off 4), eco-fix-hold and eco-late by the router alone, eco-5 at the flow's final report, and eco-6 and eco-7 by the ECO configuration's whole run. port-mend is the main flow on release 1.5's corrected RTL (commit 9ddf653), judged by the whole run with --record, and release-1.5 repeated it from a clean checkout of 1187e38. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
+One line per run that decided something. Slack is the slow corner in func mode; before the clock tree it is timed with ideal clocks, so it is not a sign-off figure. Hold is the worst over both modes and corners. Routed figures are sign-off's (route-first from a saved copy judged by the whole run without decks, route-margin by the whole run). Cells are placed instances without fill. DRC counts the sign-off deck's markers. A commit marked < is the flow as it was before that commit, which holds the scripts in their state after the run; next is the commit that lands these rows. route-final was judged by sign-off's timing, layout and decks groups only. route-outline, route-cap, route-guide, route-read, the three ring runs, lift-fill, fill-decap, chain-end, span-tree, tree-balance and tree-trim were judged by the whole run, fill-read, fill-decap's, chain-end's and tree-balance's density by sign-off's DRC with the density and extra rules alone, and release, release-1.0, release-1.1, release-1.2, release-1.3, release-1.4, release-1.4b and release-1.5 are ``make signoff`` on a clean checkout (release-1.4's of fdecec9, whose scripts 54a9fe0 keeps, and release-1.4b's of 6c1cec1). power-map (runs/power_map.rst) is no run of the flow but the power map of chain-end's sign-off outputs. bench-faults (runs/bench_faults.rst) is no run of the flow either, but the testbench's runs on copies of the sources with one constant of the RTL's package moved. The eco runs are ECO 1's stage on tree-balance's database. eco-decap to eco-spacing, eco-hold and eco-keep were stopped at the flow's final report or judged by the router alone (N drt: the detailed router's own count), so they carry no sign-off figure. eco-1 was judged by a whole run on a saved copy of its results, eco-2 by a whole run stopped after LVS had failed, before it wrote its figures (its slack checks passed), and eco-3 by the ECO configuration's whole run with --record. From eco-4 on the stage adds the 17-cell fix in place of the copied cones. eco-4 was judged by sign-off's equivalence, frozen, electrical and slack checks on a saved copy (sign-off 4), eco-fix-hold and eco-late by the router alone, eco-5 at the flow's final report, and eco-6 and eco-7 by the ECO configuration's whole run. port-mend is the main flow on release 1.5's corrected RTL (commit 9ddf653), judged by the whole run with --record, and release-1.5 repeated it from a clean checkout of 1187e38. The scripts of route-guide, ring-west, ring-ports and lift-fill were never committed as they ran, and their records describe them.
 
 ============= ======== ===== ========== ======== ======== ========= ========= ======= ===== ====== =================================
 Run           Commit   LANES Stage      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Util  Cells  Record

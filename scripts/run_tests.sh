@@ -41,6 +41,7 @@ run_step sram_access_bad make check-sram-access-bad
 run_step enable_report_bad make check-enable-report-bad
 run_step scan_bad make check-scan-bad
 run_step ring_length_bad make bench-ring-length-bad
+run_step sample_lost_code_bad make bench-sample-lost-code-bad
 run_step decap_capacitance_bad make decap-capacitance-bad
 
 for name in "${failures[@]}"; do

@@ -1,7 +1,10 @@
 // Self-checking top-level testbench of srr_rx, one test per run.
 module srr_rx_tb;
 
-  import srr_pkg::*;
+  // LANES and what follows from it come from the RTL's package; every other stated figure is typed here.
+  import srr_pkg::LANES;
+  import srr_pkg::WDLY;
+  import srr_pkg::OFF;
 
   // SIZES
   localparam int KS_MAX   = 1 << 16;
@@ -14,12 +17,11 @@ module srr_rx_tb;
   localparam int LATENCY_MAX = 400;                // group LASTG at the pins to res_valid
   localparam int PAIR_EDGES  = 6;                  // ring edges after a last beat until the pair is current
   localparam int LATE_GAP    = 776;                // valid low right after group LASTG
-  localparam int EDGE_WORDS  = (MIN_PERIOD - 2 * LANES - 2) / 8 + 1;
+  localparam int PERIOD_MIN  = 137;                // least sb_period, specification
+  localparam int EDGE_WORDS  = (PERIOD_MIN - 2 * LANES - 2) / 8 + 1;
   localparam int EDGE_PERIOD = 8 * EDGE_WORDS + 2 * LANES + 2;
 
-  // RING LAYOUT
-  // The bench keeps its own ring layout instead of the package's, so that a ring of the wrong length or with
-  // its status fields moved fails at ring_si and ring_so.
+  // RING LAYOUT, interface specification
   localparam int RING_LENGTH     = 138;
   localparam int CONFIG_LENGTH   = 119;
   localparam int STATUS_LENGTH   = RING_LENGTH - CONFIG_LENGTH;
@@ -29,6 +31,31 @@ module srr_rx_tb;
   localparam int BUSY_BIT        = 122;
   localparam int LAST_STATUS_BIT = 123;
   localparam int FOLD_MAX_BIT    = 131;
+
+  // CONFIGURATION FIELDS, interface specification, lowest bit of each
+  localparam int CFG_NSEG        = 0;      // nseg_m1, 3 bits
+  localparam int CFG_NSB         = 3;      // nsb_m1, 5 bits
+  localparam int CFG_SB_PERIOD   = 8;      // sb_period, 10 bits
+  localparam int CFG_SB_WORDS    = 18;     // sb_words, 4 bits
+  localparam int CFG_NCO_FREQ    = 22;     // nco_freq, 16 bits
+  localparam int CFG_NCO_PHASE   = 38;     // nco_phase, 16 bits
+  localparam int CFG_FP_THRESH   = 54;     // fp_thresh, 28 bits
+  localparam int CFG_FP_SHIFT    = 82;     // fp_shift, 3 bits
+  localparam int CFG_SPREAD_MAX  = 85;     // spread_max, 5 bits
+  localparam int CFG_EARLY       = 90;     // early, 4 bits
+  localparam int CFG_GUARD       = 94;     // guard, 3 bits
+  localparam int CFG_EARLY_SHIFT = 97;     // early_shift, 5 bits
+  localparam int CFG_ANT_DELAY   = 102;    // ant_delay, 16 bits
+  localparam int CFG_READOUT     = 118;    // readout, 1 bit
+
+  // RESULT CODES, interface specification
+  localparam logic [7:0] CODE_ACCEPT       = 8'h00;
+  localparam logic [7:0] CODE_SAMPLE_LOST  = 8'h01;
+  localparam logic [7:0] CODE_NO_PATH      = 8'h02;
+  localparam logic [7:0] CODE_UNOBSERVABLE = 8'h03;
+  localparam logic [7:0] CODE_SPREAD       = 8'h04;
+  localparam logic [7:0] CODE_EARLY_ENERGY = 8'h05;
+  localparam logic [7:0] CODE_SATURATED    = 8'h06;
 
   // MODES
   localparam int PACE_FULL    = 0;                 // a word offered in every cycle

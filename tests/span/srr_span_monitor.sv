@@ -1,6 +1,6 @@
 // Compares the sequencer's sample span with the value that its state calls for, cycle by cycle.
 module srr_span_monitor
-  import srr_pkg::*;
+  import srr_pkg::WDLY;
 (
   input logic       clk,
   input logic       rst_n,

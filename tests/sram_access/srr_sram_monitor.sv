@@ -1,10 +1,10 @@
 // Checks every access at the six profile SRAMs' pins against the fold, check and read-out that call for it.
 module srr_sram_monitor
-  import srr_pkg::*;
+  import srr_pkg::LANES;
 (
   input logic                clk,
   input logic                rst_n,
-  input logic [CFG_BITS-1:0] cfg,
+  input logic [118:0]        cfg,                // configuration, ring bits 118:0
 
   // PORTS
   input logic                ks_valid,
@@ -29,6 +29,20 @@ module srr_sram_monitor
   localparam int RAW = 2;
   localparam int MEMORIES = 6;
   localparam int FOLD_LIMIT = 80;
+
+  // CONFIGURATION FIELDS, interface specification, lowest bit of each
+  localparam int CFG_NSEG     = 0;        // nseg_m1, 3 bits
+  localparam int CFG_NSB      = 3;        // nsb_m1, 5 bits
+  localparam int CFG_SB_WORDS = 18;       // sb_words, 4 bits
+  localparam int CFG_FP_SHIFT = 82;       // fp_shift, 3 bits
+  localparam int CFG_EARLY    = 90;       // early, 4 bits
+  localparam int CFG_GUARD    = 94;       // guard, 3 bits
+  localparam int CFG_READOUT  = 118;      // readout, 1 bit
+
+  // RESULT CODES, interface specification
+  localparam logic [7:0] CODE_ACCEPT      = 8'h00;
+  localparam logic [7:0] CODE_SAMPLE_LOST = 8'h01;
+  localparam logic [7:0] CODE_NO_PATH     = 8'h02;
 
   function automatic string memory_name(input int memory);
     case (memory)

@@ -71,6 +71,7 @@ make test              # what CI runs: model tests, case check, bench with cover
                        # flow through placement with its checks and the early sign-off run, own checks
 make bench             # the testbench runs through signoff
 make bench-ring-length-bad  # the testbench on a copy whose ring is one bit longer, which must fail
+make bench-sample-lost-code-bad  # the testbench on a copy that reports SAMPLE_LOST as 0x07, which must fail
 make place             # synthesis, floorplan and placement into build/flow
 make gds               # clock tree, routing, final database and the GDS with its density fill
 make signoff           # the block to GDS, the whole sign-off run, the own scripts and the reports
@@ -100,7 +101,7 @@ The project needs the machine's tools: the `signoff` command (the sign-off), Ope
 | rtl/ | the RTL, one module per file |
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact reference model and its unit tests |
-| tests/ | the case generator and its generated cases (tests/cases/), the bad inputs of the own checks, a fault in the ring's length that the bench must reject, the four-state reset bench, and the wrappers that run the testbench beside a checker (span, SRAM access, power map) |
+| tests/ | the case generator and its generated cases (tests/cases/), the bad inputs of the own checks, faults in the ring's length and in the SAMPLE_LOST code that the bench must reject, the four-state reset bench, and the wrappers that run the testbench beside a checker (span, SRAM access, power map) |
 | flow/ | constraints, ORFS configuration and hook scripts |
 | scripts/ | the project's own checks and the test entry |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
