@@ -13,17 +13,17 @@ Target                     Bench of commit      Outcome on the patched copy
 ========================== ==================== =================================================================
 bench-ring-length-bad      068b64f              all twelve runs pass, so the target fails
 bench-ring-length-bad      656b410              all twelve runs fail (workload on ring_so, the other eleven on the status read after the first configuration load); target passes
-bench-ring-length-bad      this record's commit the same twelve failures; target passes
+bench-ring-length-bad      99362ea              the same twelve failures; target passes
 bench-sample-lost-code-bad 656b410              all twelve runs pass, so the target fails
-bench-sample-lost-code-bad this record's commit lost and saturated fail at their first starved measurement's result (res_data 0700000000000000, expected 0100000000000000); the ten other runs pass; target passes
+bench-sample-lost-code-bad 99362ea              lost and saturated fail at their first starved measurement's result (res_data 0700000000000000, expected 0100000000000000); the ten other runs pass; target passes
 ========================== ==================== =================================================================
 
-The bench of commit 656b410 types the ring layout but takes the result codes, the configuration field positions and the least sb_period from the package. The bench of this record's commit (the commit that adds this file) takes from the package only LANES, WDLY and OFF. On the unchanged sources that bench passes all twelve runs with the recorded figures (548.02 MS/s, fold 53 cycles, latency 243 cycles, 14413 bench cycles), ``make function`` passes with mutant survivors 2, 5 and 98 as before, and ``make check-sram-access`` and ``make check-span`` pass twelve of twelve runs each.
+The bench of commit 656b410 types the ring layout but takes the result codes, the configuration field positions and the least sb_period from the package. The bench of commit 99362ea takes from the package only LANES, WDLY and OFF. On the unchanged sources that bench passes all twelve runs with the recorded figures (548.02 MS/s, fold 53 cycles, latency 243 cycles, 14413 bench cycles), ``make function`` passes with mutant survivors 2, 5 and 98 as before, and ``make check-sram-access`` and ``make check-span`` pass twelve of twelve runs each.
 
 One fault per constant
 ----------------------
 
-With the bench of this record's commit, each result code was set to 0x07 and each configuration field's lowest bit moved by one (readout down, the others up), one at a time, and MIN_PERIOD was set to 138. Each copy was made from the working tree by tar, the package line was edited with sed, and the bench ran on 3 threads, four copies side by side. The loop that did this is not in the repository; these runs are not repeated by make or CI.
+With the bench of commit 99362ea, each result code was set to 0x07 and each configuration field's lowest bit moved by one (readout down, the others up), one at a time, and MIN_PERIOD was set to 138. Each copy was made by tar from the working tree that became commit 99362ea, the package line was edited with sed, and the bench ran on 3 threads, four copies side by side. The loop that did this is not in the repository; these runs are not repeated by make or CI.
 
 ================= ============= =======================================================================================
 Constant          Runs failed   Failing runs
@@ -53,3 +53,8 @@ MIN_PERIOD        9 of 12       all but random (both seeds) and readout
 ================= ============= =======================================================================================
 
 Every one of the 22 copies fails the bench. Only CODE_SAMPLE_LOST was also run with the bench of 656b410, which passes it; the other 21 were not run with that bench.
+
+Sign-off with this bench
+------------------------
+
+A clean clone of commit 99362ea, the commit that brings this bench, in its own folder with an empty build folder, ran ``make signoff`` on 8 threads in 52 minutes and ended with exit 0: ``SIGNOFF PASS srr_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with bench 16 of 16, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2 and record 19 of 19 among them, and every own script passed. The RTL and the flow are those of release 1.5, so the layout is not new.
